@@ -138,24 +138,66 @@ reference. At commit ca35d66 it read:
 Margins and correlation
 -----------------------
 
-Each level's settings hold the setup slack that a stage keeps for the stages
-after it. The figures are read here from the lane's settings file as it
-stands:
+Each level's settings hold the setup slack that a stage's repair keeps for
+the stages after it. A stage's margin is the largest loss of the stages
+still ahead, measured on the 200 worst setup endpoints over several builds
+and rounded up to 50 ps, plus the margin of the next stage. The lane's
+block reads:
 
 .. literalinclude:: ../flow/settings/mp3c_lane.tcl
    :language: tcl
-   :start-after: # setup margins in ns, the slack each stage keeps for the ones after it
+   :start-after: # setup margins in ns
    :end-before: # clock tree
 
-The top's own values stand in ``flow/settings/karun_mp3c.tcl`` under the
-same keys, with the hold margins (``hold_margin_ns``,
-``hold_setup_margin_ns``) and the slew margin (``slew_margin_pct``) beside
-them. Whether the estimates hold these margins is measured by
-``make check-correlation``, which compares the global-route slack of the 200
-worst setup endpoints with the extracted slack and the slack lost between
-stages. Its findings and the current figures are kept in the run record
-Global route against extraction. Both bounds are open, and their rows stand
-in ``signoff/pending``.
+The top's values stand in ``flow/settings/karun_mp3c.tcl`` under the same
+keys, with the hold margins (``hold_margin_ns``, ``hold_setup_margin_ns``)
+and the slew margin (``slew_margin_pct``) beside them. ``make
+check-correlation`` measures the losses and the global-route against
+extracted slack. Build I1 gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Loss
+     - Budget (ns)
+     - Worst on I1 (ns)
+     - p99 on I1 (ns)
+   * - lane
+     - placement to clock tree
+     - 0.40
+     - -0.499
+     - -0.567
+   * - lane
+     - clock tree to global route
+     - 0.60
+     - 0.101
+     - 0.093
+   * - lane
+     - global route against extraction
+     - 0.290 (requirement)
+     - 0.191
+     - 0.182
+   * - top
+     - placement to clock tree
+     - 1.35
+     - 2.009 (14 over)
+     - 1.823
+   * - top
+     - clock tree to global route
+     - 0.65
+     - 0.341
+     - 0.327
+   * - top
+     - global route against extraction
+     - 0.290 (requirement)
+     - 0.534 (84 over)
+     - 0.528
+
+The lane holds both checks. The top's misses lie on the observer
+registers, and their causes and the builds before I1 are in the run records
+Global route against extraction and Closure of the integrated design. Both
+misses stand in ``signoff/pending``.
 
 Stages
 ------
