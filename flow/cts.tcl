@@ -14,21 +14,9 @@ proc pin_place {iterm} {
     set box [$iterm getBBox]
     list [um [$box xCenter]] [um [$box yCenter]]
 }
-proc pin_name {iterm} {
-    return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-}
 proc name_place {name} {
     set inst [[ord::get_db_block] findInst [file dirname $name]]
     pin_place [$inst findITerm [file tail $name]]
-}
-proc clock_loads {net} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
-        lappend loads $iterm
-    }
-    return $loads
 }
 proc centroid {places} {
     set x 0.0
@@ -47,37 +35,6 @@ proc nearest {value values} {
         }
     }
     return $best
-}
-
-# Nets that the flow inserts into a clock come out as signal nets, which
-# estimates price on the signal layers and the router routes as signals. The
-# plan's branches were estimated about 12% slower per mm than extracted that
-# way, so every net from a clock port through buffers and gates is marked a
-# clock net.
-proc mark_clock_nets {} {
-    set block [ord::get_db_block]
-    set nets {}
-    foreach clock [all_clocks] {
-        foreach port [get_property $clock sources] {
-            lappend nets [[$block findBTerm [get_full_name $port]] getNet]
-        }
-    }
-    while {[llength $nets]} {
-        set net [lindex $nets end]
-        set nets [lrange $nets 0 end-1]
-        $net setSigType CLOCK
-        foreach iterm [clock_loads $net] {
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            set cell [lindex [get_lib_cells -quiet */$master] 0]
-            if {$cell eq "" || !([get_property $cell is_buffer] || $master in $::setup(clock_gate))} continue
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend nets [$output getNet]
-                }
-            }
-        }
-    }
 }
 
 # slack after placement
@@ -368,54 +325,6 @@ read_sdc_after_tree
 # timed, because legalizing after the balance moved the taps 0.09 ns further
 # apart.
 if {$flow(clock_plan)} {
-    proc clock_sinks {pin} {
-        set block [ord::get_db_block]
-        set sinks {}
-        set inst [$block findInst [file dirname $pin]]
-        foreach output [$inst getITerms] {
-            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-            foreach iterm [clock_loads [$output getNet]] {
-                set master [[$iterm getInst] getMaster]
-                if {[$master getName] in [concat $::setup(clock_buffers) $::setup(clock_gate) $::flow(cts_delay_cell) $::flow(cts_delay_cell_coarse)]} {
-                    lappend sinks {*}[clock_sinks [pin_name $iterm]]
-                } else {
-                    lappend sinks [pin_name $iterm]
-                }
-            }
-        }
-        return $sinks
-    }
-
-    set channel [open $lane_views/mp3c_lane_slow.lib]
-    set view [read $channel]
-    close $channel
-    regexp {lu_table_template\(template_2\)[^\}]*index_1\("([^"]+)"\)} $view -> lane_slews
-    regexp {max_clock_tree_path;\s*cell_rise\(template_2\)\s*\{\s*values\("([^"]+)"\)} $view -> lane_trees
-    proc lane_tree {slew} {
-        global lane_slews lane_trees
-        set slews [split $lane_slews ,]
-        set trees [split $lane_trees ,]
-        for {set index 1} {$index < [llength $slews] - 1} {incr index} {
-            if {$slew < [lindex $slews $index]} break
-        }
-        lassign [lrange $slews [expr {$index - 1}] $index] s0 s1
-        lassign [lrange $trees [expr {$index - 1}] $index] t0 t1
-        expr {$t0 + ($t1 - $t0) * ($slew - $s0) / ($s1 - $s0)}
-    }
-    proc unit_latency {sinks} {
-        set times {}
-        foreach name $sinks {
-            set pin [get_pins $name]
-            set time [get_property $pin arrival_max_rise]
-            if {$time eq ""} continue
-            if {[get_property [get_cells -of_objects $pin] ref_name] eq $::flow(lane_master)} {
-                set time [expr {$time + [lane_tree [get_property $pin slew_max_rise]]}]
-            }
-            lappend times $time
-        }
-        expr {[tcl::mathop::+ {*}$times] / [llength $times]}
-    }
-
     set unit_sinks {}
     foreach unit $clock_units {
         dict set unit_sinks $unit [clock_sinks $unit]

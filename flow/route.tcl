@@ -137,6 +137,107 @@ if {$flow(late_repair)} {
     repair_antenna_rounds $bottom $top
 }
 
+# clock balance on the extracted routes
+# The tree stage balances the plan's units on placement estimates, and
+# routing added 0.28 to 0.69 ns to them in build I1, the most to the two wide
+# gates whose trees the tree builder made, which left the flat spread of clk
+# at 0.605 ns. Each round extracts the slow corner and delays every unit
+# that is more than half a delay step earlier than the latest one of the
+# first round, at its input as the tree stage does, with as many cells as
+# the gap asks for. The aim stays where the first round found it, because a
+# unit that a cell takes past it would otherwise raise it round after round.
+# A clock that follows another is aimed at its partner's mean. The units are
+# read from the tree stage's table.
+proc extract_slow {} {
+    global out
+    extract_parasitics -ext_model_file $::setup(rc_rules,slow)
+    write_spef $out/6_route_slow.spef
+    read_spef -corner slow $out/6_route_slow.spef
+    file delete $out/6_route_slow.spef
+}
+
+proc delay_cells {gap} {
+    global flow
+    set cells {}
+    while {$gap > $flow(cts_delay_step_coarse_ns)} {
+        lappend cells $flow(cts_delay_cell_coarse)
+        set gap [expr {$gap - $flow(cts_delay_step_coarse_ns)}]
+    }
+    for {} {$gap > $flow(cts_delay_step_ns) / 2} {set gap [expr {$gap - $flow(cts_delay_step_ns)}]} {
+        lappend cells $flow(cts_delay_cell)
+    }
+    return $cells
+}
+
+proc delay_pin {pin cells name} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set place [lmap value [[$block findInst [file dirname $pin]] getLocation] {expr {double($value) / $dbu}}]
+    foreach cell $cells {
+        insert_buffer -load_pins [get_pins $pin] -buffer_cell $cell -buffer_name $name -net_name $name -location $place
+    }
+}
+
+if {$flow(clock_plan)} {
+    set block [ord::get_db_block]
+    set unit_sinks {}
+    set channel [open $reports/5_cts_taps.tsv]
+    gets $channel
+    while {[gets $channel line] >= 0} {
+        set unit [lindex [split $line \t] 0]
+        dict set unit_sinks $unit [clock_sinks $unit]
+    }
+    close $channel
+    set table [open $reports/6_route_clock_balance.tsv w]
+    puts $table "round\tunit\tlatency_ns\ttarget_ns\tcells"
+    for {set round 1} {$round <= $flow(clock_balance_rounds)} {incr round} {
+        extract_slow
+        set latencies [dict map {unit sinks} $unit_sinks {unit_latency $sinks}]
+        if {$round == 1} {
+            set target [tcl::mathfunc::max {*}[dict values $latencies]]
+        }
+        set low [tcl::mathfunc::min {*}[dict values $latencies]]
+        set high [tcl::mathfunc::max {*}[dict values $latencies]]
+        set edits {}
+        dict for {unit latency} $latencies {
+            set cells [delay_cells [expr {$target - $latency}]]
+            puts $table [format "%d\t%s\t%.3f\t%.3f\t%d" $round $unit $latency $target [llength $cells]]
+            if {[llength $cells]} {
+                dict set edits $unit $cells
+            }
+        }
+        foreach {clock reference} $flow(cts_balance) {
+            set port [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
+            set root [pin_name [lindex [clock_loads [[$block findBTerm $port] getNet]] 0]]
+            set gap [expr {[mean_register_latency $reference] - [mean_register_latency $clock]}]
+            set cells [delay_cells $gap]
+            puts $table [format "%d\t%s\t%.3f\t%.3f\t%d" $round $clock [expr {-$gap}] 0.0 [llength $cells]]
+            if {[llength $cells]} {
+                dict set edits $root $cells
+            }
+        }
+        puts [format "route: clk units %.3f to %.3f ns on the extracted routes, %d pins to delay in round %d" \
+            $low $high [dict size $edits] $round]
+        if {![dict size $edits]} break
+
+        remove_fillers
+        global_route -start_incremental
+        dict for {pin cells} $edits {
+            delay_pin $pin $cells clock_route_balance
+        }
+        mark_clock_nets
+        detailed_placement
+        check_placement -verbose
+        global_route -end_incremental
+        filler_placement [concat [lreverse $::setup(decap)] [lreverse $::setup(fill)]]
+        global_connect
+        detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+            -output_drc $reports/6_route_drc.rpt -verbose 1
+        repair_antenna_rounds $bottom $top
+    }
+    close $table
+}
+
 # limits and setup on the extracted routes
 # A detailed route can run longer than its guide where a channel is full,
 # and a slack-rich net that goes round the array breaks the slew limit once

@@ -335,3 +335,104 @@ proc write_clock_latency {path} {
     }
     close $channel
 }
+
+# units of a planned clock tree
+proc pin_name {iterm} {
+    return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+proc clock_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
+        lappend loads $iterm
+    }
+    return $loads
+}
+
+# Nets that the flow inserts into a clock come out as signal nets, which
+# estimates price on the signal layers and the router routes as signals. The
+# plan's branches were estimated about 12% slower per mm than extracted that
+# way, so every net from a clock port through buffers and gates is marked a
+# clock net.
+proc mark_clock_nets {} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach clock [all_clocks] {
+        foreach port [get_property $clock sources] {
+            lappend nets [[$block findBTerm [get_full_name $port]] getNet]
+        }
+    }
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        $net setSigType CLOCK
+        foreach iterm [clock_loads $net] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set cell [lindex [get_lib_cells -quiet */$master] 0]
+            if {$cell eq "" || !([get_property $cell is_buffer] || $master in $::setup(clock_gate))} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+}
+
+# the registers, SRAM and lane clock pins below a pin, through the tree's
+# buffers, gates and delay cells
+proc clock_sinks {pin} {
+    set block [ord::get_db_block]
+    set passed [concat $::setup(clock_buffers) $::setup(clock_gate) $::flow(cts_delay_cell) $::flow(cts_delay_cell_coarse)]
+    set sinks {}
+    set inst [$block findInst [file dirname $pin]]
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach iterm [clock_loads [$output getNet]] {
+            if {[[[$iterm getInst] getMaster] getName] in $passed} {
+                lappend sinks {*}[clock_sinks [pin_name $iterm]]
+            } else {
+                lappend sinks [pin_name $iterm]
+            }
+        }
+    }
+    return $sinks
+}
+
+# A lane's own tree at the slew that reaches its clock pin, from its slow view.
+proc lane_tree {slew} {
+    global lane_views lane_slews lane_trees
+    if {![info exists lane_trees]} {
+        set channel [open $lane_views/mp3c_lane_slow.lib]
+        set view [read $channel]
+        close $channel
+        regexp {lu_table_template\(template_2\)[^\}]*index_1\("([^"]+)"\)} $view -> lane_slews
+        regexp {max_clock_tree_path;\s*cell_rise\(template_2\)\s*\{\s*values\("([^"]+)"\)} $view -> lane_trees
+    }
+    set slews [split $lane_slews ,]
+    set trees [split $lane_trees ,]
+    for {set index 1} {$index < [llength $slews] - 1} {incr index} {
+        if {$slew < [lindex $slews $index]} break
+    }
+    lassign [lrange $slews [expr {$index - 1}] $index] s0 s1
+    lassign [lrange $trees [expr {$index - 1}] $index] t0 t1
+    expr {$t0 + ($t1 - $t0) * ($slew - $s0) / ($s1 - $s0)}
+}
+
+# mean latency at the slow corner of a unit's sinks, a lane's own tree included
+proc unit_latency {sinks} {
+    set times {}
+    foreach name $sinks {
+        set pin [get_pins $name]
+        set time [get_property $pin arrival_max_rise]
+        if {$time eq ""} continue
+        if {[get_property [get_cells -of_objects $pin] ref_name] eq $::flow(lane_master)} {
+            set time [expr {$time + [lane_tree [get_property $pin slew_max_rise]]}]
+        }
+        lappend times $time
+    }
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}

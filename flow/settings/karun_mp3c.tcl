@@ -216,6 +216,10 @@ set flow(cts_delay_step_ns) 0.20
 set flow(cts_delay_cell_coarse) sky130_fd_sc_hd__clkdlybuf4s25_2
 set flow(cts_delay_step_coarse_ns) 0.47
 set flow(cts_delay_cells_max) 60
+# Routing adds 0.28 to 0.69 ns to the plan's units, so they are balanced
+# again on the extracted routes. Later rounds correct the cells of the ones
+# before, whose own routes were not known when they were chosen.
+set flow(clock_balance_rounds) 3
 # Observer data shares each input register's data pin with the late load
 # enable, so its hold delay goes in at the pins instead.
 set flow(input_delay_ports) {obs_data*}
