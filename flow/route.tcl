@@ -141,13 +141,15 @@ if {$flow(late_repair)} {
 # The tree stage balances the plan's units on placement estimates, and
 # routing added 0.28 to 0.69 ns to them in build I1, the most to the two wide
 # gates whose trees the tree builder made, which left the flat spread of clk
-# at 0.605 ns. Each round extracts the slow corner and delays every unit
-# that is more than half a delay step earlier than the latest one of the
-# first round, at its input as the tree stage does, with as many cells as
-# the gap asks for. The aim stays where the first round found it, because a
-# unit that a cell takes past it would otherwise raise it round after round.
-# A clock that follows another is aimed at its partner's mean. The units are
-# read from the tree stage's table.
+# at 0.605 ns. Each round extracts the slow corner and brings every unit
+# that is early against the latest one of the first round to it: by one
+# size smaller of the unit's own buffer or gate, where that is closer, and
+# by delay cells at its input as the tree stage does. A routed delay cell
+# adds about route_delay_step_ns, so sizing is what brings a unit within
+# less than half a cell of its aim. The aim stays where the first round found
+# it, because a unit that a cell takes past it would otherwise raise it round
+# after round. A clock that follows another is aimed at its partner's mean.
+# The units are read from the tree stage's table.
 proc extract_slow {} {
     global out
     extract_parasitics -ext_model_file $::setup(rc_rules,slow)
@@ -159,14 +161,23 @@ proc extract_slow {} {
 proc delay_cells {gap} {
     global flow
     set cells {}
-    while {$gap > $flow(cts_delay_step_coarse_ns)} {
+    while {$gap > $flow(route_delay_step_coarse_ns)} {
         lappend cells $flow(cts_delay_cell_coarse)
-        set gap [expr {$gap - $flow(cts_delay_step_coarse_ns)}]
+        set gap [expr {$gap - $flow(route_delay_step_coarse_ns)}]
     }
-    for {} {$gap > $flow(cts_delay_step_ns) / 2} {set gap [expr {$gap - $flow(cts_delay_step_ns)}]} {
+    for {} {$gap > $flow(route_delay_step_ns) / 2} {set gap [expr {$gap - $flow(route_delay_step_ns)}]} {
         lappend cells $flow(cts_delay_cell)
     }
     return $cells
+}
+
+proc cells_delay {cells} {
+    global flow
+    set delay 0.0
+    foreach cell $cells {
+        set delay [expr {$delay + ($cell eq $flow(cts_delay_cell) ? $flow(route_delay_step_ns) : $flow(route_delay_step_coarse_ns))}]
+    }
+    return $delay
 }
 
 proc delay_pin {pin cells name} {
@@ -176,6 +187,33 @@ proc delay_pin {pin cells name} {
     foreach cell $cells {
         insert_buffer -load_pins [get_pins $pin] -buffer_cell $cell -buffer_name $name -net_name $name -location $place
     }
+}
+
+# The unit's own cell one size down, where the clock lists have it and the
+# pins that it drives stay within the clock slew of the settings.
+proc smaller_size {unit} {
+    set inst [[ord::get_db_block] findInst [file dirname $unit]]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_)(\d+)$} $master -> stem size]} {
+        return ""
+    }
+    set smaller $stem[expr {$size / 2}]
+    if {$smaller ni [concat $::setup(clock_buffers) $::setup(clock_gate)]} {
+        return ""
+    }
+    return $smaller
+}
+
+proc output_slew {unit} {
+    set inst [[ord::get_db_block] findInst [file dirname $unit]]
+    set slew 0.0
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach iterm [clock_loads [$output getNet]] {
+            set slew [expr {max($slew, [get_property [get_pins [pin_name $iterm]] slew_max_rise])}]
+        }
+    }
+    return $slew
 }
 
 if {$flow(clock_plan)} {
@@ -189,7 +227,7 @@ if {$flow(clock_plan)} {
     }
     close $channel
     set table [open $reports/6_route_clock_balance.tsv w]
-    puts $table "round\tunit\tlatency_ns\ttarget_ns\tcells"
+    puts $table "round\tunit\tlatency_ns\ttarget_ns\tresized\tcells"
     for {set round 1} {$round <= $flow(clock_balance_rounds)} {incr round} {
         extract_slow
         set latencies [dict map {unit sinks} $unit_sinks {unit_latency $sinks}]
@@ -198,10 +236,32 @@ if {$flow(clock_plan)} {
         }
         set low [tcl::mathfunc::min {*}[dict values $latencies]]
         set high [tcl::mathfunc::max {*}[dict values $latencies]]
+        remove_fillers
+        global_route -start_incremental
         set edits {}
+        set resized 0
         dict for {unit latency} $latencies {
             set cells [delay_cells [expr {$target - $latency}]]
-            puts $table [format "%d\t%s\t%.3f\t%.3f\t%d" $round $unit $latency $target [llength $cells]]
+            set miss [expr {abs($target - $latency - [cells_delay $cells])}]
+            set smaller [smaller_size $unit]
+            set size ""
+            if {$target - $latency > 0 && $miss > $flow(route_delay_step_ns) / 4 && $smaller ne ""} {
+                set inst [get_cells [file dirname $unit]]
+                set master [get_property $inst ref_name]
+                replace_cell $inst [lindex [get_lib_cells */$smaller] 0]
+                set slower [unit_latency [dict get $unit_sinks $unit]]
+                set slower_cells [delay_cells [expr {$target - $slower}]]
+                set slower_miss [expr {abs($target - $slower - [cells_delay $slower_cells])}]
+                if {$slower_miss < $miss && $slower <= $target + $flow(route_delay_step_ns) / 4
+                        && [output_slew $unit] <= $flow(clock_slew_ns)} {
+                    set cells $slower_cells
+                    set size $smaller
+                    incr resized
+                } else {
+                    replace_cell $inst [lindex [get_lib_cells */$master] 0]
+                }
+            }
+            puts $table [format "%d\t%s\t%.3f\t%.3f\t%s\t%d" $round $unit $latency $target $size [llength $cells]]
             if {[llength $cells]} {
                 dict set edits $unit $cells
             }
@@ -211,17 +271,13 @@ if {$flow(clock_plan)} {
             set root [pin_name [lindex [clock_loads [[$block findBTerm $port] getNet]] 0]]
             set gap [expr {[mean_register_latency $reference] - [mean_register_latency $clock]}]
             set cells [delay_cells $gap]
-            puts $table [format "%d\t%s\t%.3f\t%.3f\t%d" $round $clock [expr {-$gap}] 0.0 [llength $cells]]
+            puts $table [format "%d\t%s\t%.3f\t%.3f\t\t%d" $round $clock [expr {-$gap}] 0.0 [llength $cells]]
             if {[llength $cells]} {
                 dict set edits $root $cells
             }
         }
-        puts [format "route: clk units %.3f to %.3f ns on the extracted routes, %d pins to delay in round %d" \
-            $low $high [dict size $edits] $round]
-        if {![dict size $edits]} break
-
-        remove_fillers
-        global_route -start_incremental
+        puts [format "route: clk units %.3f to %.3f ns on the extracted routes, %d resized and %d pins to delay in round %d" \
+            $low $high $resized [dict size $edits] $round]
         dict for {pin cells} $edits {
             delay_pin $pin $cells clock_route_balance
         }
@@ -231,6 +287,7 @@ if {$flow(clock_plan)} {
         global_route -end_incremental
         filler_placement [concat [lreverse $::setup(decap)] [lreverse $::setup(fill)]]
         global_connect
+        if {!$resized && ![dict size $edits]} break
         detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
             -output_drc $reports/6_route_drc.rpt -verbose 1
         repair_antenna_rounds $bottom $top

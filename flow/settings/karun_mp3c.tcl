@@ -220,6 +220,13 @@ set flow(cts_delay_cells_max) 60
 # again on the extracted routes. Later rounds correct the cells of the ones
 # before, whose own routes were not known when they were chosen.
 set flow(clock_balance_rounds) 3
+# Routed, a clkbuf_2 at a unit's input added 0.16 to 0.21 ns (0.175 on
+# average) in run C4, against the 0.2 ns that the tree stage's estimate
+# gives it. The coarse cell is taken at the same ratio.
+set flow(route_delay_step_ns) 0.175
+set flow(route_delay_step_coarse_ns) 0.41
+# slew at the pins that a resized unit drives, as at the leaves
+set flow(clock_slew_ns) 0.24
 # Observer data shares each input register's data pin with the late load
 # enable, so its hold delay goes in at the pins instead.
 set flow(input_delay_ports) {obs_data*}
