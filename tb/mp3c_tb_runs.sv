@@ -1050,9 +1050,12 @@ package mp3c_tb_runs_pkg;
       long_run(6, 50);
       carry_across_turn();
       carry_both_taken();
+      carry_two_lists_taken();
       scoreboard.finish_timer();
       if (scoreboard.timer.lists_behind == 0)
         fail("no list started before its first edge, so no edge was carried past a sample");
+      if (scoreboard.timer.lists_farthest == 0)
+        fail("no list started 2n_x edges after its first edge");
       scoreboard.timer = null;
       carry_corners(16);
     endtask
@@ -1449,6 +1452,193 @@ package mp3c_tb_runs_pkg;
             end
             wait_quiet();
           end
+    endtask
+
+    // group of edges for lists that start 2n_x on, and instant units per angle unit at full speed
+    localparam int GROUP_ANGLE = 6000;
+    localparam int GROUP_AHEAD = 17;
+    localparam int SPREAD = 8;
+    localparam int FULL_SPEED_UNIT = 128;
+
+    // Lists that start 2n_x edges after their first edge j0 (o = 2n_x). Only phase x has
+    // entries: a group of 2n_x edges one unit apart, 17 units ahead of the phase angle,
+    // then n_x + 1 edges 8 units apart. At a speed of 65,535 a unit is 128 instant units
+    // and the angle moves 8 units a sample, and F lies just above the nominal instant of
+    // the group's n_x-th edge. So the timer takes the first list whole while the angle
+    // passes none of its edges, the second list starts n_x on (c = n_x, d = 0) and is
+    // taken whole in its turn, and the third starts 2n_x on (c = n_x, d = -n_x), its
+    // slots and bound on the spread edges. There the error leaves the slots at their
+    // nominal instants, pulls them together, or drives them apart to F and the bound.
+    // Each phase meets the group in the first and the third quarter, on two pulse
+    // numbers in turn.
+    task automatic carry_two_lists_taken();
+      mp3c_tb_row row;
+      int pulse_of [2] = '{0, 11};
+      int size_of [3] = '{0, 4000, -4000};
+      int slots;
+      int pass;
+
+      row = new();
+      write_register(FLUX_SCALE_ADDRESS, 32'd256);
+      write_register(SOLVER_ADDRESS, 32'h0801);
+      pass = 0;
+      for (int x = 0; x < 3; x++) begin
+        slots = mp3c_tb_timer::slot_count(x);
+        if (3 * slots + 1 > ENTRIES) begin
+          fail($sformatf("phase %0d: %0d slots need %0d entries for two lists taken", x, slots, 3 * slots + 1));
+          continue;
+        end
+        row.clear();
+        for (int k = 0; k < 2 * slots; k++) row.set_entry(k, GROUP_ANGLE + k, x, 1'b0, (k % 2 == 0) ? 1 : -1);
+        for (int k = 0; k <= slots; k++)
+          row.set_entry(2 * slots + k, GROUP_ANGLE + spread_start(slots) + SPREAD * k, x, 1'b0, (k % 2 == 0) ? 1 : -1);
+        load_row(pulse_of[0], 31, row);
+        load_row(pulse_of[1], 31, row);
+        write_register(FREEZE_ADDRESS, 32'(FULL_SPEED_UNIT * (GROUP_AHEAD - 1 + slots) + FULL_SPEED_UNIT / 2));
+        for (int quarter = 0; quarter < 2; quarter++)
+          for (int variant = 0; variant < 3; variant++) begin
+            two_lists_taken(x, quarter, size_of[variant], pulse_of[pass % 2]);
+            pass++;
+          end
+      end
+      write_register(SOLVER_ADDRESS, 32'h0804);
+      check_counters();
+    endtask
+
+    // first spread edge after the group, in angle units
+    static function int spread_start(int slots);
+      return 20 + slots;
+    endfunction
+
+    // One pass of the case above: six samples 64 cycles apart, the phase angle 8 units
+    // further on each time. The checks follow the first three lists of lane 0.
+    task automatic two_lists_taken(int x, int quarter, int size, int pulse);
+      int phase_start [3] = '{0, 21845, 43691};
+      int alpha_error [4];
+      int beta_error [4];
+      int slots;
+      int first;
+      int freeze;
+      int theta;
+      int next;
+      int position;
+      int step_first;
+      int step_last;
+      int found;
+      longint due;
+      longint expected_due;
+      longint last_due;
+      longint instant;
+      longint wanted;
+      string name;
+      string positions;
+      mp3c_tb_sample sample [3];
+      mp3c_tb_timer_list list [3];
+      logic [32:0] word;
+
+      name = $sformatf("S1 two lists taken, phase %s, quarter %0d, error %0d", mp3c_tb_timer::phase_name(x),
+                       2 * quarter, size);
+      slots = mp3c_tb_timer::slot_count(x);
+      first = mp3c_tb_timer::first_slot(x);
+      freeze = int'(scoreboard.config_now.freeze);
+      for (int s = 0; s < 4; s++) begin
+        alpha_error[s] = (x == 0) ? size : 0;
+        beta_error[s] = (x == 0) ? 0 : (x == 1) ? size : -size;
+      end
+
+      next = bus.cycle + 20;
+      theta = (GROUP_ANGLE - GROUP_AHEAD + 32768 * quarter + phase_start[x]) % 65536;
+      for (int i = 0; i < 6; i++) begin
+        if (i < 3) begin
+          scoreboard.case_name[next] = $sformatf("%s, list %0d", name, i + 1);
+          scoreboard.case_target[next] = -1;
+        end
+        plan(next, sample_data(pulse, 31 * 32, 65535, (theta + 8 * i) % 65536, alpha_error, beta_error));
+        next = next + 64;
+      end
+      wait_quiet();
+
+      for (int k = 0; k < 3; k++) begin
+        string key;
+        key = $sformatf("%s, list %0d", name, k + 1);
+        if (!scoreboard.case_sample.exists(key)) begin
+          fail({"case ", name, ": a sample of the pass did not complete"});
+          return;
+        end
+        sample[k] = scoreboard.case_sample[key];
+        list[k] = scoreboard.timer.lists[sample[k].number];
+      end
+
+      // the third list's edges come due before the checks
+      last_due = -1;
+      for (int i = 0; i < slots; i++) begin
+        due = scoreboard.timer.due_of(0, x, list[2].segment[0][x], list[2].start[0][x] + i);
+        if (due > last_due) last_due = due;
+      end
+      if (last_due >= 16 * longint'(bus.cycle)) to_cycle(int'(last_due / 16) + 2);
+      scoreboard.timer.advance(16 * longint'(bus.cycle));
+      scoreboard.take_timer_problems();
+
+      // where each list starts, in the timer's count and in the model's
+      for (int k = 0; k < 3; k++) begin
+        longint offset;
+        offset = list[k].start[0][x] - list[k].first_edge[0][x];
+        if (offset != longint'(k * slots) || list[k].carried_over[0][x] != (k > 0) || sample[k].offset[0][x] != offset)
+          fail($sformatf("case %s: list %0d starts %0d edges after j0 (model %0d), not %0d", name, k + 1, offset,
+                         sample[k].offset[0][x], k * slots));
+        if (sample[k].mismatches > 0) fail($sformatf("case %s: list %0d differs from the model", name, k + 1));
+      end
+
+      // the group, frozen at its nominal instants in the first two lists
+      for (int k = 0; k < 2; k++)
+        for (int i = 0; i < slots; i++) begin
+          word = mp3c_tb_scoreboard::seen_slot(sample[k], 0, first + i, position);
+          instant = longint'(word[32:9]);
+          wanted = FULL_SPEED_UNIT * (GROUP_AHEAD - 8 * k + slots * k + i);
+          if (!sample[k].frozen[0][first + i] || instant != sample[k].nominal[0][first + i]
+              || instant < wanted - 2 || instant > wanted + 2)
+            fail($sformatf("case %s: list %0d slot %0d is %s, not frozen near %0d", name, k + 1, i,
+                           mp3c_tb_scoreboard::describe(word), wanted));
+        end
+
+      // every edge of the group and of the third list switches once, the group where frozen
+      for (int i = 0; i < 3 * slots; i++) begin
+        found = scoreboard.timer.switches_of(0, x, list[0].segment[0][x], list[0].start[0][x] + i, due);
+        expected_due = due;
+        if (i < 2 * slots) begin
+          word = mp3c_tb_scoreboard::seen_slot(sample[i / slots], 0, first + i % slots, position);
+          expected_due = list[i / slots].instant_zero + longint'(word[32:9]);
+        end
+        if (found != 1 || due != expected_due)
+          fail($sformatf("case %s: edge %0d switches %0d times, the last at %0d, not once at %0d", name,
+                         list[0].start[0][x] + i, found, due, expected_due));
+      end
+
+      // The third list's slots: at their nominal instants without error, at the midpoint
+      // when pulled together (checked for two slots), and the first at F and the last at
+      // the bound when driven apart, where the last slot steps the other way.
+      step_first = (quarter == 0) ? 1 : -1;
+      step_last = (slots % 2 == 0) ? -step_first : step_first;
+      positions = "";
+      for (int i = 0; i < slots; i++) begin
+        word = mp3c_tb_scoreboard::seen_slot(sample[2], 0, first + i, position);
+        instant = longint'(word[32:9]);
+        positions = {positions, (i == 0) ? "" : " and ", $sformatf("%0d", instant)};
+        wanted = -1;
+        if (size == 0)
+          wanted = FULL_SPEED_UNIT * (spread_start(slots) + 1 + SPREAD * i);
+        else if (size * step_first < 0 && i == 0)
+          wanted = freeze;
+        else if (size * step_first < 0 && i == slots - 1 && step_last != step_first)
+          wanted = FULL_SPEED_UNIT * (spread_start(slots) + 1 + SPREAD * slots);
+        else if (size * step_first > 0 && slots == 2)
+          wanted = FULL_SPEED_UNIT * (spread_start(slots) + 1 + SPREAD / 2);
+        if (word[6:5] == NO_LEVEL || (wanted >= 0 && (instant < wanted - 2 || instant > wanted + 2)))
+          fail($sformatf("case %s: list 3 slot %0d is %s, not near %0d", name, i, mp3c_tb_scoreboard::describe(word),
+                         wanted));
+      end
+      $display("case %s: lists start 0, %0d and %0d edges after j0, the group switched once each where frozen, %s %s",
+               name, slots, 2 * slots, "list 3 at", positions);
     endtask
   endclass
 

@@ -85,6 +85,8 @@ package mp3c_tb_timer_pkg;
     int lost_at_breaks = 0;
     int lists_behind = 0;
     int lists_ahead = 0;
+    int lists_farthest = 0;
+    int lists_by_offset [int];
     int lists_wrapped = 0;
     int twice_at_wraps = 0;
     int lost_at_wraps = 0;
@@ -314,6 +316,7 @@ package mp3c_tb_timer_pkg;
       longint open;
       int n;
       int slots;
+      int offset;
 
       where = $sformatf("lane %0d phase %s", s, phase_name(x));
       n = list.entries[x];
@@ -356,6 +359,9 @@ package mp3c_tb_timer_pkg;
         lists_carried++;
         if (start < list.first_edge[s][x]) lists_behind++;
         if (start > list.first_edge[s][x]) lists_ahead++;
+        if (start == list.first_edge[s][x] + 2 * slots) lists_farthest++;
+        offset = int'(start - list.first_edge[s][x]);
+        lists_by_offset[offset] = lists_by_offset.exists(offset) ? lists_by_offset[offset] + 1 : 1;
       end else begin
         segment[s][x]++;
         start = list.first_edge[s][x];
@@ -441,14 +447,29 @@ package mp3c_tb_timer_pkg;
     endfunction
 
     function void report();
+      string offsets;
       $display("timer: %0d edges switched, %0d frozen at an instant 0, %0d held over into a new list",
                switch_count, frozen_count, carried_count);
       $display("timer: %0d lists carried over, %0d of them starting before their first edge and %0d after it",
                lists_carried, lists_behind, lists_ahead);
+      offsets = "";
+      for (int o = -SLOTS_A; o <= 2 * SLOTS_A; o++)
+        if (lists_by_offset.exists(o))
+          offsets = {offsets, (offsets == "") ? "" : ", ", $sformatf("%0d at %0d", lists_by_offset[o], o)};
+      $display("timer: carried lists by their start less j0: %s; %0d of them at 2n_x", offsets, lists_farthest);
       $display("timer: %0d lists on a new pulse number or after a stop, dropping %0d edges", lists_new_pattern,
                lost_at_breaks);
       $display("timer: %0d lists without carry-over because d lies outside -n_x to n_x, %s",
                lists_wrapped, $sformatf("switching %0d edges twice and dropping %0d", twice_at_wraps, lost_at_wraps));
+    endfunction
+
+    // when a waiting edge of lane s and phase x is due, or -1 if none waits
+    function longint due_of(int s, int x, int in_segment, longint number);
+      foreach (pending[i])
+        if (pending[i].lane == s && pending[i].phase == x && pending[i].number == number
+            && pending[i].segment == in_segment)
+          return pending[i].due;
+      return -1;
     endfunction
 
     // switchings of one edge of lane s and phase x, and the time of the last one
