@@ -1454,106 +1454,204 @@ package mp3c_tb_runs_pkg;
           end
     endtask
 
-    // group of edges for lists that start 2n_x on, and instant units per angle unit at full speed
-    localparam int GROUP_ANGLE = 6000;
-    localparam int GROUP_AHEAD = 17;
-    localparam int SPREAD = 8;
-    localparam int FULL_SPEED_UNIT = 128;
+    // the case of lists that start 2n_x on: the solver's pulls, their error, and how far a
+    // first iteration moves a slot at that error
+    localparam int HOLD = 0;
+    localparam int TOGETHER = 1;
+    localparam int APART = 2;
+    localparam int PULL = 20000;
+    localparam int FIRST_STEP_REACH = 6000;
+    localparam int QUARTER_ANGLE = 16384;
 
     // Lists that start 2n_x edges after their first edge j0 (o = 2n_x). Only phase x has
-    // entries: a group of 2n_x edges one unit apart, 17 units ahead of the phase angle,
-    // then n_x + 1 edges 8 units apart. At a speed of 65,535 a unit is 128 instant units
-    // and the angle moves 8 units a sample, and F lies just above the nominal instant of
-    // the group's n_x-th edge. So the timer takes the first list whole while the angle
-    // passes none of its edges, the second list starts n_x on (c = n_x, d = 0) and is
-    // taken whole in its turn, and the third starts 2n_x on (c = n_x, d = -n_x), its
-    // slots and bound on the spread edges. There the error leaves the slots at their
-    // nominal instants, pulls them together, or drives them apart to F and the bound.
-    // Each phase meets the group in the first and the third quarter, on two pulse
-    // numbers in turn.
+    // entries, among them a group of 2n_x edges one unit apart some 17 to 35 units ahead
+    // of the phase angle. At a speed of 65,535 a unit is 128 instant units and the angle
+    // moves 8 units a sample, and F lies just above the nominal instant of the group's
+    // n_x-th edge. So the timer takes the first list whole while the angle passes none
+    // of its edges, the second list starts n_x on (c = n_x, d = 0) and is taken whole in
+    // its turn, and the third starts 2n_x on (c = n_x, d = -n_x). The rows put the group
+    // at the start of the phase's quarter, after four entries that the angle has passed,
+    // and, with the angle past the last edge of its quarter, at the start of the next
+    // quarter with 0 to 2 entries before it, so that the third list's slots and bound
+    // reach the quarter after that. The error of phase x leaves the third list's slots
+    // at their nominal instants, pulls them together, or drives them apart towards F and
+    // the bound. Passes take two pulse numbers in turn.
     task automatic carry_two_lists_taken();
-      mp3c_tb_row row;
+      int angle_of [$];
       int pulse_of [2] = '{0, 11};
-      int size_of [3] = '{0, 4000, -4000};
       int slots;
       int pass;
+      int group;
 
-      row = new();
       write_register(FLUX_SCALE_ADDRESS, 32'd256);
-      write_register(SOLVER_ADDRESS, 32'h0801);
+      write_register(SOLVER_ADDRESS, 32'h0803);
       pass = 0;
       for (int x = 0; x < 3; x++) begin
         slots = mp3c_tb_timer::slot_count(x);
-        if (3 * slots + 1 > ENTRIES) begin
-          fail($sformatf("phase %0d: %0d slots need %0d entries for two lists taken", x, slots, 3 * slots + 1));
-          continue;
-        end
-        row.clear();
-        for (int k = 0; k < 2 * slots; k++) row.set_entry(k, GROUP_ANGLE + k, x, 1'b0, (k % 2 == 0) ? 1 : -1);
-        for (int k = 0; k <= slots; k++)
-          row.set_entry(2 * slots + k, GROUP_ANGLE + spread_start(slots) + SPREAD * k, x, 1'b0, (k % 2 == 0) ? 1 : -1);
-        load_row(pulse_of[0], 31, row);
-        load_row(pulse_of[1], 31, row);
-        write_register(FREEZE_ADDRESS, 32'(FULL_SPEED_UNIT * (GROUP_AHEAD - 1 + slots) + FULL_SPEED_UNIT / 2));
-        for (int quarter = 0; quarter < 2; quarter++)
-          for (int variant = 0; variant < 3; variant++) begin
-            two_lists_taken(x, quarter, size_of[variant], pulse_of[pass % 2]);
-            pass++;
+
+        // group at the start of its quarter, then after four passed entries
+        for (int passed = 0; passed <= 4; passed += 4) begin
+          group = 6000;
+          angle_of.delete();
+          for (int k = 0; k < passed; k++) angle_of.push_back(group - 400 + 50 * k);
+          for (int k = 0; k < 2 * slots; k++) angle_of.push_back(group + k);
+          for (int k = 0; k <= slots; k++) angle_of.push_back(group + 20 + slots + 8 * k);
+          if (angle_of.size() > ENTRIES) begin
+            fail($sformatf("two lists taken: phase %0d needs %0d entries", x, angle_of.size()));
+            continue;
           end
+          two_lists_row(x, angle_of, 128 * (16 + slots) + 64, pulse_of);
+          for (int quarter = 0; quarter < ((passed == 0) ? 2 : 1); quarter++)
+            for (int variant = HOLD; variant <= APART; variant++) begin
+              if ((quarter > 0 && variant != APART) || (passed > 0 && variant == TOGETHER)) continue;
+              two_lists_taken(x, angle_of, group - 17 + 2 * QUARTER_ANGLE * quarter, variant, pulse_of[pass % 2], 6);
+              pass++;
+            end
+        end
+
+        // the angle past the last edge of its quarter, the group in the next one
+        for (int leading = 0; leading <= 2; leading++) begin
+          angle_of.delete();
+          if (leading == 2) angle_of.push_back(10);
+          if (leading >= 1) angle_of.push_back(QUARTER_ANGLE - 60);
+          for (int k = 2 * slots - 1; k >= 0; k--) angle_of.push_back(QUARTER_ANGLE - 17 - k);
+          if (angle_of.size() > ENTRIES) begin
+            fail($sformatf("two lists taken: phase %0d needs %0d entries", x, angle_of.size()));
+            continue;
+          end
+          two_lists_row(x, angle_of, 128 * (33 + slots) + 64, pulse_of);
+          for (int quarter = 0; quarter < 2; quarter++)
+            for (int variant = HOLD; variant <= APART; variant += APART) begin
+              if (variant == HOLD && (x > 0 || quarter > 0)) continue;
+              two_lists_taken(x, angle_of, QUARTER_ANGLE - 17 + 2 * QUARTER_ANGLE * quarter, variant,
+                              pulse_of[pass % 2], 3);
+              pass++;
+            end
+        end
       end
       write_register(SOLVER_ADDRESS, 32'h0804);
       check_counters();
     endtask
 
-    // first spread edge after the group, in angle units
-    static function int spread_start(int slots);
-      return 20 + slots;
+    // phase x's entries, steps alternating from +1, at both pulse numbers, and F
+    task automatic two_lists_row(int x, int angle_of [$], int freeze, int pulse_of [2]);
+      mp3c_tb_row row;
+      row = new();
+      foreach (angle_of[k]) row.set_entry(k, angle_of[k], x, 1'b0, (k % 2 == 0) ? 1 : -1);
+      load_row(pulse_of[0], 31, row);
+      load_row(pulse_of[1], 31, row);
+      write_register(FREEZE_ADDRESS, 32'(freeze));
+    endtask
+
+    // Angle and step of edge j of such a phase, as the table of the Edge selection
+    // section gives them.
+    static function void pattern_edge(int angle_of [$], longint j, output longint angle, output int step);
+      longint n;
+      longint quarter_count;
+      int r;
+      int mirrored;
+      n = longint'(angle_of.size());
+      quarter_count = mp3c_tb_timer::floor_div(j, n);
+      r = int'(j - n * quarter_count);
+      mirrored = int'(n) - 1 - r;
+      case (mp3c_tb_timer::floor_mod(quarter_count, 4))
+        0: begin
+          angle = longint'(angle_of[r]);
+          step = (r % 2 == 0) ? 1 : -1;
+        end
+        1: begin
+          angle = 2 * QUARTER_ANGLE - longint'(angle_of[mirrored]);
+          step = (mirrored % 2 == 0) ? -1 : 1;
+        end
+        2: begin
+          angle = 2 * QUARTER_ANGLE + longint'(angle_of[r]);
+          step = (r % 2 == 0) ? -1 : 1;
+        end
+        default: begin
+          angle = 4 * QUARTER_ANGLE - longint'(angle_of[mirrored]);
+          step = (mirrored % 2 == 0) ? 1 : -1;
+        end
+      endcase
+      angle += 4 * QUARTER_ANGLE * mp3c_tb_timer::floor_div(quarter_count, 4);
     endfunction
 
-    // One pass of the case above: six samples 64 cycles apart, the phase angle 8 units
-    // further on each time. The checks follow the first three lists of lane 0.
-    task automatic two_lists_taken(int x, int quarter, int size, int pulse);
+    // nominal instant of an edge delta units ahead at speed 65,535, and whether an
+    // instant lies within the reciprocal's 10^-4 of it
+    static function longint full_speed_instant(longint delta);
+      return delta * 128 + delta / 512;
+    endfunction
+
+    static function bit near(longint instant, longint wanted);
+      return instant >= wanted - 2 - wanted / 10000 && instant <= wanted + 2 + wanted / 10000;
+    endfunction
+
+    // One pass of the case above, lane 0 phase x from phase angle alpha: samples 64 cycles
+    // apart, the angle 8 units further on each time. The checks follow the first three
+    // lists. Where the third list's edges lie a quarter away, the pass ends with it,
+    // because a fourth sample would find d = -2n_x and start again at j0.
+    task automatic two_lists_taken(int x, int angle_of [$], int alpha, int variant, int pulse, int samples);
       int phase_start [3] = '{0, 21845, 43691};
       int alpha_error [4];
       int beta_error [4];
       int slots;
       int first;
       int freeze;
-      int theta;
       int next;
       int position;
+      int size;
       int step_first;
       int step_last;
+      int step;
       int found;
+      bit waiting;
+      longint j0;
+      longint angle;
       longint due;
       longint expected_due;
       longint last_due;
       longint instant;
       longint wanted;
+      longint nominal [$];
+      longint bound;
       string name;
       string positions;
       mp3c_tb_sample sample [3];
       mp3c_tb_timer_list list [3];
       logic [32:0] word;
 
-      name = $sformatf("S1 two lists taken, phase %s, quarter %0d, error %0d", mp3c_tb_timer::phase_name(x),
-                       2 * quarter, size);
       slots = mp3c_tb_timer::slot_count(x);
       first = mp3c_tb_timer::first_slot(x);
       freeze = int'(scoreboard.config_now.freeze);
+
+      // the pattern as the third list should find it
+      j0 = 0;
+      for (int j = 0; j < 4 * angle_of.size(); j++) begin
+        pattern_edge(angle_of, j, angle, step);
+        if (angle <= alpha) j0++;
+      end
+      for (int i = 0; i <= slots; i++) begin
+        pattern_edge(angle_of, j0 + 2 * slots + i, angle, step);
+        if (i == 0) step_first = step;
+        if (i == slots - 1) step_last = step;
+        if (i < slots) nominal.push_back(full_speed_instant(angle - alpha - 16));
+        else bound = full_speed_instant(angle - alpha - 16);
+      end
+      size = (variant == HOLD) ? 0 : (variant == TOGETHER) ? PULL * step_first : PULL * step_last;
       for (int s = 0; s < 4; s++) begin
         alpha_error[s] = (x == 0) ? size : 0;
         beta_error[s] = (x == 0) ? 0 : (x == 1) ? size : -size;
       end
 
+      name = $sformatf("S1 two lists taken, phase %s, %0d entries, angle %0d, error %0d",
+                       mp3c_tb_timer::phase_name(x), angle_of.size(), alpha, size);
       next = bus.cycle + 20;
-      theta = (GROUP_ANGLE - GROUP_AHEAD + 32768 * quarter + phase_start[x]) % 65536;
-      for (int i = 0; i < 6; i++) begin
+      for (int i = 0; i < samples; i++) begin
         if (i < 3) begin
           scoreboard.case_name[next] = $sformatf("%s, list %0d", name, i + 1);
           scoreboard.case_target[next] = -1;
         end
-        plan(next, sample_data(pulse, 31 * 32, 65535, (theta + 8 * i) % 65536, alpha_error, beta_error));
+        plan(next, sample_data(pulse, 31 * 32, 65535, (alpha + phase_start[x] + 8 * i) % 65536, alpha_error,
+                               beta_error));
         next = next + 64;
       end
       wait_quiet();
@@ -1569,11 +1667,11 @@ package mp3c_tb_runs_pkg;
         list[k] = scoreboard.timer.lists[sample[k].number];
       end
 
-      // the third list's edges come due before the checks
+      // the group's edges and the third list's come due before the checks, where they lie near
       last_due = -1;
-      for (int i = 0; i < slots; i++) begin
-        due = scoreboard.timer.due_of(0, x, list[2].segment[0][x], list[2].start[0][x] + i);
-        if (due > last_due) last_due = due;
+      for (int i = 0; i < 3 * slots; i++) begin
+        due = scoreboard.timer.due_of(0, x, list[0].segment[0][x], list[0].start[0][x] + i);
+        if (due > last_due && due < 16 * longint'(bus.cycle + 400)) last_due = due;
       end
       if (last_due >= 16 * longint'(bus.cycle)) to_cycle(int'(last_due / 16) + 2);
       scoreboard.timer.advance(16 * longint'(bus.cycle));
@@ -1592,48 +1690,52 @@ package mp3c_tb_runs_pkg;
       // the group, frozen at its nominal instants in the first two lists
       for (int k = 0; k < 2; k++)
         for (int i = 0; i < slots; i++) begin
+          pattern_edge(angle_of, j0 + k * slots + i, angle, step);
+          wanted = full_speed_instant(angle - alpha - 8 * k);
           word = mp3c_tb_scoreboard::seen_slot(sample[k], 0, first + i, position);
           instant = longint'(word[32:9]);
-          wanted = FULL_SPEED_UNIT * (GROUP_AHEAD - 8 * k + slots * k + i);
-          if (!sample[k].frozen[0][first + i] || instant != sample[k].nominal[0][first + i]
-              || instant < wanted - 2 || instant > wanted + 2)
+          if (!sample[k].frozen[0][first + i] || instant != sample[k].nominal[0][first + i] || !near(instant, wanted))
             fail($sformatf("case %s: list %0d slot %0d is %s, not frozen near %0d", name, k + 1, i,
                            mp3c_tb_scoreboard::describe(word), wanted));
         end
 
-      // every edge of the group and of the third list switches once, the group where frozen
+      // every edge of the group switches once where frozen, and no edge of the third list twice
       for (int i = 0; i < 3 * slots; i++) begin
         found = scoreboard.timer.switches_of(0, x, list[0].segment[0][x], list[0].start[0][x] + i, due);
-        expected_due = due;
         if (i < 2 * slots) begin
           word = mp3c_tb_scoreboard::seen_slot(sample[i / slots], 0, first + i % slots, position);
           expected_due = list[i / slots].instant_zero + longint'(word[32:9]);
+          if (found != 1 || due != expected_due)
+            fail($sformatf("case %s: edge %0d switches %0d times, the last at %0d, not once at %0d", name,
+                           list[0].start[0][x] + i, found, due, expected_due));
+        end else begin
+          waiting = scoreboard.timer.due_of(0, x, list[0].segment[0][x], list[0].start[0][x] + i) >= 0;
+          if (found > 1 || (found == 0 && !waiting))
+              fail($sformatf("case %s: edge %0d of the third list switches %0d times", name, list[0].start[0][x] + i,
+                           found));
         end
-        if (found != 1 || due != expected_due)
-          fail($sformatf("case %s: edge %0d switches %0d times, the last at %0d, not once at %0d", name,
-                         list[0].start[0][x] + i, found, due, expected_due));
       end
 
-      // The third list's slots: at their nominal instants without error, at the midpoint
-      // when pulled together (checked for two slots), and the first at F and the last at
-      // the bound when driven apart, where the last slot steps the other way.
-      step_first = (quarter == 0) ? 1 : -1;
-      step_last = (slots % 2 == 0) ? -step_first : step_first;
+      // The third list's slots: at their nominal instants without error, and where a
+      // first iteration reaches, the last at the bound and the first at F when driven
+      // apart, or two slots at their midpoint when pulled together. A step shift of 3
+      // lets two moving slots settle without swinging back.
       positions = "";
       for (int i = 0; i < slots; i++) begin
         word = mp3c_tb_scoreboard::seen_slot(sample[2], 0, first + i, position);
         instant = longint'(word[32:9]);
         positions = {positions, (i == 0) ? "" : " and ", $sformatf("%0d", instant)};
         wanted = -1;
-        if (size == 0)
-          wanted = FULL_SPEED_UNIT * (spread_start(slots) + 1 + SPREAD * i);
-        else if (size * step_first < 0 && i == 0)
+        if (variant == HOLD)
+          wanted = nominal[i];
+        else if (variant == APART && i == slots - 1 && bound - nominal[i] < FIRST_STEP_REACH)
+          wanted = bound;
+        else if (variant == APART && i == 0 && step_last != step_first && nominal[0] - freeze < FIRST_STEP_REACH)
           wanted = freeze;
-        else if (size * step_first < 0 && i == slots - 1 && step_last != step_first)
-          wanted = FULL_SPEED_UNIT * (spread_start(slots) + 1 + SPREAD * slots);
-        else if (size * step_first > 0 && slots == 2)
-          wanted = FULL_SPEED_UNIT * (spread_start(slots) + 1 + SPREAD / 2);
-        if (word[6:5] == NO_LEVEL || (wanted >= 0 && (instant < wanted - 2 || instant > wanted + 2)))
+        else if (variant == TOGETHER && slots == 2 && step_last != step_first
+                 && nominal[1] - nominal[0] < FIRST_STEP_REACH)
+          wanted = (nominal[0] + nominal[1]) / 2;
+        if (word[6:5] == NO_LEVEL || (wanted >= 0 && !near(instant, wanted)))
           fail($sformatf("case %s: list 3 slot %0d is %s, not near %0d", name, i, mp3c_tb_scoreboard::describe(word),
                          wanted));
       end
