@@ -1463,6 +1463,10 @@ package mp3c_tb_runs_pkg;
     localparam int FIRST_STEP_REACH = 6000;
     localparam int QUARTER_ANGLE = 16384;
 
+    // strobe spacing of the pulled lists, and their error
+    localparam int PULLED_SPACING = 256;
+    localparam int PULLED_ERROR = 12000000;
+
     // Lists that start 2n_x edges after their first edge j0 (o = 2n_x). Only phase x has
     // entries, among them a group of 2n_x edges one unit apart some 17 to 35 units ahead
     // of the phase angle. At a speed of 65,535 a unit is 128 instant units and the angle
@@ -1529,6 +1533,14 @@ package mp3c_tb_runs_pkg;
             end
         end
       end
+      // one entry, lists pulled to F by the solver
+      for (int x = 0; x < 3; x++)
+        for (int quarter = 0; quarter < 2; quarter++)
+          if (mp3c_tb_timer::slot_count(x) == 2) begin
+            two_lists_pulled(x, quarter, pulse_of, pulse_of[pass % 2]);
+            pass++;
+          end
+      write_register(FLUX_SCALE_ADDRESS, 32'd256);
       write_register(SOLVER_ADDRESS, 32'h0804);
       check_counters();
     endtask
@@ -1741,6 +1753,115 @@ package mp3c_tb_runs_pkg;
       end
       $display("case %s: lists start 0, %0d and %0d edges after j0, the group switched once each where frozen, %s %s",
                name, slots, 2 * slots, "list 3 at", positions);
+    endtask
+
+    // Lists at o = 2n_x on a phase with a single entry at angle 2, two slots a phase. Its
+    // edges come in pairs 4 units apart around the half turns, and the two edges of a
+    // pair step the same way, so a large error pulls both to F, the second by halving
+    // its distance to the first. The phase angle stays past the entry's edge in the
+    // first or third quarter, half a turn or more behind the pairs. Strobes 256 cycles
+    // apart (D = 4096) let the timer take each pulled pair whole, the first list's
+    // with c = 2, d = 0 and the second's with c = 2, d = -2, so the third starts 4 edges
+    // on (o = 2n_x) and its bound lies a turn and a half ahead, past the end of the next
+    // turn's first quarter. Its error drives its slots up to that bound.
+    task automatic two_lists_pulled(int x, int quarter, int pulse_of [2], int pulse);
+      int phase_start [3] = '{0, 21845, 43691};
+      int angle_of [$] = '{2};
+      int alpha_error [4];
+      int beta_error [4];
+      int first;
+      int alpha;
+      int next;
+      int position;
+      int size;
+      int step;
+      int found;
+      longint j0;
+      longint angle;
+      longint due;
+      longint instant;
+      longint bound;
+      string name;
+      string pulled;
+      mp3c_tb_sample sample [3];
+      mp3c_tb_timer_list list [3];
+      logic [32:0] word;
+
+      first = mp3c_tb_timer::first_slot(x);
+      alpha = QUARTER_ANGLE - 100 + 2 * QUARTER_ANGLE * quarter;
+      two_lists_row(x, angle_of, 820, pulse_of);
+      write_register(FLUX_SCALE_ADDRESS, 32'd65535);
+      write_register(SOLVER_ADDRESS, 32'h0800);
+      name = $sformatf("S1 two lists pulled, phase %s, angle %0d", mp3c_tb_timer::phase_name(x), alpha);
+
+      j0 = 0;
+      for (int j = 0; j < 4; j++) begin
+        pattern_edge(angle_of, j, angle, step);
+        if (angle <= alpha) j0++;
+      end
+      pattern_edge(angle_of, j0 + 6, angle, step);
+      bound = full_speed_instant(angle - alpha - 64);
+
+      // each list's pair pulled earlier, then the third list's slots driven later
+      next = bus.cycle + 20;
+      for (int i = 0; i < 3; i++) begin
+        pattern_edge(angle_of, j0 + 2 * i, angle, step);
+        size = (i < 2) ? -PULLED_ERROR * step : PULLED_ERROR * step;
+        for (int s = 0; s < 4; s++) begin
+          alpha_error[s] = (x == 0) ? size : 0;
+          beta_error[s] = (x == 0) ? 0 : (x == 1) ? size : -size;
+        end
+        scoreboard.case_name[next] = $sformatf("%s, list %0d", name, i + 1);
+        scoreboard.case_target[next] = -1;
+        plan(next, sample_data(pulse, 31 * 32, 65535, (alpha + phase_start[x] + 32 * i) % 65536, alpha_error,
+                               beta_error));
+        next = next + PULLED_SPACING;
+      end
+      wait_quiet();
+
+      for (int k = 0; k < 3; k++) begin
+        string key;
+        key = $sformatf("%s, list %0d", name, k + 1);
+        if (!scoreboard.case_sample.exists(key)) begin
+          fail({"case ", name, ": a sample of the pass did not complete"});
+          return;
+        end
+        sample[k] = scoreboard.case_sample[key];
+        list[k] = scoreboard.timer.lists[sample[k].number];
+      end
+      scoreboard.timer.advance(16 * longint'(bus.cycle));
+      scoreboard.take_timer_problems();
+
+      for (int k = 0; k < 3; k++) begin
+        longint offset;
+        offset = list[k].start[0][x] - list[k].first_edge[0][x];
+        if (offset != longint'(2 * k) || list[k].carried_over[0][x] != (k > 0) || sample[k].offset[0][x] != offset)
+          fail($sformatf("case %s: list %0d starts %0d edges after j0 (model %0d), not %0d", name, k + 1, offset,
+                         sample[k].offset[0][x], 2 * k));
+        if (sample[k].mismatches > 0) fail($sformatf("case %s: list %0d differs from the model", name, k + 1));
+      end
+
+      // the first two lists: pulled to F and below F + D, each edge switched once there
+      pulled = "";
+      for (int k = 0; k < 2; k++)
+        for (int i = 0; i < 2; i++) begin
+          word = mp3c_tb_scoreboard::seen_slot(sample[k], 0, first + i, position);
+          instant = longint'(word[32:9]);
+          pulled = {pulled, (pulled == "") ? "" : ", ", $sformatf("%0d", instant)};
+          found = scoreboard.timer.switches_of(0, x, list[0].segment[0][x], list[0].start[0][x] + 2 * k + i, due);
+          if (sample[k].frozen[0][first + i] || (i == 0 && instant != 820) || instant >= 820 + 16 * PULLED_SPACING
+              || found != 1 || due != list[k].instant_zero + instant)
+            fail($sformatf("case %s: list %0d slot %0d is %s, switched %0d times, the last at %0d", name, k + 1, i,
+                           mp3c_tb_scoreboard::describe(word), found, due - list[k].instant_zero));
+        end
+
+      // the third list's last slot at the bound
+      word = mp3c_tb_scoreboard::seen_slot(sample[2], 0, first + 1, position);
+      if (!near(longint'(word[32:9]), bound))
+        fail($sformatf("case %s: list 3 slot 1 is %s, not at the bound near %0d", name,
+                       mp3c_tb_scoreboard::describe(word), bound));
+      $display("case %s: lists start 0, 2 and 4 edges after j0, the pairs pulled to %s, %s %0d", name, pulled,
+               "list 3's last slot at the bound", word[32:9]);
     endtask
   endclass
 
