@@ -1762,8 +1762,8 @@ package mp3c_tb_runs_pkg;
     // first or third quarter, half a turn or more behind the pairs. Strobes 256 cycles
     // apart (D = 4096) let the timer take each pulled pair whole, the first list's
     // with c = 2, d = 0 and the second's with c = 2, d = -2, so the third starts 4 edges
-    // on (o = 2n_x) and its bound lies a turn and a half ahead, past the end of the next
-    // turn's first quarter. Its error drives its slots up to that bound.
+    // on (o = 2n_x) and its bound lies 1.75 turns ahead of the angle.
+    // Its error drives its slots up to that bound.
     task automatic two_lists_pulled(int x, int quarter, int pulse_of [2], int pulse);
       int phase_start [3] = '{0, 21845, 43691};
       int angle_of [$] = '{2};
