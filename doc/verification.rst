@@ -45,10 +45,11 @@ Runs
        300 samples every 64 cycles in six segments, each with its own pulse
        number, modulation index, speed, freeze window and step shift, and
        flux errors of 3,000 to 9,000 units that push edges past the next
-       sample, and two sets of dense edges: the end of a phase's turn, and
-       clusters where the timer takes both slots of a list. All of it
-       through the PWM timer (below). Then the corners that the timer cannot
-       follow, compared word by word: F of 0 and below 752, spacings of 30
+       sample, and three sets of dense edges: the end of a phase's turn,
+       clusters where the timer takes both slots of a list, and groups that
+       the timer takes over two lists, so that the third starts 2n_x edges
+       after j0. All of it through the PWM timer (below). Then the corners
+       that the timer cannot follow, compared word by word: F of 0 and below 752, spacings of 30
        to 47 cycles, speeds of 128 to 255, angles that jump between samples
        at shifts of 0 to 2, and a slot that starts at 0 from a negative
        nominal
@@ -120,14 +121,22 @@ capture by half a cycle with the same data and shows only in timing, the
 at-or-after-j0 flag of a bound edge, which differs only for rows that break
 the table rules, register enables whose registers hold the same value in
 the cycles they add, and one control mutant that only some random seeds
-reach. Two lane survivors are a hole: both change the place of an edge that
-only a list starting 2n_x edges after j0 reaches (o = 2n_x), and
-``test=carry`` makes no list with o above n_x. Of the phase lists that carry over in ``test=carry``, 42
-have o = -2, 243 o = -1, 5,481 o = 0, 869 o = 1 and 26 o = 2 (a temporary
-print at fff1e10). The other lane survivors are a large negative step on
-one slot, a neighbour flag of an empty slot before a non-empty one, which
-only rows that break the table rules give, and enables of the same kind as
-at the top.
+reach. Besides the two below, the lane's survivors are a large negative
+step on one slot, a neighbour flag of an empty slot before a non-empty one,
+which only rows that break the table rules give, and enables of the same
+kind as at the top.
+
+Two lane survivors of that bench changed the place of an edge that only a
+list starting 2n_x edges after j0 reaches (o = 2n_x), and ``test=carry``
+then made no list with o above n_x. The run now makes 63 such lists (see
+Lists that start 2n_x edges on, below), and both survivors fail it. One is
+a bit of the place of the third list's first slot, which the row with four
+passed entries shows. The other is a bit of the remainder of the sixth
+edge past the last of the angle's quarter, which only a phase with a single
+entry uses, at the bound of the third list, and only the pulled lists
+reach it. With these cases (bench of bddee2f) the testbench catches 28 of
+30 and 15 of 20 at the lane, and 27 of 30 and 16 of 20 at the top, as
+:doc:`../runs/carry-over` records.
 
 The runs of each reset alone once read rows that they had never written,
 so they relied on the SRAMs starting at zero, and failed from random
@@ -204,6 +213,89 @@ The nominals of the specification's example (-124 after 900, 476 after
 1500) are 1024 apart, and no speed gives such a pair: the angle moves in
 whole units of at least 128 instant units each, so the cases take the
 nearest pairs, -129 after 900 and 500 after 1500.
+
+Lists that start 2n_x edges on
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A list starts 2n_x edges after j0 when the timer has taken two whole lists
+ahead of a phase angle that passed none of their edges. The case builds
+that in two ways, with only the phase under test holding entries, at a
+speed of 65,535, where an angle unit is close to 128 instant units and the
+angle moves 8 units a sample.
+
+In the first, F is wider than the sample period. The row holds a group of
+2n_x edges one unit apart, and F lies just above the nominal instant of
+the group's n_x-th edge, so the timer freezes the first list whole at the
+next sample, and the second list, which starts n_x on (c = n_x, d = 0), is
+frozen whole at the sample after. The third finds c = n_x and d = -n_x and
+starts at o = 2n_x. Here is the first row at six slots (n_x = 2,
+F = 2368), entries at 6000 to 6003 and at 6022, 6030 and 6038, phase a in
+lane 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sample
+     - Phase angle
+     - c, d, o
+     - Slots (edge angle)
+     - Instants sent
+   * - k
+     - 5983
+     - none, o = 0
+     - 6000, 6001
+     - frozen at their nominals 2175 and 2303
+   * - k+1
+     - 5991
+     - 2, 0, 2
+     - 6002, 6003
+     - frozen at 1407 and 1535
+   * - k+2
+     - 5999
+     - 2, -2, 4
+     - 6022, 6030 (bound 6038)
+     - 2943 and 3967 without error, both 3455 when pulled together, 2368
+       (F) and 4991 (the bound) when driven apart
+
+The timer must switch the four edges of the group once each, in order, at
+2175, 2303, 2431 and 2559 on sample k's scale, and the third list's edges
+once each after them. The case checks the start of each list in the
+timer's count and in the model's, the frozen words against the pattern's
+nominal instants, these switchings, and the third list's words against the
+pattern's nominal instants, F, the midpoint or the bound, as the error
+asks. The error is 20,000 flux units on the phase under test, at a step
+shift of 3, so that two slots driven apart settle at F and the bound
+without swinging back. The same construction runs on every phase in the
+first and third quarter, with four entries before the group that the
+angle has passed, so that the third list's first slot takes place 8 of its
+quarter, and with the angle past the last edge of its quarter and the group
+at the start of the next one, with 4 to 6 entries in all, so that the
+third list's slots and bound fall a quarter further on.
+
+In the second, the solver pulls the lists in. The phase has a single entry
+at angle 2, so its edges come in pairs 4 units apart around each half turn,
+and both edges of a pair step the same way. The angle stands 100 units
+before the end of the first or third quarter, past the entry's edge and
+half a turn or more behind the next pair, and moves 32 units between
+strobes. At a step shift of 0, an error of 12 million flux units
+(``FLUX_SCALE`` at 65,535) pulls the first slot of a pair to F (820) and
+the second after it by halving, to 1849 in the first list and 3895 in the
+second. With strobes 256 cycles apart (D = 4096) the timer has taken each
+pair whole by the next sample, so the third list starts 4 edges on, and
+the opposite error drives its slots up to its bound, 1.75 turns ahead at
+14,683,967.
+
+The timer prints how many carried lists start at each offset from j0, and
+the run fails if none starts at 2n_x. At six slots the run gives 63: 5 at
+-2, 160 at -1, 5,211 at 0, 750 at 1, 87 at 2 and 63 at 4, none at 3.
+
+With the angle past the last edge of its quarter, the pass ends with the
+third list. A fourth sample 8 units on still finds j0 at the group, so
+d = -2n_x, which lies outside -n_x to n_x, and the list starts at j0 again
+and sends the group a second time. Run that way, the timer counted 21 such
+lists, switching 42 edges twice. The words matched the model, so this is
+the specification's rule, and it can only happen when the timer holds
+edges further ahead of the angle than a sample period.
 
 What the timer leaves out, because the specification gives no carry-over
 there, is counted and printed at the end of the run: lists on a new pulse

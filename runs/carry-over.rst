@@ -243,3 +243,122 @@ only branch not covered is the spacing counter at its limit of 2^20 - 1.
 Not checked: the gate-level runs, which need netlists of the new RTL, and
 D at its limit of 2^20 - 1, which needs strobes 65,536 cycles apart, past
 the testbench's watchdog.
+
+Lists at o = 2n_x
+-----------------
+
+The carry run now makes lists that start 2n_x edges after j0. In most of
+its passes a freeze window wider than the sample period lets the timer take
+two whole lists ahead of a phase angle that passes none of their edges, so
+the third list finds c = n_x and d = -n_x. The group of 2n_x edges stands
+at the start of the angle's quarter, behind four entries that the angle has
+passed, and at the start of the next quarter with the angle past the last
+edge of its own. In the last passes, on a phase with a single entry, a large
+error pulls each pair of edges below F + D at strobes 256 cycles apart. The
+Verification document gives the construction and the expected instants.
+The carry run now ends near cycle 71,100, so the testbench's watchdog went
+from 60,000 to 80,000 cycles, and the twelve runs took 6.9 s of simulation
+in the sign-off bench. The carry run of bddee2f, from ``make test`` (bench
+16 of 16 runs):
+
+::
+
+    case S1 two lists taken, phase a, 7 entries, angle 5983, error -20000: lists start 0, 2 and 4 edges after j0, the group switched once each where frozen, list 3 at 2368 and 4991
+    case S1 two lists pulled, phase a, angle 16284: lists start 0, 2 and 4 edges after j0, the pairs pulled to 820, 1849, 820, 3895, list 3's last slot at the bound 14683967
+    timer: carried lists by their start less j0: 5 at -2, 160 at -1, 5211 at 0, 750 at 1, 87 at 2, 63 at 4; 63 of them at 2n_x
+    timer: 0 lists without carry-over because d lies outside -n_x to n_x, switching 0 edges twice and dropping 0
+
+Every pass matches the model and the timer on the RTL, so no design defect
+showed. The first version of the case (f297f87) had the group at the start
+of the quarter only. It reached o = 2n_x 18 times and both lane survivors
+stayed. Their lines in the RTL, read after the case was written, showed
+why. Mutant 27 forces bit 2 of the place of the third list's first slot,
+which was 4 in every pass, and the row with four passed entries puts it at
+8. Mutant 0 inverts bit 2 of a remainder that only a phase with a single
+entry uses, for the bound of a list at o = 2n_x whose angle has passed the
+last edge of its quarter. With one entry the two lists ahead lie half a
+turn away, beyond any freeze window, so only the solver's pull reaches it.
+
+The new checks were seen failing. With F = 820 on every row and the
+pulled strobes 64 cycles apart, in a copy of the bench, the first case
+fails with ``list 2 starts 0 edges after j0 (model 0), not 2``, and with
+the case's own checks taken out as well the run fails at its end with
+``no list started 2n_x edges after its first edge`` (offsets then reach 3,
+not 4). The lane's mutated netlist of ``build/so_lane_mut``, run in the
+simulator on the bench of 09628dd, fails with mutant 27 (20 errors, the
+first ``expected instant 2943 ... slot 0, seen instant 3967 ... slot 1`` in
+the row with four passed entries) and with mutant 0 (8 errors, the first in
+the third pulled list, ``expected instant 14681919, seen instant
+14682175``), and passes with no mutant on.
+
+With the angle past the last edge of its quarter, each pass ends with the
+third list. A fourth sample, 8 units on, still finds j0 before the group,
+so d = -2n_x and the list starts at j0 again. In a copy of the bench that
+ran those passes to six samples, the timer counted 21 such lists, 42 edges
+switched twice and 36 dropped, with every word matching the model. This is
+the specification's rule where the timer holds edges further ahead of the
+angle than a sample period, and it is left open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Bench
+     - Run folder
+     - All
+     - Control
+     - Mutants 0 and 27
+   * - lane
+     - fff1e10
+     - Coverage and mutants, above
+     - 26 of 30
+     - 15 of 20
+     - both survive
+   * - lane
+     - f297f87
+     - ``build/so_lane_mut``
+     - 26 of 30
+     - 15 of 20
+     - both survive
+   * - lane
+     - ca29453
+     - ``build/so_lane_mut2``
+     - 27 of 30
+     - 15 of 20
+     - 27 caught
+   * - lane
+     - bddee2f
+     - ``build/so_lane_mut3``
+     - 28 of 30
+     - 15 of 20
+     - both caught
+   * - top
+     - fff1e10
+     - Coverage and mutants, above
+     - 27 of 30
+     - 16 of 20
+     -
+   * - top
+     - ca29453
+     - ``build/so_top_mut``
+     - 27 of 30
+     - 16 of 20
+     -
+   * - top
+     - bddee2f
+     - ``build/so_top_mut2``
+     - 27 of 30
+     - 16 of 20
+     -
+
+At bddee2f the lane's survivors are a large downward move of slot 3 (15),
+the previous-slot flag (16) and five enables of edge selection and the
+solver (92, 93, 94, 96 and 100), as at f297f87 less mutants 0 and 27. The
+top's are the port-0 busy term (2), the reorder capture gate's clock (7),
+the at-or-after-j0 flag of a bound edge (14) and four control mutants (100,
+104, 107 and 109), the same at ca29453 and bddee2f.
+
+Not checked: the case on the routed netlists of both levels, which the
+gate-level runs of the merged tree will give, and slot counts other than
+six. The pulled passes need two slots a phase, and the other rows need
+3n_x + 5 entries at most 16.
