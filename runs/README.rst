@@ -6,7 +6,7 @@ slow corner. Placement runs use ideal clocks, routed runs the flow's figures
 after extraction, and sign-off runs the sign-off command's. Layouts repeat
 exactly at one thread count. T5 to S-T2 were built with ``FLOW_THREADS=6``
 and T7 with 4, at which T6's inputs gave T6's figures again. I1 and its
-trials were built with 8, as CI builds, and the trials I1-a to I1-d with 4.
+trials were built with 8, as CI builds, and the trials I1-a to I1-d with 4. C3 to C5 rerun only the top's route and final stages on I1's database before routing, at 8 threads but C4 at 6. I1-f reruns the top from its tree stage at 6, and I2 was built with 8.
 Records:
 :doc:`synthesis-sizing`, :doc:`placement-timing`, :doc:`routing-first-pass`,
 :doc:`top-closure`, :doc:`signoff-lane`, :doc:`signoff-top`,
@@ -246,3 +246,83 @@ Records:
      - 0
      - 0
      - SIGNOFF PASS, 29 checks
+   * - C3
+     - d447000 with the aim raised each round (not kept), from I1's 6_hold
+     - top
+     - GDS
+     - +0.391
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - spread of clk 0.336 ns
+   * - C4
+     - d447000, from I1's 6_hold, six threads
+     - top
+     - GDS
+     - +0.403
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 458,996 um2
+   * - C5
+     - dc49211, from I1's 6_hold
+     - top
+     - GDS
+     - +0.433
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - spread of clk 0.373 ns
+   * - I1-f
+     - d447000 with the tree stage's setup repair on failing paths only (not kept), six threads
+     - top
+     - GDS
+     - +0.471
+     - 0
+     - +0.035
+     - 0
+     - 0 (1 antenna net)
+     - 474,519 um2; top gap 0.659 ns
+   * - I2
+     - dc49211
+     - lane
+     - GDS
+     - +0.791
+     - 0
+     - +0.149
+     - 0
+     - 0
+     - 486,916 um2, 75.3% (as I1)
+   * - I2
+     - dc49211
+     - top
+     - GDS
+     - +0.433
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 459,003 um2, 73.4%
+   * - L5
+     - d5a310e (layout of I2)
+     - lane
+     - sign-off
+     - +0.961
+     - 0
+     - +0.138
+     - 0
+     - 0
+     - SIGNOFF PASS, 27 checks
+   * - S-T5
+     - d5a310e (layout of I2)
+     - top
+     - sign-off
+     - +0.570
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - SIGNOFF PASS, 30 checks

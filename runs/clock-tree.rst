@@ -193,3 +193,95 @@ builds, which differed only in details of the tree, and sign-off read
 +0.756 ns on C2. The router's own antenna check finds one net on C2, at the
 input ``penalty_shift[2]`` of lane 3, and sign-off's antenna check was not
 run.
+
+Balance on the extracted routes
+-------------------------------
+
+Runs C3 to C5 take I1's database before routing (its ``6_hold.odb``) and
+run only the route and final stages of the new commits, at eight threads
+but C4 at six. Build I2 is the clean build of dc49211 and gives C5's layout
+again, byte for byte.
+
+On I1's routed top, the tree stage's units of ``clk`` had moved apart by
+routing as follows (flow extraction, slow corner, mean of each unit's
+sinks with a lane's own tree from its view):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Units
+     - Balanced at the tree (ns)
+     - Routed (ns)
+     - Added by routing (ns)
+   * - the four lanes
+     - 5.27 to 5.41
+     - 5.62 to 5.74
+     - 0.28 to 0.35
+   * - the other 47 regions and gates, SRAM columns and strip
+     - 5.27 to 5.42
+     - 5.69 to 5.96
+     - 0.40 to 0.61
+   * - ``u_interp`` broadcast and row gates, trees of the tree builder
+     - 5.36 and 5.40
+     - 5.99 and 6.09
+     - 0.63 and 0.69
+
+The route stage therefore balances the units again after the first
+detailed route. Each round extracts the slow corner, finds every unit's
+mean, and delays each unit that is early against the latest one by
+``clkbuf_2`` cells at its input, then routes the changed nets and repairs
+antennas. ``ctl_clk`` is aimed at the mean of ``clk`` after that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Rule
+     - Units after (ns)
+     - Registers of clk, flow (ns)
+     - Flat spread at ss (ns)
+     - Setup, hold at ff (ns)
+   * - I1
+     - none
+     - 5.62 to 6.09
+     - 5.564 to 6.199
+     - 0.605
+     - +0.433, +0.121
+   * - C3
+     - aim raised to each round's latest unit, two rounds
+     - not extracted after round 2
+     - 6.040 to 6.365
+     - 0.336
+     - +0.391, +0.070
+   * - C4
+     - aim fixed at the first round's latest, three rounds
+     - 5.995 to 6.194
+     - 5.899 to 6.292
+     - not run
+     - +0.403, +0.073
+   * - C5, I2
+     - as C4, a routed cell taken at 0.175 ns, and the unit's own cell a
+       size down where that comes closer
+     - 6.014 to 6.201
+     - 5.899 to 6.292
+     - 0.373
+     - +0.433, +0.066
+
+C3's rule chased its own overshoot: a unit 0.101 ns early got one cell and
+came out 0.102 ns late, which raised the aim of the next round. Its lower
+figure is partly luck of where the quantized units fell, and the rule was
+not kept. In C4, the routed ``clkbuf_2`` added 0.16 to 0.21 ns (0.175 on
+average) where the tree stage's estimate gives it 0.2 ns, so C5 takes the
+measured value, and it sized five clock gates of ``u_tables`` and
+``u_interp`` one size down in its first round.
+
+What remains is the size of a delay cell and the spread inside the units.
+A unit can only be delayed in steps of about 0.175 ns, so the units end
+within about that step of one another (6.014 to 6.201 ns). The large strip
+regions (94 to 260 sinks) and the broadcast gate span 0.18 to 0.23 ns among
+their own registers after routing, and the lanes' registers span 0.278 ns
+across the four lanes, of which 0.193 ns is the lane's own tree
+(2.829 to 3.022 ns in its final report). The flat spread is therefore
+0.373 ns at ss against the 0.300 ns bound, and 0.19 ns at ff. The
+balance cost nothing in setup on I2, and took hold at the fast corner from
++0.121 to +0.066 ns.

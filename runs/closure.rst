@@ -221,6 +221,144 @@ final netlist gives the strobe's enable nets 0.348, 0.359 and 0.315 pF where
 extraction finds 0.287, 0.301 and 0.277 pF, 15 to 21% less, so the path
 reads 0.512 ns in the estimate and 0.794 ns extracted. The per-layer table
 fits the whole design and does not catch these long nets. The observer
-registers also lose up to 2.009 ns from placement to the tree, because the
-tree stage puts hold delay on ``obs_data`` once the clock has its 5.5 ns of
-insertion. Both stay open with their figures.
+registers also lose up to 2.009 ns from placement to the tree. Both stay
+open with their figures, and build I2 below traces the loss to the tree
+stage's setup repair.
+
+Build I2
+--------
+
+Build I2 adds the balance of the clock tree on the extracted routes
+(:doc:`clock-tree`, runs C3 to C5) and the bench's lists at o = 2n_x
+(:doc:`carry-over`). It was built at commit dc49211 from an empty build
+folder with ``make gds views FLOW_THREADS=8`` in 12 min 10 s, on a machine
+that was running other work, and gives C5's top and I1's lane again, byte
+for byte. The lane was signed off as run L5 and the top as run S-T5 at
+commit d5a310e, whose layout inputs are those of dc49211 and whose bench
+holds the new lists.
+The top's picture in ``runs/layout.png`` is I2's, as ``make gds`` draws it.
+
+::
+
+    SIGNOFF PASS mp3c_lane: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+
+L5 gives the figures of L4 (setup +0.961 ns, hold +0.138 ns, 476,064 um2 of
+cells, 12.64 mW), since the lane's layout did not change. The bench now
+catches 28 of 30 mutants (15 of 20 control), against 26 of 30 in L4, and
+the gate-level carry run passes on the lane's synthesized and routed
+netlists inside the top's bench (items ``synth/test=carry,seed=3`` and
+``final/test=carry,seed=3``). Coverage stays at 100% of lines and 99.32% of
+branches.
+
+::
+
+    SIGNOFF PASS karun_mp3c: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top, S-T4 (I1)
+     - Top, S-T5 (I2)
+   * - Setup slack at ss (ns)
+     - +0.514, ``obs_valid`` to ``shadow_freeze[10]``
+     - +0.570, ``u_interp.next_angles[112]`` to ``angle_change[7][15]``
+   * - ``obs_valid`` to ``shadow_freeze[10]`` at ss (ns)
+     - +0.514 (flow +0.818)
+     - +0.579 (flow +0.776)
+   * - Hold slack at ff (ns)
+     - +0.125
+     - +0.084
+   * - Port skew of ``clk`` at ss (ns)
+     - 0.309
+     - 0.250
+   * - Cell area of the top (um2)
+     - 414,614
+     - 415,194
+   * - Power in the workload (mW)
+     - 193.75
+     - 194.09
+   * - Static IR drop, ``vccd1`` (%)
+     - 0.366
+     - 0.366
+   * - Mutants caught, all and control
+     - 27 of 30, 15 of 20
+     - 27 of 30, 16 of 20
+
+The gate-level carry run, which fails unless a list starts 2n_x edges after
+its first unswitched edge, passes on the top's synthesized and routed
+netlists with the lanes' netlists inside (``gatesim``, 24 of 24 items), so
+the pending row of that gap is gone. The balance took the port skew of
+``clk`` from 0.309 to 0.250 ns and cost 0.04 ns of hold at ff. The flow and
+sign-off now differ by 0.197 ns on the observer path, against 0.304 ns in
+I1.
+
+The project's checks on I2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift, lane and top
+     - pass, 1 and 8 chains
+   * - unknowns after reset
+     - pass, 899 cycles
+   * - flat timing, both modes and corners
+     - pass, setup +0.433 ns, hold +0.066 ns (functional and shift, ff)
+   * - floorplan, lane and top
+     - miss, 70.8% and 63.5% placed against 62%, as I1
+   * - flat utilization after routing
+     - miss, 65.34% against 62%
+   * - clock spread of ``clk`` across levels
+     - miss at ss, 0.373 ns against 0.300 ns (0.193 ns at ff)
+   * - global route against extraction, lane
+     - pass, worst 0.191 ns
+   * - global route against extraction, top
+     - miss, worst 0.492 ns, 86 over
+   * - stage losses, lane
+     - pass
+   * - stage losses, top
+     - miss, placement to tree up to 2.009 ns on 14 endpoints against 1.35
+
+Of the top's 86 endpoints over the correlation bound, 63 are observer shadow
+registers, as in I1. The other 23 are registers of ``u_interp`` on which
+extraction reads less slack than the global routes. The global-route table
+is written before the routed balance, which then delays 52 of the 53 units
+of ``clk`` by up to 0.42 ns, so on those endpoints the gap holds the clock's
+change as well as the estimate's. Taking the table after the balance in the
+same session is no cure: a session that has read extracted parasitics
+keeps part of them after a new global-route estimate (on
+``shadow_freeze[12]``, 0.297 ns before extraction and 0.419 ns after, with
+the three enable nets back at their estimated 0.366, 0.366 and 0.322 pF),
+so the flow keeps the table where it was. Balancing the units on the global
+routes instead, before their repair, was judged on I1: the global-route
+estimate of each unit's latency differs from extraction by -0.113 ns on
+average with a standard deviation of 0.062 ns (-0.260 to +0.003 ns over 53
+units), which leaves the units further apart than the routed balance does.
+
+The estimate's error on the observer nets grows with length. On the top's
+data nets of the worst paths (fit-rc on C5), the per-layer table reads
+nets under 20 fF at 0.96 times their extracted capacitance (median of
+1,359), nets of 20 to 60 fF at 1.02, 60 to 150 fF at 1.05, and the
+strobe's three enable nets of 1.85 mm, 96 to 99% on met3, at 1.14 to 1.26.
+A share fitted to the top's nets alone gives met3 0.707 of the rules'
+value, against 0.754 in the table before its 1.05 scale, which would remove
+about a third of the excess on those nets. No single share per layer fits
+both the short nets and these wires, so the row stays open.
+
+The loss from placement to the tree on the observer sample registers is
+not hold delay. On ``sample[63]`` the path from ``obs_valid`` through the
+load-enable tree took 1.94 ns at placement (six cells) and 3.89 ns after
+the tree stage (eleven), while the tree itself changed its slack by only
+0.04 ns (2.208 to 2.165 ns). The tree stage's setup repair, which sizes
+every cell for slack and area together (15,508 cells resized, 2,988
+buffers taken out and 1,905 put in, 209 cones rebuilt), rebuilt the
+enable tree for the shadow registers, at -0.39 ns after the tree, and
+left the sample registers' branch eight cells deep. Trial I1-f limited that
+repair to the cells of failing paths. The loss then stayed within 0.558 ns
+on every endpoint, but the top grew by 15,523 um2 of cells, one antenna
+violation was left, and 189 endpoints went over the correlation bound
+(worst 0.659 ns), so it was not kept. The 14 endpoints end at +0.75 to
++1.35 ns extracted.
+
