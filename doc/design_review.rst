@@ -243,17 +243,22 @@ that shows the result (``runs/closure.rst``).
      - medium
      - A planned trunk, hub and balanced branches, with placement timed at
        the planned insertion and derate. Sign-off's port skew is 0.309 ns.
-       The flat spread is 0.605 ns against 0.300 ns and stays open.
-     - run C2 (``runs/clock-tree.rst``), build I1, ``make check-clock-skew``
+       The route stage balances the tree's units again on the extracted
+       routes, which took the flat spread from 0.605 to 0.373 ns. It stays
+       open against 0.300 ns, held by the 0.175 ns step of a delay cell and
+       the spread inside the large regions and the lanes.
+     - runs C2 to C5 (``runs/clock-tree.rst``), builds I1 and I2,
+       ``make check-clock-skew``
    * - K3
      - Global-route slack was 0.720 ns (lane) and 1.909 ns (top) from
        extracted slack, with stage losses far over the margins.
      - high
      - RC table fitted to extraction, channels sized from their demand,
        one-corner global-route timing, margins from measured losses. The
-       lane holds (0.191 ns). The top misses at 0.534 ns on the observer
-       registers, which stays open.
-     - builds C7 and I1, ``make check-correlation``
+       lane holds (0.191 ns). The top misses at 0.492 ns on the observer
+       registers, whose long enable nets the per-layer table reads 14 to 26%
+       heavy, and it stays open.
+     - builds C7, I1 and I2, ``make check-correlation``
    * - K4
      - Three met4 nets at SRAM pins broke the antenna ratio at sign-off
        (up to 1,538 against 400).
@@ -283,3 +288,36 @@ that shows the result (``runs/closure.rst``).
      - The figure adds the SRAM Liberty's internal power, the limits' 4 mW
        for each SRAM on top of it, and the lanes' own power.
      - ``runs/power.rst``
+   * - K8
+     - No bench run made a list that starts 2n_x edges after the first
+       unswitched edge, and lane mutants 0 and 27, which change only such
+       lists, survived.
+     - medium
+     - The carry run builds those lists, from groups of edges that a wide
+       freeze window lets the timer take over two samples and from pairs
+       that the solver pulls below F + D, and fails unless one is reached.
+       Both mutants fail it (lane 28 of 30).
+     - bench run ``carry``, ``runs/carry-over.rst``
+   * - K9
+     - With the freeze window above the sample period and the angle past
+       the last edge of its quarter, a fourth sample finds d = -2n_x and
+       starts the list at j0 again. In a copy of the bench run to six
+       samples, 21 lists restarted, 42 edges were switched twice and 36
+       dropped, with every word matching the model.
+     - medium
+     - None yet. The specification's rule allows it, and the bench's passes
+       end at the third list. It stays open.
+     - ``runs/carry-over.rst``
+   * - K10
+     - The observer sample registers lose up to 2.009 ns from placement to
+       the tree, over the 1.35 ns margin. The tree stage's setup repair
+       rebuilds the strobe's load-enable tree for the shadow registers and
+       leaves the sample registers' branch eight cells deep (1.94 to
+       3.89 ns).
+     - low
+     - Limiting that repair to failing paths (trial I1-f) kept the loss
+       within 0.56 ns but added 15,523 um2 of cells, an antenna violation
+       and 189 endpoints over the correlation bound, so it was not kept.
+       ``sample[63]``, with the largest loss, ends at +0.839 ns extracted, all 14 above +0.75 ns, and the miss stays
+       open.
+     - build I2, ``make check-correlation``, ``runs/closure.rst``

@@ -24,36 +24,38 @@ floorplan in [doc/floorplan.rst](doc/floorplan.rst), the constraints in
 ## Status
 
 **Signed off at both levels, with project checks open.** The lane
-(`mp3c_lane`, run L4) and the top (`karun_mp3c`, run S-T4) each give SIGNOFF
-PASS on build I1, made from an empty build folder at commit ac7fe90 and
-signed off at b6da686. The RTL holds the carry-over of sent edges (review
-row S1), which grew each lane by 18% after the outline was frozen at
-3,797.76 by 2,380.00 um. The project's own checks that still miss are listed
-in `signoff/pending` with their figures: placed and routed utilization over
-the settings' 62% (63.5% and 65.34% at the top, 70.8% placed in the lane),
-the spread of `clk` across the levels (0.605 ns against 0.300 ns at ss), the
-top's global-route against extracted slack on the observer registers
-(0.534 ns against 290 ps) and its loss from placement to the tree there, and
-a 0.30 ns difference between the flow's and sign-off's slack on `obs_valid`.
-Because of these, no release has been made. The closure is recorded in
-[runs/closure.rst](runs/closure.rst).
+(`mp3c_lane`, run L5) and the top (`karun_mp3c`, run S-T5) each give SIGNOFF
+PASS on build I2, made from an empty build folder at commit dc49211 and
+signed off at d5a310e, whose layout inputs are the same. The RTL holds the
+carry-over of sent edges (review row S1), which grew each lane by 18% after
+the outline was frozen at 3,797.76 by 2,380.00 um. The project's own checks
+that still miss are listed in `signoff/pending` with their figures: placed
+and routed utilization over the settings' 62% (63.5% and 65.34% at the top,
+70.8% placed in the lane), the spread of `clk` across the levels (0.373 ns
+against 0.300 ns at ss, after the routed re-balance of the tree), the top's
+global-route against extracted slack on the observer registers (0.492 ns
+against 290 ps) and its loss from placement to the tree there, a 0.20 ns
+difference between the flow's and sign-off's slack on `obs_valid`, and a
+carry-over case that a freeze window wider than the sample period opens
+(review row K9). Because of these, no release has been made. The closure is
+recorded in [runs/closure.rst](runs/closure.rst).
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | b6da686, L4 |
-| Core clock, lane | 9.766 ns at ss | setup +0.961 ns, hold +0.138 ns | b6da686, L4 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | b6da686, S-T4 |
-| Core clock, top | 9.766 ns at ss | setup +0.514 ns, hold +0.125 ns | b6da686, S-T4 |
-| Sample period | 64 cycles | 64 | b6da686, S-T4 (bench) |
-| Latency, strobe to first edge | 50 cycles | 42 | b6da686, S-T4 (bench) |
-| Die area | 9,038,670 um2 | 9,038,670 um2 | b6da686, S-T4 |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | d5a310e, L5 |
+| Core clock, lane | 9.766 ns at ss | setup +0.961 ns, hold +0.138 ns | d5a310e, L5 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | d5a310e, S-T5 |
+| Core clock, top | 9.766 ns at ss | setup +0.570 ns, hold +0.084 ns | d5a310e, S-T5 |
+| Sample period | 64 cycles | 64 | d5a310e, S-T5 (bench) |
+| Latency, strobe to first edge | 50 cycles | 42 | d5a310e, S-T5 (bench) |
+| Die area | 9,038,670 um2 | 9,038,670 um2 | d5a310e, S-T5 |
 | Cells, all levels | about 90,000 | 219,928 synthesized (4 x 48,975 + 24,028) | b6da686, L4 and S-T4 |
-| Starting utilization | 55% | 55.0% at the floorplan, before the carry-over; 63.5% placed now | 24760db, P3; ac7fe90, I1 |
-| Static IR drop | 2% top, 1% lane | top 0.366%, lane 0.011% | b6da686, S-T4 and L4 |
-| Power, workload | | 193.75 mW (SRAMs and lanes 166.65 mW, estimated) | b6da686, S-T4 |
-| GR against extracted slack | 290 ps on 200 endpoints | lane 0.191 ns; top 0.534 ns, 84 over (open) | ac7fe90, I1 |
-| Clock spread of clk, all levels | 0.300 ns | 0.605 ns at ss (open) | ac7fe90, I1 |
-| Mutants caught | 85% all, 70% control | lane 26 of 30, 15 of 20; top 27 of 30, 15 of 20 | b6da686, L4 and S-T4 |
+| Starting utilization | 55% | 55.0% at the floorplan, before the carry-over; 63.5% placed now | 24760db, P3; dc49211, I2 |
+| Static IR drop | 2% top, 1% lane | top 0.366%, lane 0.011% | d5a310e, S-T5 and L5 |
+| Power, workload | | 194.09 mW (SRAMs and lanes 166.65 mW, estimated) | d5a310e, S-T5 |
+| GR against extracted slack | 290 ps on 200 endpoints | lane 0.191 ns; top 0.492 ns, 86 over (open) | dc49211, I2 |
+| Clock spread of clk, all levels | 0.300 ns | 0.373 ns at ss (open) | dc49211, I2 |
+| Mutants caught | 85% all, 70% control | lane 28 of 30, 15 of 20; top 27 of 30, 16 of 20 | d5a310e, L5 and S-T5 |
 
 ## Hand-off
 
@@ -80,7 +82,7 @@ The test command, which CI runs, is
     make test
 
 It runs the sign-off command's lock, design and bench checks at both levels.
-`make gds` builds both levels from synthesis to GDS in about six minutes at
+`make gds` builds both levels from synthesis to GDS in six to twelve minutes at
 `FLOW_THREADS=8`,
 `make ci` runs what CI runs, `make checks` runs the project's own checks
 (scan shift, unknowns after reset, flat timing, flat utilization, clock
