@@ -61,6 +61,7 @@ package mp3c_tb_runs_pkg;
         "registers": registers();
         "random": random_traffic();
         "carry": carry();
+        "wide_freeze": wide_freeze();
         default: fail({"unknown test ", name});
       endcase
       wait_quiet();
@@ -1060,6 +1061,52 @@ package mp3c_tb_runs_pkg;
       carry_corners(16);
     endtask
 
+    // The carry run's passes with the angle past the last edge of its quarter, taken on to
+    // six samples. With the rows' freeze windows above the sample period the fourth sample
+    // finds d = -2n_x and starts the list at j0 again, which switches edges of the group a
+    // second time and drops others. The control part runs the same passes at F = 820.
+    // +wide_freeze=control or =wide runs one part alone.
+    task automatic wide_freeze();
+      int pulse_of [2] = '{0, 11};
+      int pass;
+      string part;
+      part = "both";
+      void'($value$plusargs("wide_freeze=%s", part));
+      if (part != "both" && part != "control" && part != "wide") begin
+        fail({"unknown part of the wide freeze run ", part});
+        return;
+      end
+      write_register(RESIDUAL_LIMIT_ADDRESS, 32'hFF_FFFF);
+      write_register(CTRL_ADDRESS, 32'd1);
+      pass = 0;
+      if (part != "wide") wide_freeze_part("control", 820, pulse_of, pass);
+      if (part != "control") wide_freeze_part("wide", -1, pulse_of, pass);
+    endtask
+
+    task automatic wide_freeze_part(string part, int freeze, int pulse_of [2], inout int pass);
+      mp3c_tb_timer timer;
+      timer = new();
+      scoreboard.timer = timer;
+      write_register(FLUX_SCALE_ADDRESS, 32'd256);
+      write_register(SOLVER_ADDRESS, 32'h0803);
+      for (int x = 0; x < 3; x++) past_quarter_passes(x, pulse_of, pass, 6, freeze);
+      write_register(SOLVER_ADDRESS, 32'h0804);
+      check_counters();
+      scoreboard.finish_timer();
+      scoreboard.timer = null;
+
+      // The run ends with $error as well, so that the simulator's exit tells of it.
+      $display("wide freeze, %s part: %0d lists without carry-over because d lies outside -n_x to n_x, %s", part,
+               timer.lists_wrapped, $sformatf("%0d edges switched twice, %0d dropped", timer.twice_at_wraps,
+                                              timer.lost_at_wraps));
+      if (timer.twice_at_wraps > 0 || timer.lost_at_wraps > 0) begin
+        fail($sformatf("wide freeze, %s part: %0d edges switched twice and %0d dropped", part, timer.twice_at_wraps,
+                       timer.lost_at_wraps));
+        $error("wide freeze, %s part: %0d edges switched twice and %0d dropped", part, timer.twice_at_wraps,
+               timer.lost_at_wraps);
+      end
+    endtask
+
     // The cases of the specification's example, at the normal spacing and F = 820, in
     // lane 0 on phase a alone. Each pair has a row and pulse number of its own, with
     // a rising edge at angle 4000 and a falling one 60 or 30 units after it, and no
@@ -1513,25 +1560,7 @@ package mp3c_tb_runs_pkg;
             end
         end
 
-        // the angle past the last edge of its quarter, the group in the next one
-        for (int leading = 0; leading <= 2; leading++) begin
-          angle_of.delete();
-          if (leading == 2) angle_of.push_back(10);
-          if (leading >= 1) angle_of.push_back(QUARTER_ANGLE - 60);
-          for (int k = 2 * slots - 1; k >= 0; k--) angle_of.push_back(QUARTER_ANGLE - 17 - k);
-          if (angle_of.size() > ENTRIES) begin
-            fail($sformatf("two lists taken: phase %0d needs %0d entries", x, angle_of.size()));
-            continue;
-          end
-          two_lists_row(x, angle_of, 128 * (33 + slots) + 64, pulse_of);
-          for (int quarter = 0; quarter < 2; quarter++)
-            for (int variant = HOLD; variant <= APART; variant += APART) begin
-              if (variant == HOLD && (x > 0 || quarter > 0)) continue;
-              two_lists_taken(x, angle_of, QUARTER_ANGLE - 17 + 2 * QUARTER_ANGLE * quarter, variant,
-                              pulse_of[pass % 2], 3);
-              pass++;
-            end
-        end
+        past_quarter_passes(x, pulse_of, pass, 3, -1);
       end
       // one entry, lists pulled to F by the solver
       for (int x = 0; x < 3; x++)
@@ -1543,6 +1572,35 @@ package mp3c_tb_runs_pkg;
       write_register(FLUX_SCALE_ADDRESS, 32'd256);
       write_register(SOLVER_ADDRESS, 32'h0804);
       check_counters();
+    endtask
+
+    // Phase x with the angle past the last edge of its quarter and the group at the start
+    // of the next one, behind 0 to 2 entries. A freeze window of -1 keeps the rows' own,
+    // and any other value replaces it and leaves the passes unchecked but for the timer
+    // and the words.
+    task automatic past_quarter_passes(int x, int pulse_of [2], inout int pass, input int samples, int freeze);
+      int angle_of [$];
+      int slots;
+      slots = mp3c_tb_timer::slot_count(x);
+      for (int leading = 0; leading <= 2; leading++) begin
+        angle_of.delete();
+        if (leading == 2) angle_of.push_back(10);
+        if (leading >= 1) angle_of.push_back(QUARTER_ANGLE - 60);
+        for (int k = 2 * slots - 1; k >= 0; k--) angle_of.push_back(QUARTER_ANGLE - 17 - k);
+        if (angle_of.size() > ENTRIES) begin
+          fail($sformatf("two lists taken: phase %0d needs %0d entries", x, angle_of.size()));
+          continue;
+        end
+        two_lists_row(x, angle_of, 128 * (33 + slots) + 64, pulse_of);
+        if (freeze >= 0) write_register(FREEZE_ADDRESS, 32'(freeze));
+        for (int quarter = 0; quarter < 2; quarter++)
+          for (int variant = HOLD; variant <= APART; variant += APART) begin
+            if (variant == HOLD && (x > 0 || quarter > 0)) continue;
+            two_lists_taken(x, angle_of, QUARTER_ANGLE - 17 + 2 * QUARTER_ANGLE * quarter, variant,
+                            pulse_of[pass % 2], samples, freeze < 0);
+            pass++;
+          end
+      end
     endtask
 
     // phase x's entries, steps alternating from +1, at both pulse numbers, and F
@@ -1600,8 +1658,10 @@ package mp3c_tb_runs_pkg;
     // One pass of the case above, lane 0 phase x from phase angle alpha: samples 64 cycles
     // apart, the angle 8 units further on each time. The checks follow the first three
     // lists. Where the third list's edges lie a quarter away, the pass ends with it,
-    // because a fourth sample would find d = -2n_x and start again at j0.
-    task automatic two_lists_taken(int x, int angle_of [$], int alpha, int variant, int pulse, int samples);
+    // because a fourth sample would find d = -2n_x and start again at j0. Without checks
+    // only the timer and the words follow the pass.
+    task automatic two_lists_taken(int x, int angle_of [$], int alpha, int variant, int pulse, int samples,
+                                   bit checked = 1'b1);
       int phase_start [3] = '{0, 21845, 43691};
       int alpha_error [4];
       int beta_error [4];
@@ -1678,6 +1738,7 @@ package mp3c_tb_runs_pkg;
         sample[k] = scoreboard.case_sample[key];
         list[k] = scoreboard.timer.lists[sample[k].number];
       end
+      if (!checked) return;
 
       // the group's edges and the third list's come due before the checks, where they lie near
       last_due = -1;
@@ -1711,7 +1772,9 @@ package mp3c_tb_runs_pkg;
                            mp3c_tb_scoreboard::describe(word), wanted));
         end
 
-      // every edge of the group switches once where frozen, and no edge of the third list twice
+      // Every edge of the group switches once where frozen, and no edge of the third list
+      // twice. A fourth list that starts at j0 again drops the third list's waiting edges,
+      // and the timer counts those instead.
       for (int i = 0; i < 3 * slots; i++) begin
         found = scoreboard.timer.switches_of(0, x, list[0].segment[0][x], list[0].start[0][x] + i, due);
         if (i < 2 * slots) begin
@@ -1722,7 +1785,7 @@ package mp3c_tb_runs_pkg;
                            list[0].start[0][x] + i, found, due, expected_due));
         end else begin
           waiting = scoreboard.timer.due_of(0, x, list[0].segment[0][x], list[0].start[0][x] + i) >= 0;
-          if (found > 1 || (found == 0 && !waiting))
+          if (found > 1 || (found == 0 && !waiting && scoreboard.timer.segment[0][x] == list[2].segment[0][x]))
               fail($sformatf("case %s: edge %0d of the third list switches %0d times", name, list[0].start[0][x] + i,
                            found));
         end
