@@ -28,9 +28,10 @@ define equivalence
 	grep -h 'Verdict' $(BUILD)/$(1)/logs/equiv.log
 endef
 
-# four-state simulation of a testbench: $(call simulate,BENCH,SOURCES,LIBRARY_FILES,DEFINES,LOG)
+# four-state simulation of a testbench:
+# $(call simulate,BENCH,SOURCES,LIBRARY_FILES,DEFINES,LOG[,PLUSARGS])
 # Library files give only the modules that the sources use.
 define simulate
-	$(SIM) sim --timescale 1ns/1ps $(addprefix -D,$(4)) $(addprefix -v ,$(3)) $(2) --top $(1) --seed 1 \
+	$(SIM) sim --timescale 1ns/1ps $(addprefix -D,$(4)) $(addprefix -v ,$(3)) $(2) $(6) --top $(1) --seed 1 \
 	> $(5) 2>&1 || { tail -n 30 $(5); exit 1; }
 endef
