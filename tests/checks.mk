@@ -42,6 +42,20 @@ check-unknowns:
 	@grep '^unknowns:' $(CHECK_LOGS)/unknowns.log
 	@grep -qx 'UNKNOWNS PASS' $(CHECK_LOGS)/unknowns.log
 
+# The bench's wide-freeze run is a listed miss (signoff/pending), so it stays out of
+# the bench list of sign-off and out of test, checks and ci. WIDE_FREEZE=control or
+# WIDE_FREEZE=wide runs one of its parts alone.
+WIDE_FREEZE ?= both
+BENCH_TOP = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' designs/$(TOP).json)
+BENCH_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' designs/$(TOP).json)
+
+.PHONY: check-wide-freeze
+check-wide-freeze:
+	@mkdir -p $(CHECK_LOGS)
+	$(call simulate,$(BENCH_TOP),$(RTL_$(TOP)) $(SRAM_MODEL) $(BENCH_FILES),$(CELL_MODELS),FUNCTIONAL UNIT_DELAY=,$(CHECK_LOGS)/wide_freeze.log,+test=wide_freeze +wide_freeze=$(WIDE_FREEZE) +ctl_phase=0)
+	@grep '^wide freeze' $(CHECK_LOGS)/wide_freeze.log
+	@grep -qx 'BENCH PASS' $(CHECK_LOGS)/wide_freeze.log
+
 # flat timing, one session a mode and corner
 check-flat-runs: check-export
 	@for mode in func shift; do for corner in slow fast; do \
