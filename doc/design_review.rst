@@ -301,13 +301,15 @@ that shows the result (``runs/closure.rst``).
    * - K9
      - With the freeze window above the sample period and the angle past
        the last edge of its quarter, a fourth sample finds d = -2n_x and
-       starts the list at j0 again. In a copy of the bench run to six
-       samples, 21 lists restarted, 42 edges were switched twice and 36
-       dropped, with every word matching the model.
+       starts the list at j0 again. The bench run ``wide_freeze``, which
+       takes those passes to six samples, counts 21 lists restarted, 42
+       edges switched twice and 36 dropped, with every word matching the
+       model.
      - medium
-     - None yet. The specification's rule allows it, and the bench's passes
-       end at the third list. It stays open.
-     - ``runs/carry-over.rst``
+     - None yet. The specification's rule allows it. The run fails on the
+       RTL and stays out of ``make test``, and its control part at F = 820
+       passes. It stays open.
+     - ``make check-wide-freeze``, ``runs/carry-over.rst``
    * - K10
      - The observer sample registers lose up to 2.009 ns from placement to
        the tree, over the 1.35 ns margin. The tree stage's setup repair

@@ -82,9 +82,16 @@ Runs
    * - ``test=random``, three seeds
      - samples at random spacings mixed with table and register traffic,
        held responses, and one reset of either domain
+   * - ``test=wide_freeze``, outside the run list
+     - K9: the carry run's passes with the angle past the last edge of its
+       quarter, taken on to six samples, failing on any edge that a list
+       without carry-over switches twice or drops; a control part of the
+       same passes at F = 820
 
 The sign-off command takes twelve runs at most, so ``+test`` may name
 several runs separated by commas, which follow one start-up in that order.
+The design fails ``test=wide_freeze``, a listed miss, so it is left out of
+the run list and ``make check-wide-freeze`` runs it alone.
 
 Assertions in the RTL cover two review findings directly. ``mp3c_solver``
 asserts after every iteration that each phase's positions are in order (R1)
@@ -292,10 +299,12 @@ the run fails if none starts at 2n_x. At six slots the run gives 63: 5 at
 With the angle past the last edge of its quarter, the pass ends with the
 third list. A fourth sample 8 units on still finds j0 at the group, so
 d = -2n_x, which lies outside -n_x to n_x, and the list starts at j0 again
-and sends the group a second time. Run that way, the timer counted 21 such
-lists, switching 42 edges twice. The words matched the model, so this is
+and sends the group a second time. ``test=wide_freeze`` runs those passes
+to six samples: the timer counts 21 such lists, switching 42 edges twice
+and dropping 36, and the run fails. The words match the model, so this is
 the specification's rule, and it can only happen when the timer holds
-edges further ahead of the angle than a sample period.
+edges further ahead of the angle than a sample period. The run's control
+part, the same passes at F = 820, counts none.
 
 What the timer leaves out, because the specification gives no carry-over
 there, is counted and printed at the end of the run: lists on a new pulse

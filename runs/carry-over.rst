@@ -293,11 +293,64 @@ the third pulled list, ``expected instant 14681919, seen instant
 
 With the angle past the last edge of its quarter, each pass ends with the
 third list. A fourth sample, 8 units on, still finds j0 before the group,
-so d = -2n_x and the list starts at j0 again. In a copy of the bench that
-ran those passes to six samples, the timer counted 21 such lists, 42 edges
-switched twice and 36 dropped, with every word matching the model. This is
-the specification's rule where the timer holds edges further ahead of the
-angle than a sample period, and it is left open.
+so d = -2n_x and the list starts at j0 again. This is the specification's
+rule where the timer holds edges further ahead of the angle than a sample
+period, and it is left open.
+
+We keep that restart as a bench run of its own, ``test=wide_freeze``, run
+by ``make check-wide-freeze`` in the simulator in about 4 s. It takes the
+21 passes of the carry run with the angle past its quarter's last edge,
+with their rows, angles and errors, on to six samples, and fails with
+``$error`` if the timer sees a list without carry-over switch an edge twice
+or drop one. A control part runs the same passes with F = 820, below the
+sample period of 1,024 units, so that the group is never frozen. Only the
+words, the timer's own checks and its counts judge the control, because the
+lists at o = 2n_x need the wide window. ``WIDE_FREEZE=control`` or
+``WIDE_FREEZE=wide`` runs one part alone. The run is in no bench list of
+sign-off, and no target of ``make test``, ``make checks`` or ``make ci``
+depends on it, because the design fails it (row ``carryover_wide_freeze`` of
+``signoff/pending``). On the RTL with the bench of a834a23:
+
+::
+
+    wide freeze, control part: 0 lists without carry-over because d lies outside -n_x to n_x, 0 edges switched twice, 0 dropped
+    timer: carried lists by their start less j0: 336 at 0, 42 at 2, 21 at 4; 21 of them at 2n_x
+    timer: 21 lists without carry-over because d lies outside -n_x to n_x, switching 42 edges twice and dropping 36
+    wide freeze, wide part: 21 lists without carry-over because d lies outside -n_x to n_x, 42 edges switched twice, 36 dropped
+    ERROR: tb/mp3c_tb_runs.sv:1105: wide freeze, wide part: 42 edges switched twice and 36 dropped
+    samples 252 accepted, 252 completed, 6048 words compared, 0 with undecided table words
+    BENCH FAIL test=wide_freeze seed=1: 1 errors
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - F
+     - Samples
+     - Lists restarted
+     - Switched twice
+     - Dropped
+     - Outcome
+   * - control
+     - 820
+     - 126
+     - 0
+     - 0
+     - 0
+     - passes (``BENCH PASS``, exit 0)
+   * - wide
+     - 4,544, the rows' own
+     - 126
+     - 21
+     - 42
+     - 36
+     - fails (``$error``, make exits 2)
+
+The figures are those of the earlier copy of the bench, and the wide part's
+only error is its count. The carry run's check that no waiting edge of the
+third list is lost now leaves out a pass whose later list started again at
+j0, because the timer counts those edges. Its own passes never do that, and
+its output is the same line for line as before the change.
 
 .. list-table::
    :header-rows: 1
