@@ -347,7 +347,10 @@ depends on it, because the design fails it (row ``carryover_wide_freeze`` of
      - fails (``$error``, make exits 2)
 
 The figures are those of the earlier copy of the bench, and the wide part's
-only error is its count. The carry run's check that no waiting edge of the
+only error is its count. The sign-off bench's Verilator build of the same
+commit, run by hand with ``+test=wide_freeze``, gives the same counts and
+exits 1 at the ``$error``, which Verilator takes as a stop, and passes with
+``+wide_freeze=control``. The carry run's check that no waiting edge of the
 third list is lost now leaves out a pass whose later list started again at
 j0, because the timer counts those edges. Its own passes never do that, and
 its output is the same line for line as before the change.
