@@ -107,6 +107,137 @@ if {[info exists flow(observer_strobe)]} {
     puts [format "place: %d cells of the observer input register held in x %.2f to %.2f, y %.2f to %.2f um" \
         [llength $held] [expr {double([$core xMin]) / $dbu}] [expr {double($east) / $dbu}] \
         [expr {double($low) / $dbu}] [expr {double($high) / $dbu}]]
+
+    # The shadow registers' load enable gets a branch of its own for each
+    # polarity. Synthesis hangs their selects on every inverter of the held
+    # enable tree, so the tree's nets ran from the west channel to the shadow
+    # registers beside the control registers and back, and the repairs strung
+    # them into a path that crossed the array three times (4.7 mm of met3 from
+    # the strobe to shadow_freeze[12] in build I2). Each branch takes one net
+    # of its polarity from the tree and carries every shadow select of that
+    # polarity, so the array is crossed once.
+    if {[info exists flow(observer_shadow_registers)]} {
+        set held_names {}
+        foreach inst $held {
+            dict set held_names [$inst getName] 1
+        }
+        # the held tree's inverters and buffers: each net gets its tree and
+        # its parity against the net that the tree's first cell reads
+        set chains {}
+        foreach inst $held {
+            if {![regexp {__(clk)?(inv|buf)_} [[$inst getMaster] getName] -> - kind]} continue
+            set in_net NULL
+            set out_net NULL
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set out_net [$iterm getNet]
+                } elseif {[$iterm isInputSignal]} {
+                    set in_net [$iterm getNet]
+                }
+            }
+            if {$in_net ne "NULL" && $out_net ne "NULL"} {
+                lappend chains [list [$in_net getName] [$out_net getName] [expr {$kind eq "inv"}]]
+            }
+        }
+        set parity {}
+        set tree 0
+        while {1} {
+            set changed 0
+            foreach chain $chains {
+                lassign $chain in_name out_name flip
+                if {[dict exists $parity $in_name] && ![dict exists $parity $out_name]} {
+                    lassign [dict get $parity $in_name] which bit
+                    dict set parity $out_name [list $which [expr {$bit ^ $flip}]]
+                    set changed 1
+                } elseif {[dict exists $parity $out_name] && ![dict exists $parity $in_name]} {
+                    lassign [dict get $parity $out_name] which bit
+                    dict set parity $in_name [list $which [expr {$bit ^ $flip}]]
+                    set changed 1
+                }
+            }
+            if {$changed} continue
+            set seed ""
+            foreach chain $chains {
+                if {![dict exists $parity [lindex $chain 0]]} {
+                    set seed [lindex $chain 0]
+                    break
+                }
+            }
+            if {$seed eq ""} break
+            dict set parity $seed [list [incr tree] 0]
+        }
+        # depth of each net below the tree's top
+        set depth {}
+        dict for {name bit} $parity {
+            if {[lsearch -exact -index 1 $chains $name] < 0} {
+                dict set depth $name 0
+            }
+        }
+        set changed 1
+        while {$changed} {
+            set changed 0
+            foreach chain $chains {
+                lassign $chain in_name out_name
+                if {[dict exists $depth $in_name] && ![dict exists $depth $out_name]} {
+                    dict set depth $out_name [expr {[dict get $depth $in_name] + 1}]
+                    set changed 1
+                }
+            }
+        }
+        # shadow selects on the tree's nets, by polarity; each branch reads
+        # the net of its polarity nearest the tree's top
+        set branch_loads {}
+        set branch_source {}
+        dict for {name bit} $parity {
+            set net [$block findNet $name]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                if {[dict exists $held_names [$inst getName]]} continue
+                set shadow 0
+                foreach pin [$inst getITerms] {
+                    if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} continue
+                    foreach sink [[$pin getNet] getITerms] {
+                        if {[string match $flow(observer_shadow_registers) [[$sink getInst] getName]]} {
+                            set shadow 1
+                        }
+                    }
+                }
+                if {$shadow} {
+                    dict lappend branch_loads $bit $iterm
+                }
+            }
+            if {![dict exists $depth $name]} continue
+            if {![dict exists $branch_source $bit]
+                || [dict get $depth $name] < [dict get $depth [[dict get $branch_source $bit] getName]]} {
+                dict set branch_source $bit $net
+            }
+        }
+        set master [[ord::get_db] findMaster $flow(observer_branch_buffer)]
+        set branches 0
+        dict for {bit loads} $branch_loads {
+            set name observer_branch_$branches
+            incr branches
+            set buffer [odb::dbInst_create $block $master $name]
+            set net [odb::dbNet_create $block $name]
+            $net setSigType SIGNAL
+            foreach iterm [$buffer getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    $iterm connect $net
+                } elseif {[$iterm isInputSignal]} {
+                    $iterm connect [dict get $branch_source $bit]
+                }
+            }
+            foreach iterm $loads {
+                $iterm disconnect
+                $iterm connect $net
+            }
+            # Kept from the repairs, which otherwise take the buffer out
+            # again and hang the selects back on the tree.
+            $buffer setDoNotTouch 1
+            puts "place: [llength $loads] shadow register selects on branch $name from [[dict get $branch_source $bit] getName]"
+        }
+    }
 }
 
 # global placement

@@ -97,6 +97,12 @@ set flow(pins,left) {obs_*}
 set flow(observer_channels) {south write north}
 set flow(observer_strobe) obs_valid
 set flow(observer_strobe_channel) write
+# The shadow copy of the configuration, loaded by the strobe, stands beside
+# the control registers at the east end of the write channel; its selects get
+# branches of their own from the input register's enable tree (see the
+# placement stage).
+set flow(observer_shadow_registers) {u_obs_in.shadow_*}
+set flow(observer_branch_buffer) sky130_fd_sc_hd__buf_8
 set flow(pins,right) {pwm*}
 set flow(pins,top) {s_axi_* clk ctl_clk rst_n ctl_rst_n scan_*}
 set flow(pins,bottom) {}
