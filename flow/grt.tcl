@@ -11,9 +11,40 @@ foreach {layer adjustment} $flow(layer_adjustment) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_report_file $reports/6_grt_congestion.rpt
+estimate_parasitics -global_routing
+
+# clock balance on the global routes
+# The tree stage balances the plan's units on placement estimates, and
+# routing added 0.28 to 0.69 ns to them in build I1, a different amount for
+# each branch. The route stage balanced them again on the extracted routes,
+# but its cells then moved the clocks of paths after the global-route table
+# was written (23 of the top's worst endpoints over the correlation bound in
+# build I2) and after hold repair. The global-route estimate of a unit's
+# latency reads 0.16 ns late against extraction on average, with a spread of
+# 0.065 ns (sd) between units (trial O2), so the units are balanced here
+# first, ahead of the slack tables and repairs, and the route stage corrects
+# what detailed routing moves. A delay cell is taken at the tree stage's
+# estimate of it.
+if {$flow(clock_plan)} {
+    set unit_sinks [plan_units $reports/5_cts_taps.tsv]
+    set table [open $reports/6_grt_clock_balance.tsv w]
+    puts $table "round\tunit\tlatency_ns\ttarget_ns\tresized\tcells"
+    set target ""
+    for {set round 1} {$round <= $flow(clock_balance_rounds)} {incr round} {
+        global_route -start_incremental
+        set changes [balance_round $unit_sinks target $table $round \
+            $flow(cts_delay_step_ns) $flow(cts_delay_step_coarse_ns) grt]
+        mark_clock_nets
+        detailed_placement
+        check_placement -verbose
+        global_route -end_incremental -congestion_report_file $reports/6_grt_congestion.rpt
+        estimate_parasitics -global_routing
+        if {!$changes} break
+    }
+    close $table
+}
 
 # slack on the first global routes, for the slack lost since the tree
-estimate_parasitics -global_routing
 write_endpoint_slacks $reports/6_grt_endpoints.tsv
 stage_summary $reports/6_route_summary.txt global_route
 

@@ -25,6 +25,7 @@ proc size_up_clock_drivers {} {
             }
         }
     }
+    set resized 0
     foreach inst [lsort -unique $drivers] {
         set master [[$inst getMaster] getName]
         if {![regexp {^(.*_)(\d+)$} $master -> stem size]} continue
@@ -33,10 +34,12 @@ proc size_up_clock_drivers {} {
             if {$cell ne ""} {
                 replace_cell [get_cells [$inst getName]] $cell
                 puts "route: [$inst getName] from $master to $stem$larger for slew"
+                incr resized
                 break
             }
         }
     }
+    return $resized
 }
 
 proc repair_antenna_rounds {bottom top} {
@@ -138,18 +141,13 @@ if {$flow(late_repair)} {
 }
 
 # clock balance on the extracted routes
-# The tree stage balances the plan's units on placement estimates, and
-# routing added 0.28 to 0.69 ns to them in build I1, the most to the two wide
-# gates whose trees the tree builder made, which left the flat spread of clk
-# at 0.605 ns. Each round extracts the slow corner and brings every unit
-# that is early against the latest one of the first round to it: by one
-# size smaller of the unit's own buffer or gate, where that is closer, and
-# by delay cells at its input as the tree stage does. A routed delay cell
-# adds about route_delay_step_ns, so sizing is what brings a unit within
-# less than half a cell of its aim. The aim stays where the first round found
-# it, because a unit that a cell takes past it would otherwise raise it round
-# after round. A clock that follows another is aimed at its partner's mean.
-# The units are read from the tree stage's table.
+# The global-route stage balances the plan's units on its estimates, and
+# detailed routing moves them again by a different amount for each branch
+# (0.065 ns sd against that estimate in trial O2). Each round here extracts
+# the slow corner, sizes up a clock driver over its slew limit, and brings
+# every unit that is early against the aim to it (see balance_round). The aim
+# is the route_balance_aim quantile of the first round's units. A routed
+# delay cell adds about route_delay_step_ns.
 proc extract_slow {} {
     global out
     extract_parasitics -ext_model_file $::setup(rc_rules,slow)
@@ -158,136 +156,30 @@ proc extract_slow {} {
     file delete $out/6_route_slow.spef
 }
 
-proc delay_cells {gap} {
-    global flow
-    set cells {}
-    while {$gap > $flow(route_delay_step_coarse_ns)} {
-        lappend cells $flow(cts_delay_cell_coarse)
-        set gap [expr {$gap - $flow(route_delay_step_coarse_ns)}]
-    }
-    for {} {$gap > $flow(route_delay_step_ns) / 2} {set gap [expr {$gap - $flow(route_delay_step_ns)}]} {
-        lappend cells $flow(cts_delay_cell)
-    }
-    return $cells
-}
-
-proc cells_delay {cells} {
-    global flow
-    set delay 0.0
-    foreach cell $cells {
-        set delay [expr {$delay + ($cell eq $flow(cts_delay_cell) ? $flow(route_delay_step_ns) : $flow(route_delay_step_coarse_ns))}]
-    }
-    return $delay
-}
-
-proc delay_pin {pin cells name} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set place [lmap value [[$block findInst [file dirname $pin]] getLocation] {expr {double($value) / $dbu}}]
-    foreach cell $cells {
-        insert_buffer -load_pins [get_pins $pin] -buffer_cell $cell -buffer_name $name -net_name $name -location $place
-    }
-}
-
-# The unit's own cell one size down, where the clock lists have it and the
-# pins that it drives stay within the clock slew of the settings.
-proc smaller_size {unit} {
-    set inst [[ord::get_db_block] findInst [file dirname $unit]]
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(.*_)(\d+)$} $master -> stem size]} {
-        return ""
-    }
-    set smaller $stem[expr {$size / 2}]
-    if {$smaller ni [concat $::setup(clock_buffers) $::setup(clock_gate)]} {
-        return ""
-    }
-    return $smaller
-}
-
-proc output_slew {unit} {
-    set inst [[ord::get_db_block] findInst [file dirname $unit]]
-    set slew 0.0
-    foreach output [$inst getITerms] {
-        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-        foreach iterm [clock_loads [$output getNet]] {
-            set slew [expr {max($slew, [get_property [get_pins [pin_name $iterm]] slew_max_rise])}]
-        }
-    }
-    return $slew
-}
-
 if {$flow(clock_plan)} {
-    set block [ord::get_db_block]
-    set unit_sinks {}
-    set channel [open $reports/5_cts_taps.tsv]
-    gets $channel
-    while {[gets $channel line] >= 0} {
-        set unit [lindex [split $line \t] 0]
-        dict set unit_sinks $unit [clock_sinks $unit]
-    }
-    close $channel
+    set unit_sinks [plan_units $reports/5_cts_taps.tsv]
     set table [open $reports/6_route_clock_balance.tsv w]
     puts $table "round\tunit\tlatency_ns\ttarget_ns\tresized\tcells"
+    set target ""
     for {set round 1} {$round <= $flow(clock_balance_rounds)} {incr round} {
         extract_slow
-        set latencies [dict map {unit sinks} $unit_sinks {unit_latency $sinks}]
-        if {$round == 1} {
-            set target [tcl::mathfunc::max {*}[dict values $latencies]]
-        }
-        set low [tcl::mathfunc::min {*}[dict values $latencies]]
-        set high [tcl::mathfunc::max {*}[dict values $latencies]]
         remove_fillers
         global_route -start_incremental
-        set edits {}
-        set resized 0
-        dict for {unit latency} $latencies {
-            set cells [delay_cells [expr {$target - $latency}]]
-            set miss [expr {abs($target - $latency - [cells_delay $cells])}]
-            set smaller [smaller_size $unit]
-            set size ""
-            if {$target - $latency > 0 && $miss > $flow(route_delay_step_ns) / 4 && $smaller ne ""} {
-                set inst [get_cells [file dirname $unit]]
-                set master [get_property $inst ref_name]
-                replace_cell $inst [lindex [get_lib_cells */$smaller] 0]
-                set slower [unit_latency [dict get $unit_sinks $unit]]
-                set slower_cells [delay_cells [expr {$target - $slower}]]
-                set slower_miss [expr {abs($target - $slower - [cells_delay $slower_cells])}]
-                if {$slower_miss < $miss && $slower <= $target + $flow(route_delay_step_ns) / 4
-                        && [output_slew $unit] <= $flow(clock_slew_ns)} {
-                    set cells $slower_cells
-                    set size $smaller
-                    incr resized
-                } else {
-                    replace_cell $inst [lindex [get_lib_cells */$master] 0]
-                }
-            }
-            puts $table [format "%d\t%s\t%.3f\t%.3f\t%s\t%d" $round $unit $latency $target $size [llength $cells]]
-            if {[llength $cells]} {
-                dict set edits $unit $cells
-            }
-        }
-        foreach {clock reference} $flow(cts_balance) {
-            set port [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
-            set root [pin_name [lindex [clock_loads [[$block findBTerm $port] getNet]] 0]]
-            set gap [expr {[mean_register_latency $reference] - [mean_register_latency $clock]}]
-            set cells [delay_cells $gap]
-            puts $table [format "%d\t%s\t%.3f\t%.3f\t\t%d" $round $clock [expr {-$gap}] 0.0 [llength $cells]]
-            if {[llength $cells]} {
-                dict set edits $root $cells
-            }
-        }
-        puts [format "route: clk units %.3f to %.3f ns on the extracted routes, %d resized and %d pins to delay in round %d" \
-            $low $high $resized [dict size $edits] $round]
-        dict for {pin cells} $edits {
-            delay_pin $pin $cells clock_route_balance
-        }
+        # A clock driver over its slew limit on the extracted routes is sized
+        # up before the units are read, since the limit rounds below would
+        # otherwise speed its unit after the balance (a row gate of u_tables
+        # by 0.5 ns in a trial).
+        set changes [size_up_clock_drivers]
+        incr changes [balance_round $unit_sinks target $table $round \
+            $flow(route_delay_step_ns) $flow(route_delay_step_coarse_ns) route \
+            $flow(route_balance_aim)]
         mark_clock_nets
         detailed_placement
         check_placement -verbose
         global_route -end_incremental
         filler_placement [concat [lreverse $::setup(decap)] [lreverse $::setup(fill)]]
         global_connect
-        if {!$resized && ![dict size $edits]} break
+        if {!$changes} break
         detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
             -output_drc $reports/6_route_drc.rpt -verbose 1
         repair_antenna_rounds $bottom $top

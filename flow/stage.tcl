@@ -436,3 +436,141 @@ proc unit_latency {sinks} {
     }
     expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
+
+# Balance of the plan's units on routes, shared by the global-route and route
+# stages. A unit that is early against the aim gets delay cells at its input
+# (coarse ones while more than a coarse step is missing, then fine ones to
+# within half a fine step), or its own buffer or gate one size smaller where
+# that comes closer. A clock that follows another is aimed at its
+# partner's mean. The aim is a quantile of the first round's units (the
+# latest at 1.0) and stays there, because a unit that a cell takes past it
+# would otherwise raise it round after round.
+proc delay_cells {gap step coarse_step} {
+    global flow
+    set cells {}
+    while {$gap > $coarse_step} {
+        lappend cells $flow(cts_delay_cell_coarse)
+        set gap [expr {$gap - $coarse_step}]
+    }
+    for {} {$gap > $step / 2} {set gap [expr {$gap - $step}]} {
+        lappend cells $flow(cts_delay_cell)
+    }
+    return $cells
+}
+
+proc cells_delay {cells step coarse_step} {
+    global flow
+    set delay 0.0
+    foreach cell $cells {
+        set delay [expr {$delay + ($cell eq $flow(cts_delay_cell) ? $step : $coarse_step)}]
+    }
+    return $delay
+}
+
+proc delay_pin {pin cells name} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set place [lmap value [[$block findInst [file dirname $pin]] getLocation] {expr {double($value) / $dbu}}]
+    foreach cell $cells {
+        insert_buffer -load_pins [get_pins $pin] -buffer_cell $cell -buffer_name $name -net_name $name -location $place
+    }
+}
+
+# The unit's own cell one size down, where the clock lists have it and the
+# pins that it drives stay within the clock slew of the settings.
+proc smaller_size {unit} {
+    set inst [[ord::get_db_block] findInst [file dirname $unit]]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_)(\d+)$} $master -> stem size]} {
+        return ""
+    }
+    set smaller $stem[expr {$size / 2}]
+    if {$smaller ni [concat $::setup(clock_buffers) $::setup(clock_gate)]} {
+        return ""
+    }
+    return $smaller
+}
+
+proc output_slew {unit} {
+    set inst [[ord::get_db_block] findInst [file dirname $unit]]
+    set slew 0.0
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach iterm [clock_loads [$output getNet]] {
+            set slew [expr {max($slew, [get_property [get_pins [pin_name $iterm]] slew_max_rise])}]
+        }
+    }
+    return $slew
+}
+
+# the plan's units, from the tree stage's table, with their sinks
+proc plan_units {path} {
+    set unit_sinks {}
+    set channel [open $path]
+    gets $channel
+    while {[gets $channel line] >= 0} {
+        set unit [lindex [split $line \t] 0]
+        dict set unit_sinks $unit [clock_sinks $unit]
+    }
+    close $channel
+    return $unit_sinks
+}
+
+# One round on the parasitics that the caller has loaded, inside the caller's
+# incremental route. Returns the number of units resized or delayed.
+proc balance_round {unit_sinks target_name table round step coarse_step stage {aim 1.0}} {
+    global flow
+    upvar 1 $target_name target
+    set block [ord::get_db_block]
+    set latencies [dict map {unit sinks} $unit_sinks {unit_latency $sinks}]
+    if {$target eq ""} {
+        set sorted [lsort -real [dict values $latencies]]
+        set target [lindex $sorted [expr {round($aim * ([llength $sorted] - 1))}]]
+    }
+    set low [tcl::mathfunc::min {*}[dict values $latencies]]
+    set high [tcl::mathfunc::max {*}[dict values $latencies]]
+    set edits {}
+    set resized 0
+    dict for {unit latency} $latencies {
+        set cells [delay_cells [expr {$target - $latency}] $step $coarse_step]
+        set miss [expr {abs($target - $latency - [cells_delay $cells $step $coarse_step])}]
+        set smaller [smaller_size $unit]
+        set size ""
+        if {$target - $latency > 0 && $miss > $step / 4 && $smaller ne ""} {
+            set inst [get_cells [file dirname $unit]]
+            set master [get_property $inst ref_name]
+            replace_cell $inst [lindex [get_lib_cells */$smaller] 0]
+            set slower [unit_latency [dict get $unit_sinks $unit]]
+            set slower_cells [delay_cells [expr {$target - $slower}] $step $coarse_step]
+            set slower_miss [expr {abs($target - $slower - [cells_delay $slower_cells $step $coarse_step])}]
+            if {$slower_miss < $miss && $slower <= $target + $step / 4
+                    && [output_slew $unit] <= $flow(clock_slew_ns)} {
+                set cells $slower_cells
+                set size $smaller
+                incr resized
+            } else {
+                replace_cell $inst [lindex [get_lib_cells */$master] 0]
+            }
+        }
+        puts $table [format "%d\t%s\t%.3f\t%.3f\t%s\t%d" $round $unit $latency $target $size [llength $cells]]
+        if {[llength $cells]} {
+            dict set edits $unit $cells
+        }
+    }
+    foreach {clock reference} $flow(cts_balance) {
+        set port [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
+        set root [pin_name [lindex [clock_loads [[$block findBTerm $port] getNet]] 0]]
+        set gap [expr {[mean_register_latency $reference] - [mean_register_latency $clock]}]
+        set cells [delay_cells $gap $step $coarse_step]
+        puts $table [format "%d\t%s\t%.3f\t%.3f\t\t%d" $round $clock [expr {-$gap}] 0.0 [llength $cells]]
+        if {[llength $cells]} {
+            dict set edits $root $cells
+        }
+    }
+    puts [format "%s: clk units %.3f to %.3f ns, %d resized and %d pins to delay in round %d" \
+        $stage $low $high $resized [dict size $edits] $round]
+    dict for {pin cells} $edits {
+        delay_pin $pin $cells clock_${stage}_balance
+    }
+    expr {$resized + [dict size $edits]}
+}

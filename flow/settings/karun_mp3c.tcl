@@ -223,13 +223,21 @@ set flow(cts_delay_cell_coarse) sky130_fd_sc_hd__clkdlybuf4s25_2
 set flow(cts_delay_step_coarse_ns) 0.47
 set flow(cts_delay_cells_max) 60
 # Routing adds 0.28 to 0.69 ns to the plan's units, so they are balanced
-# again on the extracted routes. Later rounds correct the cells of the ones
-# before, whose own routes were not known when they were chosen.
+# again on the global routes and on the extracted routes. Later rounds
+# correct the cells of the ones before, whose own routes were not known when
+# they were chosen.
 set flow(clock_balance_rounds) 3
 # Routed, a clkbuf_2 at a unit's input added 0.16 to 0.21 ns (0.175 on
 # average) in run C4, against the 0.2 ns that the tree stage's estimate
 # gives it. The coarse cell is taken at the same ratio.
 set flow(route_delay_step_ns) 0.175
+# The route stage aims at this quantile of its first round's units. Aimed at
+# the latest one, it delayed 44 of 53 units by a routed cell after the
+# global-route tables were written, and 13 of the top's worst endpoints ended
+# over the correlation bound (0.408 ns, trial O4). At 0.75 it delayed 11 and
+# the worst gap was 0.143 ns (trial O5), for a flat spread of clk of 0.447 ns
+# at ss where O4 had 0.385 ns.
+set flow(route_balance_aim) 0.75
 set flow(route_delay_step_coarse_ns) 0.41
 # slew at the pins that a resized unit drives, as at the leaves
 set flow(clock_slew_ns) 0.24
@@ -256,11 +264,14 @@ set flow(flat_max_skew_ns) [expr {2 * $flow(cts_max_skew_ns)}]
 # along the long wires of the strip and the observer bus, which cost up to
 # 1.2 ns of setup, and left as many pins over the limit after routing.
 set flow(slew_margin_pct) 15
-# Hold on the observer inputs is repaired at the clock tree alone. On the
-# global routes the estimate asked for more: hold repair there put 1.4 ns of
-# delay cells (at ss) on obs_data paths that extraction then held by
-# 0.77 ns, and left their setup 0.024 ns short.
-set flow(hold_kept_ports,grt) {obs_*}
+# Hold on the observer data is repaired on the global routes too, because
+# the balance there moves the input register's clock after the tree stage
+# (0.8 to 1.0 ns later in a trial, against 0.35 ns for the mean that the
+# port budget follows, which left obs_data[85] 0.006 ns short of hold at the
+# fast corner). The strobe's tree stays kept (see repair_hold). Kept from that
+# repair before the input register was held at its pins, obs_data took 1.4 ns
+# of delay cells on the estimate's long nets and lost setup.
+set flow(hold_kept_ports,grt) {}
 # Hold cells and antenna diodes came after the last limit repair and left 181
 # pins over the slew limit at the slow corner, up to 5 ns on long nets, so
 # the limits are repaired again after each. A wire length bound there
