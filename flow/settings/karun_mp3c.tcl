@@ -236,7 +236,7 @@ set flow(route_delay_step_ns) 0.175
 # global-route tables were written, and 13 of the top's worst endpoints ended
 # over the correlation bound (0.408 ns, trial O4). At 0.75 it delayed 11 and
 # the worst gap was 0.143 ns (trial O5), for a flat spread of clk of 0.447 ns
-# at ss where O4 had 0.385 ns.
+# at ss where the latest as aim gave 0.385 ns (trial O3).
 set flow(route_balance_aim) 0.75
 set flow(route_delay_step_coarse_ns) 0.41
 # slew at the pins that a resized unit drives, as at the leaves
