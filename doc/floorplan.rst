@@ -213,7 +213,15 @@ that its pin faces. The region ends 13.44 um short of the first SRAM column,
 because the detailed placer keeps other cells out of the rows that a region
 covers, and the SRAM input buffers of that column stand there. The shadow
 copy of the configuration is loaded by the same strobe but stays free,
-because it takes its data from the strip.
+because it takes its data from the control registers, which placement puts
+at the east end of the write channel. Synthesis hangs the shadow registers'
+selects on every inverter of the strobe's enable tree, so that tree's nets
+ran from the west channel to the shadow registers and back, and the repairs
+strung them into a path that crossed the array three times (4.7 mm of met3
+from ``obs_valid`` to ``shadow_freeze[12]`` in build I2). Placement therefore
+moves the shadow selects of each polarity onto a branch buffer of its own,
+fed from the tree's net of that polarity nearest the strobe and kept from
+the repairs, so the strobe crosses the array once on its way to them.
 
 Two tighter regions were tried. Held at the ``obs_valid`` pin alone, the
 register sent all its outputs through the write channel, which needed 670

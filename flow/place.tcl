@@ -219,7 +219,7 @@ if {[info exists flow(observer_strobe)]} {
             set name observer_branch_$branches
             incr branches
             set buffer [odb::dbInst_create $block $master $name]
-            set net [odb::dbNet_create $block $name]
+            set net [odb::dbNet_create $block ${name}_net]
             $net setSigType SIGNAL
             foreach iterm [$buffer getITerms] {
                 if {[$iterm isOutputSignal]} {
