@@ -243,22 +243,24 @@ that shows the result (``runs/closure.rst``).
      - medium
      - A planned trunk, hub and balanced branches, with placement timed at
        the planned insertion and derate. Sign-off's port skew is 0.309 ns.
-       The route stage balances the tree's units again on the extracted
-       routes, which took the flat spread from 0.605 to 0.373 ns. It stays
+       The tree's units are balanced again on the global routes and on the
+       extracted routes, which took the flat spread from 0.605 to 0.373 ns
+       (I2). With the routed correction aimed at the 0.75 quantile of the
+       units, for the correlation (row K11), it is 0.447 ns in I3 and stays
        open against 0.300 ns, held by the 0.175 ns step of a delay cell and
-       the spread inside the large regions and the lanes.
-     - runs C2 to C5 (``runs/clock-tree.rst``), builds I1 and I2,
-       ``make check-clock-skew``
+       by spans of up to 0.29 ns inside the large regions.
+     - runs C2 to C5 and O2 to O6 (``runs/clock-tree.rst``), builds I1 to
+       I3, ``make check-clock-skew``
    * - K3
      - Global-route slack was 0.720 ns (lane) and 1.909 ns (top) from
        extracted slack, with stage losses far over the margins.
      - high
      - RC table fitted to extraction, channels sized from their demand,
-       one-corner global-route timing, margins from measured losses. The
-       lane holds (0.191 ns). The top misses at 0.492 ns on the observer
-       registers, whose long enable nets the per-layer table reads 14 to 26%
-       heavy, and it stays open.
-     - builds C7, I1 and I2, ``make check-correlation``
+       one-corner global-route timing, margins from measured losses, the
+       strobe's branches (row K10) and the clock balance on the global
+       routes (row K11). Both levels hold in I3: lane 0.191 ns, top
+       0.143 ns.
+     - builds C7 and I1 to I3, ``make check-correlation``
    * - K4
      - Three met4 nets at SRAM pins broke the antenna ratio at sign-off
        (up to 1,538 against 400).
@@ -278,9 +280,12 @@ that shows the result (``runs/closure.rst``).
        the path moved by 0.3 ns with the routing of the rest of the top.
      - medium
      - The input register and its load-enable tree are held in a region of
-       the west channel and kept from hold repair. The flow reads
-       +0.818 ns and sign-off +0.514 ns, and the difference stays open.
-     - T7, S-T4
+       the west channel and kept from hold repair, and the shadow
+       registers' selects have branches of their own (row K10). On I3 the
+       flow reads ``shadow_freeze[10]`` at +1.135 ns and sign-off at
+       +1.113 ns, and the worst input register (``sample[124]``) at +0.942
+       and +0.912 ns.
+     - T7, S-T4, S-T6
    * - K7
      - Sign-off gave 155.3 mW of macro power against 48 mW for twelve SRAMs
        at 4 mW.
@@ -317,9 +322,23 @@ that shows the result (``runs/closure.rst``).
        leaves the sample registers' branch eight cells deep (1.94 to
        3.89 ns).
      - low
-     - Limiting that repair to failing paths (trial I1-f) kept the loss
-       within 0.56 ns but added 15,523 um2 of cells, an antenna violation
-       and 189 endpoints over the correlation bound, so it was not kept.
-       ``sample[63]``, with the largest loss, ends at +0.839 ns extracted, all 14 above +0.75 ns, and the miss stays
-       open.
-     - build I2, ``make check-correlation``, ``runs/closure.rst``
+     - The cause was the tree itself: synthesis hung the shadow registers'
+       selects on every inverter of the enable tree, so its nets crossed
+       the array three times. Placement now gives the shadow selects of
+       each polarity a branch buffer of its own, kept from the repairs. The
+       largest loss is 0.878 ns in I3, against 1.35 ns. Limiting the
+       repair to failing paths (trial I1-f) was tried first and not kept.
+     - trial O1, build I3, ``make check-correlation``, ``runs/closure.rst``
+   * - K11
+     - The route stage balanced the tree's units after the global-route
+       tables and hold repair were done, delaying 52 of 53 units by up to
+       0.42 ns, so 23 ``u_interp`` endpoints missed the correlation bound
+       for the clock's change alone (I2), and with the observer registers
+       off the list 46 did (trial O1, 0.636 ns).
+     - medium
+     - The global-route stage balances the units on its own estimate before
+       its tables and repairs, and the route stage sizes clock drivers for
+       slew before it reads the units and aims at their 0.75 quantile, so
+       it delays 11 units instead of 44. The flat spread pays 0.06 ns for
+       it (row K2).
+     - trials O2 to O6, build I3, ``make check-correlation``

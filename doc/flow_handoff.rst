@@ -153,7 +153,7 @@ The top's values stand in ``flow/settings/karun_mp3c.tcl`` under the same
 keys, with the hold margins (``hold_margin_ns``, ``hold_setup_margin_ns``)
 and the slew margin (``slew_margin_pct``) beside them. ``make
 check-correlation`` measures the losses and the global-route against
-extracted slack. Builds I1 and I2 gave:
+extracted slack. Builds I2 and I3 gave:
 
 .. list-table::
    :header-rows: 1
@@ -161,9 +161,9 @@ extracted slack. Builds I1 and I2 gave:
    * - Level
      - Loss
      - Budget (ns)
-     - Worst on I1 (ns)
      - Worst on I2 (ns)
-     - p99 on I2 (ns)
+     - Worst on I3 (ns)
+     - p99 on I3 (ns)
    * - lane
      - placement to clock tree
      - 0.40
@@ -186,31 +186,34 @@ extracted slack. Builds I1 and I2 gave:
      - placement to clock tree
      - 1.35
      - 2.009 (14 over)
-     - 2.009 (14 over)
-     - 1.823
+     - 0.878
+     - 0.863
    * - top
      - clock tree to global route
      - 0.65
      - 0.341
-     - 0.341
-     - 0.327
+     - 0.314
+     - 0.311
    * - top
      - global route against extraction
      - 0.290 (requirement)
-     - 0.534 (84 over)
      - 0.492 (86 over)
-     - 0.486
+     - 0.143
+     - 0.133
 
-The lane holds both checks, and its layout is the same in both builds. The
-top's misses lie on the observer registers. In I2, 23 registers of
-``u_interp`` join them, because the routing stage balances the clock tree
-again after the global-route table is written. The causes are in the run
-records Global route against extraction and Closure of the integrated
-design. Both misses stand in ``signoff/pending``.
+Both levels hold both checks on I3, and the lane's layout is the same in
+both builds. The top's misses in I2 lay on the observer registers, whose
+strobe crossed the array three times, and on ``u_interp`` registers whose
+clocks the routing stage moved after the global-route table was written.
+The placement stage now gives the shadow registers' selects branches of
+their own, and the global-route stage balances the clock tree's units
+before its tables, so the routing stage corrects only what detailed
+routing moves (run records Closure of the integrated design and Clock
+tree).
 
 A new block should expect the same limit of the RC table. The estimate
-prices each layer at one share of the rules' capacitance, and on the
-top's worst paths it reads nets under 20 fF at 0.96 times their extracted
+prices each layer at one share of the rules' capacitance, and on I2's
+worst top paths it read nets under 20 fF at 0.96 times their extracted
 capacitance and long channel wires on met3 (1.85 mm) at 1.14 to 1.26 times.
 A block whose worst paths run on long, sparse wires should fit the table
 to its own nets (``make fit-rc``) before it sets its margins.

@@ -116,8 +116,8 @@ the layout credits the clock path that a port's register shares with the
 reference register and the model can't. Sign-off gives no such credit
 either. A port timed on one side only fails too.
 
-Results on the layout of build I2 (commit dc49211, views made at cfe6f8c),
-with 902 port checks at each corner:
+Results on the layout of build I3 (commit 1f1f826), with 902 port checks
+at each corner:
 
 .. list-table::
    :header-rows: 1
@@ -127,25 +127,25 @@ with 902 port checks at each corner:
      - Allowed (ns)
      - Verdict
    * - slow
-     - -0.524 to +0.000
-     - -0.582 to +0.005
+     - -0.558 to +0.000
+     - -0.630 to +0.005
      - pass
    * - typ
-     - -0.240 to +0.000
-     - -0.322 to +0.005
+     - -0.297 to +0.000
+     - -0.348 to +0.005
      - pass
    * - fast
-     - -0.188 to +0.000
-     - -0.215 to +0.005
+     - -0.199 to +0.000
+     - -0.232 to +0.005
      - pass
 
-On the layout of commit ca35d66 (the build that repeats run T6) the same
-check read -0.773, -0.414 and -0.272 ns at the three corners. The
-allowance, which is the reference register's spread from early to late
-latency, is smaller on I2's tree, and the model's difference with it. The
-rest of this section describes ca35d66's run. On I2 the abstract check
-found the same 463 signal pins and 58 straps of each supply net at each
-edge.
+On I2 (commit dc49211) the check read -0.524, -0.240 and -0.188 ns, and on
+the layout of commit ca35d66 (the build that repeats run T6) -0.773,
+-0.414 and -0.272 ns. The allowance, which is the reference register's
+spread from early to late latency, follows the tree, and the model's
+difference follows it. The rest of this section describes ca35d66's run.
+On I3 the abstract check found the same 463 signal pins and 58 straps of
+each supply net at each edge.
 
 The observer inputs agree within 0.1 ps. At the AXI inputs the model reads
 up to 0.12 ns worse in hold (``s_axi_wstrb[2]`` at the slow corner), and

@@ -6,7 +6,7 @@ slow corner. Placement runs use ideal clocks, routed runs the flow's figures
 after extraction, and sign-off runs the sign-off command's. Layouts repeat
 exactly at one thread count. T5 to S-T2 were built with ``FLOW_THREADS=6``
 and T7 with 4, at which T6's inputs gave T6's figures again. I1 and its
-trials were built with 8, as CI builds, and the trials I1-a to I1-d with 4. C3 to C5 rerun only the top's route and final stages on I1's database before routing, at 8 threads but C4 at 6. I1-f reruns the top from its tree stage at 6, and I2 was built with 8.
+trials were built with 8, as CI builds, and the trials I1-a to I1-d with 4. C3 to C5 rerun only the top's route and final stages on I1's database before routing, at 8 threads but C4 at 6. I1-f reruns the top from its tree stage at 6, and I2 was built with 8. O1 to O6 rerun I2's top at 8 threads in a work tree of their own, O1 from placement, O2 to O4 from the global-route stage and O5 and O6 the route stage on O4's database after hold repair, and I3 was built with 8.
 Records:
 :doc:`synthesis-sizing`, :doc:`placement-timing`, :doc:`routing-first-pass`,
 :doc:`top-closure`, :doc:`signoff-lane`, :doc:`signoff-top`,
@@ -326,3 +326,103 @@ Records:
      - 0
      - 0
      - SIGNOFF PASS, 30 checks
+   * - O1
+     - ddc0584, with the branch nets named as their buffers
+     - top
+     - GDS
+     - +0.410
+     - 0
+     - -0.032
+     - 0
+     - 0
+     - 462,323 um2; gap 0.636 ns, 46 over; largest stage loss 0.878 ns
+   * - O2
+     - O1 and the balance on the global routes
+     - top
+     - GDS
+     - +0.428
+     - 0
+     - +0.006
+     - 0
+     - 0
+     - 467,233 um2; gap 0.360 ns, 11 over; spread 0.711 ns
+   * - O3
+     - O2 and clock drivers sized for slew before the routed balance
+     - top
+     - GDS
+     - +0.428
+     - 0
+     - -0.006
+     - 0
+     - 0
+     - 467,243 um2; gap 0.360 ns, 13 over; spread 0.385 ns
+   * - O4
+     - O3 and hold repair of obs_data on the global routes
+     - top
+     - GDS
+     - +0.404
+     - 0
+     - +0.130
+     - 0
+     - 0
+     - 467,383 um2; gap 0.408 ns, 13 over
+   * - O5
+     - 7e84109 (O4 and the routed aim at the 0.75 quantile)
+     - top
+     - GDS
+     - +0.438
+     - 0
+     - +0.127
+     - 0
+     - 0
+     - 467,199 um2; gap 0.143 ns, none over; spread 0.447 ns
+   * - O6
+     - O5 and late units sized up (not kept)
+     - top
+     - GDS
+     - +0.438
+     - 0
+     - +0.127
+     - 0
+     - 0
+     - 467,227 um2; gap 0.156 ns; spread 0.447 ns
+   * - I3
+     - 1f1f826
+     - lane
+     - GDS
+     - +0.791
+     - 0
+     - +0.149
+     - 0
+     - 0
+     - 486,916 um2, 75.3% (as I2)
+   * - I3
+     - 1f1f826
+     - top
+     - GDS
+     - +0.438
+     - 0
+     - +0.127
+     - 0
+     - 0
+     - 467,199 um2, 73.5% (as O5)
+   * - L6
+     - 1f1f826 (layout of I3 and I2)
+     - lane
+     - sign-off
+     - +0.961
+     - 0
+     - +0.138
+     - 0
+     - 0
+     - SIGNOFF PASS, 28 checks
+   * - S-T6
+     - 1f1f826 (layout of I3)
+     - top
+     - sign-off
+     - +0.554
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - SIGNOFF PASS, 30 checks, with --record after a run that failed record only

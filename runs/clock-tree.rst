@@ -285,3 +285,93 @@ across the four lanes, of which 0.193 ns is the lane's own tree
 0.373 ns at ss against the 0.300 ns bound, and 0.19 ns at ff. The
 balance cost nothing in setup on I2, and took hold at the fast corner from
 +0.121 to +0.066 ns.
+
+Balance on the global routes
+----------------------------
+
+With the routed balance of I2, the global-route tables were written on a
+clock that routing and the balance then moved: 52 of 53 units got routed
+delay cells of up to 0.42 ns after the tables, and 23 ``u_interp``
+registers ended over the correlation bound for that reason (see
+:doc:`closure`). Trials O2 to O6 rerun the top from its global-route stage
+(O5 and O6 from O4's database after hold repair) at eight threads, on O1's
+placement and tree. The count of routed cells is of unit and clock pins
+delayed in the first round. The global-route stage now balances the units on its
+own estimate before its tables and repairs, as the route stage does on the
+extracted routes, and the route stage corrects what detailed routing moves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Units, global route (ns)
+     - Units, routed, first round (ns)
+     - Routed cells
+     - Flat spread at ss (ns)
+     - Worst gap (ns), over
+   * - O1
+     - routed balance alone, as I2
+     - not balanced
+     - not read
+     - not read
+     - not run
+     - 0.636, 46
+   * - O2
+     - balance on the global routes, aim at the latest unit
+     - 5.809 to 6.698, then 6.606 to 6.802
+     - 6.284 to 6.704
+     - 44 pins
+     - 0.711
+     - 0.360, 11
+   * - O3
+     - clock drivers over the slew limit sized up before the routed balance
+     - as O2
+     - 5.889 to 6.704
+     - 44 pins
+     - 0.385
+     - 0.360, 13
+   * - O4
+     - hold repair of ``obs_data`` on the global routes
+     - as O2
+     - 5.938 to 6.725
+     - 44 pins
+     - not run
+     - 0.408, 13
+   * - O5
+     - routed aim at the 0.75 quantile of the units
+     - as O2
+     - 5.938 to 6.725
+     - 11 pins
+     - 0.447
+     - 0.143, 0
+   * - O6
+     - O5, and late units sized one step up (not kept)
+     - as O2
+     - 5.938 to 6.725
+     - 11 pins
+     - 0.447
+     - 0.156, 0
+
+Against extraction, the global-route estimate read the balanced units
+0.160 ns late on average, with a standard deviation of 0.065 ns over 53
+units (O2), so detailed routing leaves them 0.42 ns apart again. In O2 the
+route stage's limit repair then sized the gate of ``g_channel[2]`` up for
+slew after the balance, which took its registers 0.5 ns early and the flat
+spread to 0.711 ns. The route stage now sizes such drivers before it reads
+the units (O3). Aimed at the latest unit, the routed balance delayed 44 of
+53 units after the global-route tables were written, and 13 endpoints
+stayed over the correlation bound (O4, 0.408 ns). Aimed at the 0.75
+quantile of the units, it delayed 11 and the worst gap fell to 0.143 ns,
+but the units end 0.24 ns apart instead of 0.17 ns and the flat spread rose
+from 0.385 to 0.447 ns. O6 also sized late units one step up, which moved
+no extreme (the latest, ``g_channel[2]`` and ``clock_plan_13620291``, have
+no larger size), so it was not kept.
+
+The spread is now set as much inside the units as between them. On O6's
+extracted routes the units' own sinks span up to 0.288 ns (a strip tap of
+276 registers), 0.285 ns (an observer column tap of 67) and 0.268 ns (the
+32 registers of ``g_channel[2]``), and the units' means lie 0.24 ns apart.
+Closing 0.300 ns needs both the local trees of the large regions and the
+unit means brought within about 0.1 ns, which the 0.175 ns delay cell
+cannot do. The fast corner is within the bound (0.177 ns).

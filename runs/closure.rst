@@ -236,7 +236,7 @@ that was running other work, and gives C5's top and I1's lane again, byte
 for byte. The lane was signed off as run L5 and the top as run S-T5 at
 commit d5a310e, whose layout inputs are those of dc49211 and whose bench
 holds the new lists.
-The top's picture in ``runs/layout.png`` is I2's, as ``make gds`` draws it.
+The top's picture in ``runs/layout.png`` was I2's until build I3.
 
 ::
 
@@ -362,3 +362,156 @@ violation was left, and 189 endpoints went over the correlation bound
 (worst 0.659 ns), so it was not kept. The 14 endpoints end at +0.75 to
 +1.35 ns extracted.
 
+
+Build I3
+--------
+
+Build I3 closes the requirements' two flow checks at the top. It was made
+at commit 1f1f826 with ``make gds views FLOW_THREADS=8`` on the build folder
+of 8e0a5bb, itself built from empty in 9 min: synthesis, floorplan and the
+lane's layout came out byte for byte as there, and the lane's layout is
+also I2's. The top's figures are those of trial O5. The 8e0a5bb build named
+a branch buffer and its net alike, which the scan-shift simulation of its
+netlist refused, so 1f1f826 renames the nets and is the build of record. The
+top's picture in ``runs/layout.png`` is now I3's, as ``make gds`` draws it.
+
+The observer strobe
+~~~~~~~~~~~~~~~~~~~
+
+On I2's routed top, the path from ``obs_valid`` to ``shadow_freeze[12]``
+ran through three nets of 1.53, 1.60 and 1.58 mm on met3, from the west
+channel to the shadow registers beside the control registers at the east
+end of the write channel, back, and out again. Synthesis had hung the
+shadow registers' selects (an ``a22o`` each, which takes both polarities of
+the strobe) on all 14 inverters of the input register's enable tree, so
+every net of that tree had loads at both ends of the array, and the
+repairs buffered it into a zigzag. The tree stage's setup repair rebuilt it
+too, which was the 2.009 ns loss on the sample registers, and the
+estimate's error on those long nets made the 63 shadow endpoints miss the
+correlation bound.
+
+Placement now moves the shadow selects of each polarity onto a branch
+buffer (``buf_8``) of its own, fed from the tree's net of that polarity
+nearest the strobe, and keeps the two buffers from the repairs. In a first
+try without that, the placement repair took the buffers out again and the
+shadow registers read -2.05 ns at placement. Trial O1 reruns I2's top from
+placement with the branches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - At the tree stage
+     - I2
+     - O1
+   * - Worst setup slack (ns)
+     - -0.419, ``shadow_freeze[10]``
+     - +1.235, ``sample[48]``
+   * - Worst shadow register (ns)
+     - -0.419
+     - +1.308
+   * - Worst input register (ns)
+     - +0.101
+     - +1.235
+   * - Largest loss from placement to the tree (ns)
+     - 2.009
+     - 0.878
+
+With the observer registers off the list, the top's 200 worst endpoints
+are ``u_interp`` registers and lane outputs whose clocks the routed balance
+moved after the global-route tables (O1: 46 over the bound, 0.636 ns). The
+units are now balanced on the global routes as well, and the routed balance
+aims at the 0.75 quantile of the units (trials O2 to O6 in
+:doc:`clock-tree`). The balance on the global routes moved the input
+register's clock by 0.8 to 1.0 ns after the tree stage's hold repair, which
+left ``obs_data[85]`` 0.006 ns short of hold at the fast corner in O3, so
+the global-route stage now repairs hold on ``obs_data`` too (O4, +0.130 ns).
+The strobe stays kept from hold repair.
+
+Sign-off of I3
+~~~~~~~~~~~~~~
+
+``make signoff`` on I3 gave SIGNOFF PASS for the lane (run L6) and failed
+the top on one item of ``record``: the exceptions on the reset ports now
+reach 10 endpoints where ``runs/signoff.csv`` held 8, because an antenna
+diode now sits on the ``rst_n`` net. The top was run again with
+``--record`` (run S-T6), which renewed its figures in ``runs/signoff.csv``
+and passed every other check again with the same figures.
+
+::
+
+    SIGNOFF PASS mp3c_lane: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+    FAIL  record       16 of 17 items passed, 0 s
+            fail excepted_endpoints: 10, recorded as 8 (within 0.02)
+    SIGNOFF PASS karun_mp3c: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top, S-T5 (I2)
+     - Top, S-T6 (I3)
+   * - Setup slack at ss (ns)
+     - +0.570, ``next_angles[112]`` to ``angle_change[7][15]``
+     - +0.554, ``row_angles[161]`` to ``angle_change[10][15]``
+   * - ``obs_valid`` to ``shadow_freeze[10]`` at ss (ns)
+     - +0.579 (flow +0.776)
+     - +1.113 (flow +1.135)
+   * - ``obs_valid`` to the worst input register at ss (ns)
+     - not read
+     - +0.912, ``sample[124]`` (flow +0.942)
+   * - Hold slack at ff (ns)
+     - +0.084
+     - +0.094
+   * - Cell area of the top (um2)
+     - 415,194
+     - 423,390
+   * - Power in the workload (mW)
+     - 194.09
+     - 193.90
+   * - Endpoints under exceptions
+     - 8
+     - 10
+   * - Port skew of ``clk`` at ss (ns)
+     - 0.250
+     - 0.183
+   * - Static IR drop, ``vccd1`` (%)
+     - 0.366
+     - 0.366
+   * - Mutants caught, all and control
+     - 27 of 30, 16 of 20
+     - 27 of 30, 16 of 20
+
+The lane's figures are L5's (setup +0.961 ns, hold +0.138 ns), since its
+layout is I2's. The flow and sign-off now agree on the observer paths
+within 0.03 ns, with 0.9 ns to spare, so that pending row is gone.
+
+The project's checks on I3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift, lane and top
+     - pass, 1 and 8 chains
+   * - unknowns after reset
+     - pass, 899 cycles
+   * - flat timing, both modes and corners
+     - pass, setup +0.438 ns, hold +0.119 ns (functional and shift, ff)
+   * - floorplan, lane and top
+     - miss, 70.8% and 63.5% placed against 62%, as I2
+   * - flat utilization after routing
+     - miss, 65.44% against 62% (65.34% in I2)
+   * - clock spread of ``clk`` across levels
+     - miss at ss, 0.447 ns against 0.300 ns (0.177 ns at ff)
+   * - global route against extraction, lane and top
+     - pass, worst 0.191 and 0.143 ns
+   * - stage losses, lane and top
+     - pass, largest 0.101 and 0.878 ns against their margins
+
+Both of the requirements' flow checks now hold at both levels. The clock
+spread is 0.074 ns worse than in I2, the price of aiming the routed
+balance below the latest unit (:doc:`clock-tree`), and the top's cells grew
+by 8,196 um2 with the balance's delay cells on the global routes and the
+hold cells on ``obs_data``. The hand-off views check passes on I3 at all
+three corners (model minus layout -0.558 to 0 ns at slow, -0.630 allowed).

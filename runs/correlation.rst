@@ -639,3 +639,146 @@ Open
   The requirement counts no loss within a stage, but the margin pays for
   it.
 - Flat utilization is 61.97% against 62%, with 0.03 points to spare.
+
+Result of I3
+------------
+
+Build I3 (commit 1f1f826, :doc:`closure`) gives the strobe's shadow selects
+branches of their own and balances the clock tree's units on the global
+routes before the tables are written, with the routed correction aimed at
+the 0.75 quantile of the units (trials O1 to O6). The lane's layout is
+I2's. Figures from ``make check-correlation`` and ``make fit-rc`` on I3:
+
+::
+
+    mp3c_lane: 250 endpoints, the 200 worst after the repair at global route and after extraction
+      global route against extraction          0.044   0.097   0.182   0.191   0.290     0  u_edge_sel.g_phase[0].passed_count_q[2]$_DFF_P_/D
+    karun_mp3c: 247 endpoints, the 200 worst after the repair at global route and after extraction
+      global route against extraction          0.065   0.095   0.133   0.143   0.290     0  u_interp.phase_change[15]$_DFF_P_/D
+      lost from placement to clock tree       -0.212   0.474   0.863   0.878   1.350     0  u_obs_in.sample[176]$_DFFE_PP_/D
+      lost from clock tree to global route     0.145   0.236   0.311   0.314   0.650     0  u_interp.angle_change[13][15]$_DFF_P_/D
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Measure (ns)
+     - p50
+     - p90
+     - p99
+     - Worst
+     - Bound
+     - Over
+   * - lane
+     - gap
+     - 0.044
+     - 0.097
+     - 0.182
+     - 0.191
+     - 0.290
+     - 0
+   * - lane
+     - lost, placement to clock tree
+     - -0.963
+     - -0.736
+     - -0.567
+     - -0.499
+     - 0.400
+     - 0
+   * - lane
+     - lost, clock tree to global route
+     - 0.013
+     - 0.060
+     - 0.093
+     - 0.101
+     - 0.600
+     - 0
+   * - top
+     - gap
+     - 0.065
+     - 0.095
+     - 0.133
+     - 0.143
+     - 0.290
+     - 0
+   * - top
+     - lost, placement to clock tree
+     - -0.212
+     - 0.474
+     - 0.863
+     - 0.878
+     - 1.350
+     - 0
+   * - top
+     - lost, clock tree to global route
+     - 0.145
+     - 0.236
+     - 0.311
+     - 0.314
+     - 0.650
+     - 0
+
+Both of the requirements' flow checks hold at both levels. In I2 the top
+missed at 0.492 ns (86 endpoints over) and lost up to 2.009 ns from
+placement to the tree. The top's worst endpoints are now ``u_interp``
+registers, and its loss from the tree to global route includes the
+balance's delay cells, which that stage now places.
+
+Each layer's share of the fitted capacitance of the nets on those paths,
+with the medians of the rules' and a new fit's capacitance over extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Nets
+     - Rules / extracted
+     - Fit / extracted
+     - met1
+     - met2
+     - met3
+     - met4
+   * - lane
+     - data, 2,781
+     - 1.03
+     - 0.91
+     - 0.36
+     - 0.28
+     - 0.24
+     - 0.12
+   * - lane
+     - clock, 294
+     - 1.14
+     - 0.97
+     - 0.27
+     - 0.23
+     - 0.30
+     - 0.20
+   * - top
+     - data, 852
+     - 1.05
+     - 0.94
+     - 0.31
+     - 0.36
+     - 0.14
+     - 0.20
+   * - top
+     - clock, 1,252
+     - 1.19
+     - 1.01
+     - 0.17
+     - 0.14
+     - 0.42
+     - 0.28
+
+The table was not refitted. ``make fit-rc`` on I3 puts met1 to met4 at
+0.930, 0.854, 0.751 and 0.769 of the rules' values, against the table's
+0.895, 0.967, 0.792 and 0.806 (before its scale of 1.05), and like the fit
+on C7 it reads the data nets of the worst paths 6 to 9% light at the
+median, which is what the scale makes up for.
+
+The global-route stage's own repairs still take up to 1.3 ns from some of
+the top's worst endpoints (``angle_change[11][16]``: 1.679 ns on the first
+global routes, 0.399 ns after the repairs, 0.438 ns extracted). Most of
+that is hold repair down to its 0.40 ns setup margin. The requirement
+counts no loss within a stage, and the margins pay for it.
