@@ -373,7 +373,9 @@ lane's layout came out byte for byte as there, and the lane's layout is
 also I2's. The top's figures are those of trial O5. The 8e0a5bb build named
 a branch buffer and its net alike, which the scan-shift simulation of its
 netlist refused, so 1f1f826 renames the nets and is the build of record. The
-top's picture in ``runs/layout.png`` is now I3's, as ``make gds`` draws it.
+top's picture in ``runs/layout.png`` is now I3's, as ``make gds`` draws it. The CI run
+on a clean clone of commit 492603d, with an empty home folder, passed in
+13 min and rebuilt both levels' layouts byte for byte as I3's.
 
 The observer strobe
 ~~~~~~~~~~~~~~~~~~~
