@@ -42,6 +42,24 @@ if {$flow(clock_plan)} {
         if {!$changes} break
     }
     close $table
+
+    # The leaves follow the units (see balance_leaves), still ahead of the
+    # tables and repairs.
+    set table [open $reports/6_grt_leaf_balance.tsv w]
+    puts $table "round\tleaf\tlatency_ns\taim_ns\tresized\tcells\tlatency_after_ns"
+    set aim ""
+    for {set round 1} {$round <= $flow(leaf_balance_rounds)} {incr round} {
+        global_route -start_incremental
+        set changes [balance_leaves aim $table $round $flow(route_delay_step_ns) \
+            $flow(leaf_balance_quantile) $flow(leaf_balance_tolerance_ns) grt]
+        mark_clock_nets
+        detailed_placement
+        check_placement -verbose
+        global_route -end_incremental -congestion_report_file $reports/6_grt_congestion.rpt
+        estimate_parasitics -global_routing
+        if {!$changes} break
+    }
+    close $table
 }
 
 # slack on the first global routes, for the slack lost since the tree

@@ -160,7 +160,10 @@ if {$flow(clock_plan)} {
     set unit_sinks [plan_units $reports/5_cts_taps.tsv]
     set table [open $reports/6_route_clock_balance.tsv w]
     puts $table "round\tunit\tlatency_ns\ttarget_ns\tresized\tcells"
+    set leaf_table [open $reports/6_route_leaf_balance.tsv w]
+    puts $leaf_table "round\tleaf\tlatency_ns\taim_ns\tresized\tcells\tlatency_after_ns"
     set target ""
+    set aim ""
     for {set round 1} {$round <= $flow(clock_balance_rounds)} {incr round} {
         extract_slow
         remove_fillers
@@ -173,6 +176,8 @@ if {$flow(clock_plan)} {
         incr changes [balance_round $unit_sinks target $table $round \
             $flow(route_delay_step_ns) $flow(route_delay_step_coarse_ns) route \
             $flow(route_balance_aim)]
+        incr changes [balance_leaves aim $leaf_table $round $flow(route_delay_step_ns) \
+            $flow(leaf_balance_quantile) $flow(leaf_balance_tolerance_ns) route]
         mark_clock_nets
         detailed_placement
         check_placement -verbose
@@ -185,6 +190,7 @@ if {$flow(clock_plan)} {
         repair_antenna_rounds $bottom $top
     }
     close $table
+    close $leaf_table
 }
 
 # limits and setup on the extracted routes

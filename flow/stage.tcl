@@ -402,7 +402,15 @@ proc clock_sinks {pin} {
     return $sinks
 }
 
-# A lane's own tree at the slew that reaches its clock pin, from its slow view.
+# A lane's own tree at the slew that reaches its clock pin, from its slow view:
+# midway between its shortest and longest path. The lane's registers lie
+# between the two, about evenly (I3: 0.184 ns apart in the view, median of
+# the flat arrivals 0.002 ns from the middle), and the flat spread is judged
+# on every register. The longest path alone, as taken before, left the lanes
+# 0.09 ns early against the top's registers. The view's paths are nominal,
+# and the top's late arrivals that they are added to carry the SDC's late
+# derate, so the middle takes it too; without it the lanes came out 0.11 ns
+# late in the flat arrivals, which are judged halfway between early and late.
 proc lane_tree {slew} {
     global lane_views lane_slews lane_trees
     if {![info exists lane_trees]} {
@@ -410,16 +418,25 @@ proc lane_tree {slew} {
         set view [read $channel]
         close $channel
         regexp {lu_table_template\(template_2\)[^\}]*index_1\("([^"]+)"\)} $view -> lane_slews
-        regexp {max_clock_tree_path;\s*cell_rise\(template_2\)\s*\{\s*values\("([^"]+)"\)} $view -> lane_trees
+        foreach kind {min max} {
+            set pattern [string map [list KIND $kind] {KIND_clock_tree_path;\s*cell_rise\(template_2\)\s*\{\s*values\("([^"]+)"\)}]
+            if {![regexp $pattern $view -> values]} {
+                error "lane view: no ${kind}_clock_tree_path table"
+            }
+            lappend lane_trees [split $values ,]
+        }
     }
     set slews [split $lane_slews ,]
-    set trees [split $lane_trees ,]
     for {set index 1} {$index < [llength $slews] - 1} {incr index} {
         if {$slew < [lindex $slews $index]} break
     }
     lassign [lrange $slews [expr {$index - 1}] $index] s0 s1
-    lassign [lrange $trees [expr {$index - 1}] $index] t0 t1
-    expr {$t0 + ($t1 - $t0) * ($slew - $s0) / ($s1 - $s0)}
+    set middle 0.0
+    foreach trees $lane_trees {
+        lassign [lrange $trees [expr {$index - 1}] $index] t0 t1
+        set middle [expr {$middle + ($t0 + ($t1 - $t0) * ($slew - $s0) / ($s1 - $s0)) / 2}]
+    }
+    expr {$middle * (1 + $::flow(clock_derate))}
 }
 
 # mean latency at the slow corner of a unit's sinks, a lane's own tree included
@@ -471,8 +488,26 @@ proc delay_pin {pin cells name} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set place [lmap value [[$block findInst [file dirname $pin]] getLocation] {expr {double($value) / $dbu}}]
+    set names {}
     foreach cell $cells {
-        insert_buffer -load_pins [get_pins $pin] -buffer_cell $cell -buffer_name $name -net_name $name -location $place
+        set buffer [insert_buffer -load_pins [get_pins $pin] -buffer_cell $cell -buffer_name $name -net_name $name \
+            -location $place]
+        if {[catch {$buffer getName} inserted]} {
+            set inserted [get_full_name $buffer]
+        }
+        lappend names $inserted
+    }
+    return $names
+}
+
+# Takes out delay cells that delay_pin put in. An empty or unknown name would
+# make the router take out every buffer, so each is checked first.
+proc remove_delay_cells {names} {
+    foreach name $names {
+        if {$name eq "" || [llength [get_cells -quiet $name]] != 1} {
+            error "remove_delay_cells: no single cell named '$name'"
+        }
+        remove_buffers $name
     }
 }
 
@@ -560,8 +595,10 @@ proc balance_round {unit_sinks target_name table round step coarse_step stage {a
     foreach {clock reference} $flow(cts_balance) {
         set port [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
         set root [pin_name [lindex [clock_loads [[$block findBTerm $port] getNet]] 0]]
+        # Rounded down, since its leaves are brought to the aim afterwards
+        # and a leaf can be delayed but hardly made faster.
         set gap [expr {[mean_register_latency $reference] - [mean_register_latency $clock]}]
-        set cells [delay_cells $gap $step $coarse_step]
+        set cells [delay_cells [expr {$gap - $step / 2}] $step $coarse_step]
         puts $table [format "%d\t%s\t%.3f\t%.3f\t\t%d" $round $clock [expr {-$gap}] 0.0 [llength $cells]]
         if {[llength $cells]} {
             dict set edits $root $cells
@@ -573,4 +610,224 @@ proc balance_round {unit_sinks target_name table round step coarse_step stage {a
         delay_pin $pin $cells clock_${stage}_balance
     }
     expr {$resized + [dict size $edits]}
+}
+
+# Balance of the tree's leaves, after the units. The plan's units are
+# balanced on their means, but inside a unit the leaves (the buffers that
+# drive registers, SRAM clock pins and lanes) came out 0.44 ns apart in I3
+# already at the tree stage, and detailed routing moved each by 0.060 ns
+# (sd) against the global-route estimate. The leaves of clk, and of the
+# clocks that follow it, are brought to one aim. A leaf that lies further
+# than the tolerance from it takes the clock buffer size nearest the aim, its
+# own and that of each driver above it that drives its way alone (a lane's
+# branch, a delay cell of an earlier round), with no slew over the settings'
+# clock slew that was not over it before. Where that leaves it early by more
+# than twice the tolerance, delay cells go in at its input, a step each, and
+# the sizes are chosen again; the cells stay only where they come nearer.
+# A late leaf behind a delay cell of an earlier round loses the cell on the
+# same terms. Every choice is judged on the timing of the parasitics
+# loaded, one leaf at a time. The aim is a quantile of the first round's
+# leaves, and no earlier than the latest lane, and stays there.
+proc clk_leaves {} {
+    set block [ord::get_db_block]
+    set passed [concat $::setup(clock_buffers) $::setup(clock_gate) $::flow(cts_delay_cell) $::flow(cts_delay_cell_coarse)]
+    set leaves {}
+    set nets [list [[$block findBTerm clk] getNet]]
+    foreach {clock reference} $::flow(cts_balance) {
+        if {$reference eq "clk"} {
+            foreach port [get_property [get_clocks $clock] sources] {
+                lappend nets [[$block findBTerm [get_full_name $port]] getNet]
+            }
+        }
+    }
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        foreach iterm [clock_loads $net] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] ni $passed} continue
+            set output [$inst findITerm [expr {[[$inst getMaster] getName] in $::setup(clock_gate) ? "GCLK" : "X"}]]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+            set inner 0
+            foreach load [clock_loads [$output getNet]] {
+                if {[[[$load getInst] getMaster] getName] in $passed} {
+                    set inner 1
+                }
+            }
+            if {!$inner && [[$inst getMaster] getName] in $::setup(clock_buffers)} {
+                lappend leaves $inst
+            }
+            lappend nets [$output getNet]
+        }
+    }
+    return $leaves
+}
+
+proc lane_leaf {inst} {
+    foreach iterm [clock_loads [[$inst findITerm X] getNet]] {
+        if {[[[$iterm getInst] getMaster] getName] eq $::flow(lane_master)} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# mean latency of a leaf's loads and the largest slew among them
+proc leaf_latency {inst} {
+    set times {}
+    set slew 0.0
+    foreach iterm [clock_loads [[$inst findITerm X] getNet]] {
+        set pin [get_pins [pin_name $iterm]]
+        set time [get_property $pin arrival_max_rise]
+        if {$time eq ""} continue
+        set pin_slew [get_property $pin slew_max_rise]
+        if {[[[$iterm getInst] getMaster] getName] eq $::flow(lane_master)} {
+            set time [expr {$time + [lane_tree $pin_slew]}]
+        }
+        lappend times $time
+        set slew [expr {max($slew, $pin_slew)}]
+    }
+    if {![llength $times]} {
+        return {}
+    }
+    list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $slew
+}
+
+# The clock buffer sizes that bring a leaf nearest the aim within the slew
+# limit: the leaf's own and, where a delay cell of an earlier round drives it,
+# that cell's. Both are left at their best, and the leaf's latency then is
+# returned with the leaf's size.
+proc size_for_aim {inst aim leaf} {
+    set name [$inst getName]
+    lassign [leaf_latency $leaf] best slew
+    set leaf_limit [expr {max($::flow(clock_slew_ns), $slew)}]
+    set own_limit [expr {max($::flow(clock_slew_ns), [driven_slew $inst])}]
+    set best_master [[$inst getMaster] getName]
+    foreach size $::setup(clock_buffers) {
+        if {$size eq $best_master} continue
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$size] 0]
+        lassign [leaf_latency $leaf] time slew
+        if {$slew <= $leaf_limit && [driven_slew $inst] <= $own_limit
+                && abs($aim - $time) < abs($aim - $best) - 0.005} {
+            set best $time
+            set best_master $size
+        }
+    }
+    if {[[$inst getMaster] getName] ne $best_master} {
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$best_master] 0]
+    }
+    list $best $best_master
+}
+
+proc driven_slew {inst} {
+    set slew 0.0
+    foreach iterm [clock_loads [[$inst findITerm X] getNet]] {
+        set slew [expr {max($slew, [get_property [get_pins [pin_name $iterm]] slew_max_rise])}]
+    }
+    return $slew
+}
+
+proc leaf_driver {inst} {
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+# A leaf's own driver, and the ones above it, are sized too while each
+# drives that one way alone (a lane's branch, or a delay cell of an earlier
+# round), from the top down. Gates and the plan's shared buffers are left.
+proc best_leaf_size {inst aim} {
+    set chain {}
+    set driver [leaf_driver $inst]
+    while {$driver ne "NULL" && [[$driver getMaster] getName] in $::setup(clock_buffers)
+            && [llength [clock_loads [[$driver findITerm X] getNet]]] == 1} {
+        set chain [linsert $chain 0 $driver]
+        set driver [leaf_driver $driver]
+    }
+    foreach driver $chain {
+        size_for_aim $driver $aim $inst
+    }
+    size_for_aim $inst $aim $inst
+}
+
+proc balance_leaves {aim_name table round step quantile tolerance stage} {
+    global flow
+    upvar 1 $aim_name aim
+    set leaves {}
+    foreach inst [clk_leaves] {
+        set latency [leaf_latency $inst]
+        if {[llength $latency]} {
+            dict set leaves $inst [lindex $latency 0]
+        }
+    }
+    set sorted [lsort -real [dict values $leaves]]
+    if {$aim eq ""} {
+        set aim [lindex $sorted [expr {round($quantile * ([llength $sorted] - 1))}]]
+        # A lane holds a fifth of the registers and can hardly be made
+        # faster, so the aim is no earlier than the latest lane.
+        dict for {inst latency} $leaves {
+            if {[lane_leaf $inst]} {
+                set aim [expr {max($aim, $latency)}]
+            }
+        }
+    }
+    set low [lindex $sorted 0]
+    set high [lindex $sorted end]
+    set changed 0
+    set delayed_cells 0
+    dict for {inst latency} $leaves {
+        if {abs($aim - $latency) <= $tolerance} continue
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        lassign [best_leaf_size $inst $aim] best best_master
+        set cells {}
+        if {$aim - $best > 2 * $tolerance} {
+            set count [expr {max(1, int(round(($aim - $latency) / $step)))}]
+            set names [delay_pin $name/A [lrepeat $count $flow(cts_delay_cell)] clock_${stage}_leaf]
+            lassign [best_leaf_size $inst $aim] delayed delayed_master
+            if {abs($aim - $delayed) < abs($aim - $best)} {
+                set best $delayed
+                set best_master $delayed_master
+                set cells $names
+            } else {
+                remove_delay_cells $names
+            }
+        }
+        # A leaf that a delay cell of an earlier round has made late loses
+        # the cell where that comes nearer the aim.
+        set removed 0
+        set driver [leaf_driver $inst]
+        if {$best - $aim > $tolerance && $driver ne "NULL" && [string match clock_*_leaf* [$driver getName]]
+                && [llength [clock_loads [[$driver findITerm X] getNet]]] == 1} {
+            if {[[$inst getMaster] getName] ne $best_master} {
+                replace_cell [get_cells $name] [lindex [get_lib_cells */$best_master] 0]
+            }
+            set driver_master [[$driver getMaster] getName]
+            remove_delay_cells [list [$driver getName]]
+            lassign [best_leaf_size $inst $aim] shorter shorter_master
+            if {abs($aim - $shorter) < abs($aim - $best)} {
+                set best $shorter
+                set best_master $shorter_master
+                set removed 1
+            } else {
+                delay_pin $name/A [list $driver_master] clock_${stage}_leaf
+                lassign [best_leaf_size $inst $aim] best best_master
+            }
+        }
+        if {[[$inst getMaster] getName] ne $best_master} {
+            replace_cell [get_cells $name] [lindex [get_lib_cells */$best_master] 0]
+        }
+        puts $table [format "%d\t%s\t%.3f\t%.3f\t%s\t%d\t%.3f" $round $name $latency $aim \
+            [expr {$best_master eq $master ? "" : $best_master}] [expr {[llength $cells] - $removed}] $best]
+        if {$best_master ne $master || [llength $cells] || $removed} {
+            incr changed
+            incr delayed_cells [llength $cells]
+        }
+    }
+    puts [format "%s: clk leaves %.3f to %.3f ns against %.3f, %d changed, %d delay cells in round %d" \
+        $stage $low $high $aim $changed $delayed_cells $round]
+    return $changed
 }
