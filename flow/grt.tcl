@@ -51,7 +51,7 @@ if {$flow(clock_plan)} {
     for {set round 1} {$round <= $flow(leaf_balance_rounds)} {incr round} {
         global_route -start_incremental
         set changes [balance_leaves aim $table $round $flow(route_delay_step_ns) \
-            $flow(leaf_balance_quantile) $flow(leaf_balance_tolerance_ns) grt]
+            $flow(leaf_balance_quantile,grt) $flow(leaf_balance_tolerance_ns,grt) grt]
         mark_clock_nets
         detailed_placement
         check_placement -verbose

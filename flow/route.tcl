@@ -177,7 +177,7 @@ if {$flow(clock_plan)} {
             $flow(route_delay_step_ns) $flow(route_delay_step_coarse_ns) route \
             $flow(route_balance_aim)]
         incr changes [balance_leaves aim $leaf_table $round $flow(route_delay_step_ns) \
-            $flow(leaf_balance_quantile) $flow(leaf_balance_tolerance_ns) route]
+            $flow(leaf_balance_quantile,route) $flow(leaf_balance_tolerance_ns,route) route]
         mark_clock_nets
         detailed_placement
         check_placement -verbose

@@ -618,10 +618,14 @@ proc balance_round {unit_sinks target_name table round step coarse_step stage {a
 # already at the tree stage, and detailed routing moved each by 0.060 ns
 # (sd) against the global-route estimate. The leaves of clk, and of the
 # clocks that follow it, are brought to one aim. A leaf that lies further
-# than the tolerance from it takes the clock buffer size nearest the aim, its
-# own and that of each driver above it that drives its way alone (a lane's
-# branch, a delay cell of an earlier round), with no slew over the settings'
-# clock slew that was not over it before. Where that leaves it early by more
+# than the tolerance from it, or whose loads' slew is over the clock slew of
+# the settings, takes the clock buffer size nearest the aim within that
+# slew, its own and that of each driver above it that drives its way alone
+# (a lane's branch, a delay cell of an earlier round). A lane's pin keeps
+# the slew it has. A leaf sized to that slew on the global routes read
+# 0.272 ns once extracted, and sign-off 157.6 ps at tt against 150 ps (run
+# S-T7), so the route stage resizes a leaf found over it on the extracted
+# routes too. Where that leaves it early by more
 # than twice the tolerance, delay cells go in at its input, a step each, and
 # the sizes are chosen again; the cells stay only where they come nearer.
 # A late leaf behind a delay cell of an earlier round loses the cell on the
@@ -698,25 +702,40 @@ proc leaf_latency {inst} {
 # that cell's. Both are left at their best, and the leaf's latency then is
 # returned with the leaf's size.
 proc size_for_aim {inst aim leaf} {
+    global flow
     set name [$inst getName]
-    lassign [leaf_latency $leaf] best slew
-    set leaf_limit [expr {max($::flow(clock_slew_ns), $slew)}]
-    set own_limit [expr {max($::flow(clock_slew_ns), [driven_slew $inst])}]
-    set best_master [[$inst getMaster] getName]
+    set master [[$inst getMaster] getName]
+    lassign [leaf_latency $leaf] time slew
+    set leaf_limit $flow(clock_slew_ns)
+    if {[lane_leaf $leaf]} {
+        set leaf_limit [expr {max($leaf_limit, $slew)}]
+    }
+    set own_limit [expr {max($flow(clock_slew_ns), [driven_slew $inst])}]
+    set choices [list [list $master $time $slew [driven_slew $inst]]]
     foreach size $::setup(clock_buffers) {
-        if {$size eq $best_master} continue
+        if {$size eq $master} continue
         replace_cell [get_cells $name] [lindex [get_lib_cells */$size] 0]
         lassign [leaf_latency $leaf] time slew
-        if {$slew <= $leaf_limit && [driven_slew $inst] <= $own_limit
-                && abs($aim - $time) < abs($aim - $best) - 0.005} {
-            set best $time
-            set best_master $size
+        lappend choices [list $size $time $slew [driven_slew $inst]]
+    }
+    # the nearest within the limits, the present size unless another is
+    # nearer by 5 ps; with none within them, the one of least slew
+    set best ""
+    foreach choice $choices {
+        lassign $choice size time slew own
+        if {$slew > $leaf_limit || $own > $own_limit} continue
+        if {$best eq "" || abs($aim - $time) < abs($aim - [lindex $best 1]) - 0.005} {
+            set best $choice
         }
     }
+    if {$best eq ""} {
+        set best [lindex [lsort -real -index 2 $choices] 0]
+    }
+    lassign $best best_master best_time
     if {[[$inst getMaster] getName] ne $best_master} {
         replace_cell [get_cells $name] [lindex [get_lib_cells */$best_master] 0]
     }
-    list $best $best_master
+    list $best_time $best_master
 }
 
 proc driven_slew {inst} {
@@ -757,10 +776,12 @@ proc balance_leaves {aim_name table round step quantile tolerance stage} {
     global flow
     upvar 1 $aim_name aim
     set leaves {}
+    set slews {}
     foreach inst [clk_leaves] {
         set latency [leaf_latency $inst]
         if {[llength $latency]} {
             dict set leaves $inst [lindex $latency 0]
+            dict set slews $inst [lindex $latency 1]
         }
     }
     set sorted [lsort -real [dict values $leaves]]
@@ -779,7 +800,8 @@ proc balance_leaves {aim_name table round step quantile tolerance stage} {
     set changed 0
     set delayed_cells 0
     dict for {inst latency} $leaves {
-        if {abs($aim - $latency) <= $tolerance} continue
+        if {abs($aim - $latency) <= $tolerance
+                && ([dict get $slews $inst] <= $flow(clock_slew_ns) || [lane_leaf $inst])} continue
         set name [$inst getName]
         set master [[$inst getMaster] getName]
         lassign [best_leaf_size $inst $aim] best best_master

@@ -244,14 +244,16 @@ set flow(route_delay_step_coarse_ns) 0.41
 # a step or more is missing, then the clock buffer size of the leaf, and of
 # its delay cell, nearest the aim. The units alone left the leaves of I3
 # 0.469 ns apart at ss, and the clkbuf_16 leaves a unit's local tree is built
-# of span 0.03 to 0.12 ns over the sizes within the clock slew limit. The aim
+# of span 0.03 to 0.09 ns over the sizes within the clock slew limit. The aim
 # is the 0.9 quantile of the first round's leaves, since a leaf can be
 # delayed by steps but made faster only by little; the tolerance is about a
 # third of the smallest change of size. With it the flat spread of clk went
 # from 0.447 to 0.237 ns at ss in trial T3 (runs/clock-tree.rst).
 set flow(leaf_balance_rounds) 3
-set flow(leaf_balance_quantile) 0.9
-set flow(leaf_balance_tolerance_ns) 0.02
+set flow(leaf_balance_quantile,grt) 0.9
+set flow(leaf_balance_tolerance_ns,grt) 0.02
+set flow(leaf_balance_quantile,route) 0.9
+set flow(leaf_balance_tolerance_ns,route) 0.02
 # slew at the pins that a resized unit drives, as at the leaves
 set flow(clock_slew_ns) 0.24
 # Observer data shares each input register's data pin with the late load
