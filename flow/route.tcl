@@ -157,6 +157,11 @@ proc extract_slow {} {
 }
 
 if {$flow(clock_plan)} {
+    # Sign-off holds the register clock pins to 150 ps at tt. Leaves sized
+    # to the settings' 0.24 ns at ss read 1.53 to 1.72 times faster at tt in
+    # runs S-T7 and S-T8 (0.233 ns gave 152.6 ps), so the balance on the
+    # extracted routes holds them to 0.22 ns, and resizes those over it.
+    set flow(clock_slew_ns) 0.22
     set unit_sinks [plan_units $reports/5_cts_taps.tsv]
     set table [open $reports/6_route_clock_balance.tsv w]
     puts $table "round\tunit\tlatency_ns\ttarget_ns\tresized\tcells"
