@@ -246,11 +246,17 @@ that shows the result (``runs/closure.rst``).
        The tree's units are balanced again on the global routes and on the
        extracted routes, which took the flat spread from 0.605 to 0.373 ns
        (I2). With the routed correction aimed at the 0.75 quantile of the
-       units, for the correlation (row K11), it is 0.447 ns in I3 and stays
-       open against 0.300 ns, held by the 0.175 ns step of a delay cell and
-       by spans of up to 0.29 ns inside the large regions.
-     - runs C2 to C5 and O2 to O6 (``runs/clock-tree.rst``), builds I1 to
-       I3, ``make check-clock-skew``
+       units, for the correlation (row K11), it was 0.447 ns in I3, held by
+       the 0.175 ns step of a delay cell and by leaves 0.469 ns apart
+       inside the units. Both route stages now also balance the tree's
+       leaves, by their sizes and by delay cells kept only where they come
+       nearer the aim, and a lane counts the middle of its own tree with
+       the late derate: 0.237 ns at ss in I4 and I5, against 0.300 ns.
+       A leaf is held to the clock slew on the extracted routes as well,
+       since one sized on the global routes broke sign-off's clock slew
+       at tt in I4 (run S-T7).
+     - runs C2 to C5, O2 to O6 and T1 to T9 (``runs/clock-tree.rst``),
+       builds I1 to I5, ``make check-clock-skew``
    * - K3
      - Global-route slack was 0.720 ns (lane) and 1.909 ns (top) from
        extracted slack, with stage losses far over the margins.
@@ -339,6 +345,9 @@ that shows the result (``runs/closure.rst``).
      - The global-route stage balances the units on its own estimate before
        its tables and repairs, and the route stage sizes clock drivers for
        slew before it reads the units and aims at their 0.75 quantile, so
-       it delays 11 units instead of 44. The flat spread pays 0.06 ns for
-       it (row K2).
-     - trials O2 to O6, build I3, ``make check-correlation``
+       it delays 11 units instead of 44. The leaves, balanced on both
+       route stages since I4 (row K2), move more clocks after the tables:
+       the worst gap is 0.221 ns in I4 and I5, none over the bound, and
+       trials T4 to T9 missed it by one to 16 endpoints.
+     - trials O2 to O6 and T1 to T9, builds I3 to I5,
+       ``make check-correlation``

@@ -153,7 +153,7 @@ The top's values stand in ``flow/settings/karun_mp3c.tcl`` under the same
 keys, with the hold margins (``hold_margin_ns``, ``hold_setup_margin_ns``)
 and the slew margin (``slew_margin_pct``) beside them. ``make
 check-correlation`` measures the losses and the global-route against
-extracted slack. Builds I2 and I3 gave:
+extracted slack. Builds I2 to I5 gave:
 
 .. list-table::
    :header-rows: 1
@@ -163,10 +163,12 @@ extracted slack. Builds I2 and I3 gave:
      - Budget (ns)
      - Worst on I2 (ns)
      - Worst on I3 (ns)
-     - p99 on I3 (ns)
+     - Worst on I4 and I5 (ns)
+     - p99 on I5 (ns)
    * - lane
      - placement to clock tree
      - 0.40
+     - -0.499
      - -0.499
      - -0.499
      - -0.567
@@ -175,10 +177,12 @@ extracted slack. Builds I2 and I3 gave:
      - 0.60
      - 0.101
      - 0.101
+     - 0.101
      - 0.093
    * - lane
      - global route against extraction
      - 0.290 (requirement)
+     - 0.191
      - 0.191
      - 0.191
      - 0.182
@@ -187,22 +191,29 @@ extracted slack. Builds I2 and I3 gave:
      - 1.35
      - 2.009 (14 over)
      - 0.878
+     - 0.878
      - 0.863
    * - top
      - clock tree to global route
      - 0.65
      - 0.341
      - 0.314
-     - 0.311
+     - 0.387
+     - 0.369
    * - top
      - global route against extraction
      - 0.290 (requirement)
      - 0.492 (86 over)
      - 0.143
-     - 0.133
+     - 0.221
+     - 0.218
 
-Both levels hold both checks on I3, and the lane's layout is the same in
-both builds. The top's misses in I2 lay on the observer registers, whose
+Both levels hold both checks on I3 to I5, and the lane's layout is the
+same from I2 to I5. I4 and I5 also balance the clock tree's leaves on both
+route stages, which moves more clocks after the global-route table (the
+top's worst gap 0.221 ns against 0.143 ns in I3); trials with other
+global-route results missed the bound (runs T4 to T9). The top's misses
+in I2 lay on the observer registers, whose
 strobe crossed the array three times, and on ``u_interp`` registers whose
 clocks the routing stage moved after the global-route table was written.
 The placement stage now gives the shadow registers' selects branches of

@@ -6,7 +6,7 @@ slow corner. Placement runs use ideal clocks, routed runs the flow's figures
 after extraction, and sign-off runs the sign-off command's. Layouts repeat
 exactly at one thread count. T5 to S-T2 were built with ``FLOW_THREADS=6``
 and T7 with 4, at which T6's inputs gave T6's figures again. I1 and its
-trials were built with 8, as CI builds, and the trials I1-a to I1-d with 4. C3 to C5 rerun only the top's route and final stages on I1's database before routing, at 8 threads but C4 at 6. I1-f reruns the top from its tree stage at 6, and I2 was built with 8. O1 to O6 rerun I2's top at 8 threads in a work tree of their own, O1 from placement, O2 to O4 from the global-route stage and O5 and O6 the route stage on O4's database after hold repair, and I3 was built with 8.
+trials were built with 8, as CI builds, and the trials I1-a to I1-d with 4. C3 to C5 rerun only the top's route and final stages on I1's database before routing, at 8 threads but C4 at 6. I1-f reruns the top from its tree stage at 6, and I2 was built with 8. O1 to O6 rerun I2's top at 8 threads in a work tree of their own, O1 from placement, O2 to O4 from the global-route stage and O5 and O6 the route stage on O4's database after hold repair, and I3 was built with 8. T1 to T3 rerun I3's top from its tree stage at 8 threads in work trees of their own, and I4 was built with 8. T4 reruns I4's top from its tree stage, T5 and T6 from T4's route stage, T7 from T4's global-route stage and T8 and T9 from T7's route stage, all at 8 threads in work trees of their own, and I5 and I6 were built with 8.
 Records:
 :doc:`synthesis-sizing`, :doc:`placement-timing`, :doc:`routing-first-pass`,
 :doc:`top-closure`, :doc:`signoff-lane`, :doc:`signoff-top`,
@@ -426,3 +426,163 @@ Records:
      - 0
      - 0
      - SIGNOFF PASS, 30 checks, with --record after a run that failed record only
+   * - T1
+     - I3 and leaves balanced on both route stages
+     - top
+     - GDS
+     - +0.405
+     - 0
+     - +0.111
+     - 4 gcells
+     - 0
+     - 464,048 um2; gap 0.250 ns, none over; spread 0.330 ns
+   * - T2
+     - T1, the lane's tree with the late derate, single-way drivers sized
+     - top
+     - GDS
+     - +0.452
+     - 0
+     - +0.120
+     - 8 gcells
+     - 0
+     - 464,210 um2; gap 0.229 ns, none over; spread 0.277 ns
+   * - T3
+     - 2ea613d (T2 and the leaves of ctl_clk)
+     - top
+     - GDS
+     - +0.423
+     - 0
+     - +0.116
+     - 0
+     - 0
+     - 461,722 um2; gap 0.221 ns, none over; spread 0.237 ns
+   * - I4
+     - 2ea613d
+     - lane
+     - GDS
+     - +0.791
+     - 0
+     - +0.149
+     - 0
+     - 0
+     - 486,916 um2, 75.3% (as I3)
+   * - I4
+     - 2ea613d
+     - top
+     - GDS
+     - +0.423
+     - 0
+     - +0.116
+     - 0
+     - 0
+     - 461,722 um2, 73.4% (as T3)
+   * - S-T7
+     - 2ea613d (layout of I4)
+     - top
+     - sign-off
+     - +0.553
+     - 0
+     - +0.107
+     - 0
+     - 0
+     - SIGNOFF FAIL: clocks (25 register clock pins over 150 ps at tt, worst 157.62 ps); lvs and levels, as the lane's run L7 had not finished when it started
+   * - L7
+     - 2ea613d (layout of I4, I3 and I2)
+     - lane
+     - sign-off
+     - +0.961
+     - 0
+     - +0.138
+     - 0
+     - 0
+     - SIGNOFF PASS, 28 checks
+   * - T4
+     - I4, leaves held to 0.21 ns of slew
+     - top
+     - GDS
+     - +0.533
+     - 0
+     - +0.100
+     - 2 gcells
+     - 0
+     - 462,109 um2; gap 0.333 ns, 2 over; spread 0.236 ns
+   * - T5
+     - T4, route leaf tolerance 0.04 ns
+     - top
+     - GDS
+     - +0.446
+     - 0
+     - +0.100
+     - as T4
+     - 0
+     - 461,949 um2; gap 1.379 ns, 4 over; spread 0.243 ns
+   * - T6
+     - T4, route aim at the 0.75 quantile
+     - top
+     - GDS
+     - not read
+     - not read
+     - not read
+     - as T4
+     - not read
+     - gap 0.422 ns, 16 over; spread 0.236 ns
+   * - T7
+     - T4, slow clock nets sized on the global routes
+     - top
+     - GDS
+     - +0.553
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 463,879 um2; gap 0.452 ns, 3 over; spread 0.200 ns
+   * - T8
+     - T7, route leaf tolerance 0.06 ns
+     - top
+     - GDS
+     - +0.569
+     - 0
+     - +0.128
+     - as T7
+     - 0
+     - 463,369 um2; gap 0.450 ns, 3 over; spread 0.213 ns
+   * - T9
+     - T7, no routed leaf balance but for slew
+     - top
+     - GDS
+     - +0.584
+     - 0
+     - +0.128
+     - as T7
+     - 0
+     - 461,720 um2; gap 0.451 ns, 1 over; spread 0.290 ns
+   * - I5
+     - 0a5a61a
+     - lane
+     - GDS
+     - +0.791
+     - 0
+     - +0.149
+     - 0
+     - 0
+     - 486,916 um2, 75.3% (as I4)
+   * - I5
+     - 0a5a61a
+     - top
+     - GDS
+     - +0.423
+     - 0
+     - +0.116
+     - 0
+     - 0
+     - 461,752 um2, 73.4%; gap 0.221 ns, none over; spread 0.237 ns
+   * - S-T8
+     - 0a5a61a (layout of I5)
+     - top
+     - sign-off, stopped
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - clocks failed (6 register clock pins over 150 ps at tt, worst 152.61 ps); 23 checks passed; stopped before drc, lvs, rtl, mutants and the checks after them when I6 was started

@@ -375,3 +375,171 @@ extracted routes the units' own sinks span up to 0.288 ns (a strip tap of
 Closing 0.300 ns needs both the local trees of the large regions and the
 unit means brought within about 0.1 ns, which the 0.175 ns delay cell
 cannot do. The fast corner is within the bound (0.177 ns).
+
+Balance of the leaves (trials T1 to T3, build I4)
+-------------------------------------------------
+
+On I3's extracted routes the 619 leaves of ``clk`` (the buffers that drive
+registers, SRAM clock pins and lanes, 461 of them ``clkbuf_16``) each kept
+their own sinks within 0.008 ns, but their means lay 0.469 ns apart
+(6.377 to 6.846 ns, late arrival at ss). The spread was therefore set
+between leaves, inside the units as much as between them. Read on the
+tree stage's database (placement estimate) the leaves were already 0.437 ns
+apart, and on the global routes 0.517 ns. Against the extracted routes the
+global-route leaf means moved by 0.060 ns (sd), and the tree stage's by
+0.066 ns, so a balance of the leaves must be made on routes, and again
+after detailed routing. Sizing five leaves of I3 down from ``clkbuf_16``,
+as far as the 0.24 ns clock slew allows, delayed them by 0.03 to 0.09 ns,
+the more the more registers they drive.
+
+The global-route and route stages now balance the leaves after the units
+(``balance_leaves`` in ``flow/stage.tcl``): sizes of the leaf and of the
+single-way drivers above it, then delay cells at its input where they come
+nearer the aim, all judged on the timing of the loaded parasitics. A lane
+is counted at the middle of its view's shortest and longest clock path
+(0.184 ns apart) instead of the longest, with the SDC's late derate, since
+the view's paths are nominal and the flat arrivals are judged halfway
+between early and late. The three trials rerun I3's top from the tree
+stage, at 8 threads, in work trees of their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Leaves routed, first round (ns)
+     - Flat spread at ss / ff (ns)
+     - Lowest and highest sinks at ss (ns)
+     - Worst gap (ns), over
+     - Setup, hold (ns)
+   * - T1
+     - leaves balanced at the 0.9 quantile, tolerance 0.02 ns; a lane at the
+       middle of its tree, without the derate
+     - 6.548 to 6.868, aim 6.760
+     - 0.330 / 0.174
+     - top 6.354, lanes 6.684
+     - 0.250, 0
+     - +0.405, +0.111
+   * - T2
+     - T1, the lane's middle with the late derate, single-way drivers sized
+       too, a late leaf may lose an earlier delay cell
+     - 6.540 to 6.831, aim 6.764
+     - 0.277 / 0.158
+     - lanes 6.268, ``ctl_clk`` 6.545
+     - 0.229, 0
+     - +0.452, +0.120
+   * - T3
+     - T2, the leaves of ``ctl_clk`` with those of ``clk``, the aim no
+       earlier than the latest lane, a delay cell tried from twice the
+       tolerance, the partner clock's delay rounded down
+     - 6.529 to 6.852, aim 6.755
+     - 0.237 / 0.129
+     - lanes 6.281, top 6.518
+     - 0.221, 0
+     - +0.423, +0.116
+
+Setup and hold are the flow's final figures (flat timing gave +0.423 and
++0.113 ns for T3). In T1 the lanes came out 0.09 ns late against the top's
+registers in the flat arrivals (means 6.538 and 6.446 ns): adding the
+view's nominal tree to a derated late arrival weighs the top's part 5%
+more than the lane's. T2 corrected that, and the lanes ended 0.04 ns early
+on average; ``ctl_clk`` then stood 0.10 ns after the top's registers of
+``clk``, because the route stage's unit balance gave it a whole delay cell
+for a gap of 0.097 ns. In T3 its delay is rounded down and its leaves are
+brought to the aim with the others. T3's extracted routes hold 298 leaf
+delay cells from the global-route stage and 289 from the route stage
+(mostly ``clkbuf_2``), and the top's cells came to 461,722 um2 against
+I3's 467,199, since the global-route hold repair put in fewer buffers.
+The correlation gap grew from 0.143 (I3) to 0.221 ns, all within the
+0.290 ns bound, because the route stage moves the leaves that detailed
+routing moved. Build I4 is T3's flow built from a clean build directory.
+
+Clock slew at the leaves (run S-T7, trials T4 to T9)
+----------------------------------------------------
+
+Sign-off of I4 (run S-T7) failed the clock slew at tt: 25 register clock
+pins over 150 ps, the worst 157.62 ps at ``u_interp.lane_angle[1]``. The
+global-route stage had sized its leaf (``clkbuf_leaf_66__00788_``, eight
+registers) down to ``clkbuf_4`` within the 0.24 ns clock slew on its
+estimate, and the extracted routes read 0.272 ns there; the route stage
+left the leaf alone because its latency lay within the tolerance. The
+leaf balance now holds the clock slew as an absolute limit (a lane's pin
+keeps the slew it has, about 0.28 ns, which its view allows), and the
+route stage resizes a leaf whose loads are over it although its latency
+is within the tolerance.
+
+The trials on the way rerun I4's top at 8 threads in work trees of their
+own, T4 from the tree stage and the others from the global-route or the
+route stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change against I4
+     - Flat spread at ss (ns)
+     - Worst register clock slew at ss (ns)
+     - Worst gap (ns), over
+   * - T4
+     - leaves held to 0.21 ns of slew at both route stages
+     - 0.236
+     - 0.212
+     - 0.333, 2 (``amplitude[16]``)
+   * - T5
+     - T4, route stage's leaf tolerance 0.04 ns
+     - 0.243
+     - not read
+     - 1.379, 4 (``row_angles[217]``)
+   * - T6
+     - T4, route stage's aim at the 0.75 quantile
+     - 0.236
+     - not read
+     - 0.422, 16
+   * - T7
+     - T4, clock nets over 0.75 ns of slew on the global routes sized up
+       first
+     - 0.200
+     - 0.209
+     - 0.452, 3 (``travel_alpha[13]``)
+   * - T8
+     - T7, route stage's leaf tolerance 0.06 ns
+     - 0.213
+     - not read
+     - 0.450, 3
+   * - T9
+     - T7, no leaf balance on the extracted routes but for slew
+     - 0.290
+     - not read
+     - 0.451, 1
+
+Every trial kept the flat spread within 0.300 ns and failed the
+correlation bound, where I4 had held it (0.221 ns). The misses are of two
+kinds. In T4 the route stage delayed the launching leaf of
+``amplitude[16]`` by a delay cell (0.174 ns), since the global-route
+stage had left it 0.075 ns early, between a size step and a cell, and
+extraction took it another 0.08 ns early; with its capturing leaf 0.06 ns
+earlier the endpoint lost 0.333 ns after the table. In T5 the worst
+endpoint, ``row_angles[217]``, lost 1.38 ns after the table; its paths
+were not read before the work tree was removed. In T1, T4 and T5 the
+route stage sized the gate of ``g_channel[2]`` up for the library's
+1.5 ns slew limit (1.108 ns on the global routes) and then delayed its
+registers by two cells. T7 sizes such nets on the global routes instead,
+which took the latest unit from 6.698 to 6.278 ns and the spread to
+0.200 ns, but its global-route table read ``travel_alpha[13]`` at
+1.107 ns against 1.558 ns extracted, in T7 to T9 alike, with or without a
+leaf balance on the extracted routes. Reread on the database after hold
+repair, the global routes gave that endpoint 1.425 ns, with the data
+arriving 0.25 ns later than extracted along the long wires from the
+observer registers. The gap depends on the global-route result as much as
+on the balance, so build I5 keeps I4's stages and changes only the slew
+rule, which alters few leaves.
+
+I5 held the correlation (0.221 ns) and the spread (0.237 ns), with no
+register clock pin over 0.24 ns at ss, but its sign-off (run S-T8) still
+read 6 pins over 150 ps at tt, the worst 152.61 ps at
+``u_tables.g_readback[11].captured[1]``, which reads 0.233 ns at ss
+behind a ``clkbuf_2`` leaf of seven pins. The ratio of ss to tt slew there
+is 1.53, against 1.72 at ``lane_angle[1]``, so 0.24 ns at ss does not keep
+150 ps at tt. Build I6 holds the leaves and the resized units of the route
+stage's balance to 0.22 ns at ss (173 register clock pins of I5 were over
+it), and leaves the global-route stage as in I4 and I5.

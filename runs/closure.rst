@@ -517,3 +517,93 @@ balance below the latest unit (:doc:`clock-tree`), and the top's cells grew
 by 8,196 um2 with the balance's delay cells on the global routes and the
 hold cells on ``obs_data``. The hand-off views check passes on I3 at all
 three corners (model minus layout -0.558 to 0 ns at slow, -0.630 allowed).
+
+Builds I4 and I5: the clock tree's leaves
+-----------------------------------------
+
+Build I4 was made at commit 2ea613d with ``make gds views
+FLOW_THREADS=8``. Synthesis, placement, the tree stage and the lane's
+whole layout came out byte for byte as in I3 (the lane's ``final.def`` is
+I2's), and the top's layout is trial T3's (:doc:`clock-tree`). Its
+project checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - I3
+     - I4
+   * - clock spread of ``clk`` and ``ctl_clk`` across levels, ss / ff
+     - miss, 0.447 / 0.177 ns
+     - pass, 0.237 / 0.129 ns
+   * - global route against extraction, lane and top
+     - pass, 0.191 and 0.143 ns
+     - pass, 0.191 and 0.221 ns
+   * - stage losses, top, placement to tree and tree to global route
+     - pass, 0.878 and 0.314 ns
+     - pass, 0.878 and 0.387 ns
+   * - flat timing, setup at ss and hold at ff
+     - pass, +0.438 and +0.119 ns
+     - pass, +0.423 and +0.113 ns
+   * - scan shift, lane and top
+     - pass, 1 and 8 chains
+     - pass, 1 and 8 chains
+   * - unknowns after reset
+     - pass, 899 cycles
+     - pass, 899 cycles
+   * - flat utilization after routing
+     - miss, 65.44%
+     - miss, 65.38%
+   * - floorplan, lane and top
+     - miss, 70.8% and 63.5% placed
+     - miss, 70.8% and 63.5% placed
+
+The lane's sign-off on I4 (run L7) gave SIGNOFF PASS with L6's figures.
+The top's (run S-T7, started while L7 was still running) failed:
+
+::
+
+    FAIL  clocks       14 of 16 items passed, 867 s
+            fail slew/func/tt_025C_1v80: 157.62 ps (at most 150), u_interp.lane_angle[1]$_DFF_P_/CLK; 25 of 4173 pins over
+    ERROR lvs          11 of 12 items passed, 1828 s
+            error inside/mp3c_lane: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail mp3c_lane: no run of its own has judged this GDS; see 'signoff help levels'
+    SIGNOFF FAIL karun_mp3c (not signed off): 27 passed; failed: lvs, clocks, levels; not applicable: frozen, rebuilt, faults, record
+
+The lane's run empties its folder when it starts, so the top found no
+verdict of the lane for lvs and levels; the lane's run has to end before
+the top's starts, as ``make signoff`` runs them. The clock slew is a
+defect of the leaf balance: it sized leaves down to the 0.24 ns clock slew
+on the global-route estimate, and once extracted a leaf of eight registers
+read 0.272 ns at ss (:doc:`clock-tree`, Clock slew at the leaves). S-T7
+read setup +0.553 ns, hold +0.107 ns and a cell area of 4.1791e5 um2. Its
+power, 141.83 mW with 116.09 mW in macros, leaves out the lanes' own
+12.64 mW each (S-T6: 193.90 and 166.65 mW), for the same missing verdict
+of the lane.
+
+Builds I5 and I6 took the leaves' slew in hand. I5 (commit 0a5a61a) holds
+the leaves to the clock slew as an absolute limit on both route stages and
+resizes on the extracted routes a leaf found over it; its global-route
+stage came out as I4's, and it held the flow checks (gap 0.221 ns) and the
+spread (0.237 ns). Its sign-off (run S-T8) still failed the clock slew at
+tt on 6 pins (152.61 ps at ``u_tables.g_readback[11].captured[1]``, 0.233 ns
+at ss), and was stopped after 23 passed checks. I6 (commit 62e5b1c)
+holds the route stage's balance to 0.22 ns at ss. Only the route stage and
+those after it were run again, with the lane's layout unchanged, and the
+lane's final stage was run again by hand (its stamp removed) so that its
+endpoint tables come from one run. On I6 no register clock pin of the top
+reads over 0.220 ns at ss (the lanes' pins about 0.28 ns, which their view
+allows), and:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check on I6
+     - Result
+   * - clock spread of ``clk`` and ``ctl_clk`` across levels, ss / ff
+     - pass, 0.237 / 0.129 ns
+   * - global route against extraction, lane and top
+     - pass, 0.191 and 0.222 ns
+   * - stage losses, top, placement to tree and tree to global route
+     - pass, 0.878 and 0.387 ns

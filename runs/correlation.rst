@@ -782,3 +782,30 @@ the top's worst endpoints (``angle_change[11][16]``: 1.679 ns on the first
 global routes, 0.399 ns after the repairs, 0.438 ns extracted). Most of
 that is hold repair down to its 0.40 ns setup margin. The requirement
 counts no loss within a stage, and the margins pay for it.
+
+Result of I4 and I5
+-------------------
+
+Builds I4 (commit 2ea613d) and I5 (commit 0a5a61a) also balance the clock
+tree's leaves on the global and the extracted routes (:doc:`clock-tree`).
+The route stage then moves the clocks of more registers after the
+global-route table, and the top's worst gap grew from 0.143 to 0.221 ns,
+none over the bound. ``make check-correlation`` gave nearly the same
+figures on both builds, whose global-route stages are alike:
+
+::
+
+    mp3c_lane: 250 endpoints, the 200 worst after the repair at global route and after extraction
+      global route against extraction          0.044   0.097   0.182   0.191   0.290     0  u_edge_sel.g_phase[0].passed_count_q[2]$_DFF_P_/D
+    karun_mp3c: 237 endpoints, the 200 worst after the repair at global route and after extraction
+      global route against extraction          0.078   0.165   0.218   0.221   0.290     0  u_interp.angle_change[8][12]$_DFF_P_/D
+      lost from placement to clock tree       -1.059   0.104   0.863   0.878   1.350     0  u_obs_in.sample[176]$_DFFE_PP_/D
+      lost from clock tree to global route     0.086   0.290   0.369   0.387   0.650     0  u_interp.angle_change[5][16]$_DFF_P_/D
+
+These are I5's. On I4 the top's gap read 0.084 and 0.169 ns at p50 and
+p90 (0.078 and 0.165 on I5), and the placement-to-tree p50 -1.083 ns
+(-1.059); the other figures are equal.
+Six trials between the two builds (T4 to T9) missed the bound by one to
+16 endpoints with other global-route results or other routed aims, so the
+gap stands about 0.07 ns from the bound on I5 and is sensitive to the
+global-route result.
