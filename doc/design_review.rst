@@ -242,7 +242,8 @@ that shows the result (``runs/closure.rst``).
        8.69 ns, skew 556 ps), and ``clk`` spread 0.625 ns across the levels.
      - medium
      - A planned trunk, hub and balanced branches, with placement timed at
-       the planned insertion and derate. Sign-off's port skew is 0.309 ns.
+       the planned insertion and derate. Sign-off's port skew of ``clk``
+       is 0.127 ns at ss in S-T9 (0.309 ns when first built).
        The tree's units are balanced again on the global routes and on the
        extracted routes, which took the flat spread from 0.605 to 0.373 ns
        (I2). With the routed correction aimed at the 0.75 quantile of the

@@ -116,7 +116,7 @@ the layout credits the clock path that a port's register shares with the
 reference register and the model can't. Sign-off gives no such credit
 either. A port timed on one side only fails too.
 
-Results on the layout of build I3 (commit 1f1f826), with 902 port checks
+Results on the layout of build I6 (commit 62e5b1c), with 902 port checks
 at each corner:
 
 .. list-table::
@@ -127,25 +127,34 @@ at each corner:
      - Allowed (ns)
      - Verdict
    * - slow
-     - -0.558 to +0.000
-     - -0.630 to +0.005
-     - pass
+     - -0.672 to +0.000
+     - -0.643 to +0.005
+     - fail, 1 port check: ``s_axi_rvalid`` setup
    * - typ
-     - -0.297 to +0.000
-     - -0.348 to +0.005
+     - -0.336 to +0.000
+     - -0.354 to +0.005
      - pass
    * - fast
-     - -0.199 to +0.000
-     - -0.232 to +0.005
+     - -0.222 to +0.000
+     - -0.236 to +0.005
      - pass
 
+On I6 the model reads ``s_axi_rvalid`` 0.029 ns more pessimistic than the
+allowance at the slow corner. Its path was not traced on I6; the route
+stages balance the clock tree's leaves since I4, ``ctl_clk``'s among them,
+which changes how much of a port register's clock path the layout credits
+against the reference register. The miss is listed in ``signoff/pending``
+(``handoff_views``); the model errs on the pessimistic side there, and the
+check stays as it is. On I3 (commit 1f1f826) the check passed at all three
+corners: -0.558 ns against -0.630 at slow, -0.297 against -0.348 at typ
+and -0.199 against -0.232 at fast.
 On I2 (commit dc49211) the check read -0.524, -0.240 and -0.188 ns, and on
 the layout of commit ca35d66 (the build that repeats run T6) -0.773,
 -0.414 and -0.272 ns. The allowance, which is the reference register's
 spread from early to late latency, follows the tree, and the model's
 difference follows it. The rest of this section describes ca35d66's run.
-On I3 the abstract check found the same 463 signal pins and 58 straps of
-each supply net at each edge.
+On I3 and I6 the abstract check found the same 463 signal pins and 58
+straps of each supply net at each edge.
 
 The observer inputs agree within 0.1 ps. At the AXI inputs the model reads
 up to 0.12 ns worse in hold (``s_axi_wstrb[2]`` at the slow corner), and

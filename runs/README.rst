@@ -586,3 +586,33 @@ Records:
      - 0
      - not run
      - clocks failed (6 register clock pins over 150 ps at tt, worst 152.61 ps); 23 checks passed; stopped before drc, lvs, rtl, mutants and the checks after them when I6 was started
+   * - I6
+     - 62e5b1c
+     - lane
+     - GDS
+     - +0.791
+     - 0
+     - +0.149
+     - 0
+     - 0
+     - 486,916 um2, 75.3% (as I5)
+   * - I6
+     - 62e5b1c
+     - top
+     - GDS
+     - +0.423
+     - 0
+     - +0.116
+     - 0
+     - 0
+     - 461,913 um2, 73.4%; gap 0.222 ns, none over; spread 0.237 ns
+   * - S-T9
+     - 62e5b1c (layout of I6)
+     - top
+     - sign-off
+     - +0.553
+     - 0
+     - +0.106
+     - 0
+     - 0
+     - SIGNOFF PASS, 30 checks, with --record; clock slew at tt 131.81 ps

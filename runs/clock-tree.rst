@@ -464,9 +464,9 @@ registers) down to ``clkbuf_4`` within the 0.24 ns clock slew on its
 estimate, and the extracted routes read 0.272 ns there; the route stage
 left the leaf alone because its latency lay within the tolerance. The
 leaf balance now holds the clock slew as an absolute limit (a lane's pin
-keeps the slew it has, about 0.28 ns, which its view allows), and the
-route stage resizes a leaf whose loads are over it although its latency
-is within the tolerance.
+keeps the slew it has, about 0.28 ns, which sign-off's electrical check
+passes), and the route stage resizes a leaf whose loads are over it
+although its latency is within the tolerance.
 
 The trials on the way rerun I4's top at 8 threads in work trees of their
 own, T4 from the tree stage and the others from the global-route or the
@@ -542,4 +542,6 @@ behind a ``clkbuf_2`` leaf of seven pins. The ratio of ss to tt slew there
 is 1.53, against 1.72 at ``lane_angle[1]``, so 0.24 ns at ss does not keep
 150 ps at tt. Build I6 holds the leaves and the resized units of the route
 stage's balance to 0.22 ns at ss (173 register clock pins of I5 were over
-it), and leaves the global-route stage as in I4 and I5.
+it), and leaves the global-route stage as in I4 and I5. On I6 the top's
+register clock pins read at most 0.2192 ns at ss, the spread is 0.237 ns
+at ss and 0.129 ns at ff, and the worst gap 0.222 ns.

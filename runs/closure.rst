@@ -593,8 +593,8 @@ holds the route stage's balance to 0.22 ns at ss. Only the route stage and
 those after it were run again, with the lane's layout unchanged, and the
 lane's final stage was run again by hand (its stamp removed) so that its
 endpoint tables come from one run. On I6 no register clock pin of the top
-reads over 0.220 ns at ss (the lanes' pins about 0.28 ns, which their view
-allows), and:
+reads over 0.220 ns at ss (the lanes' pins about 0.28 ns, which sign-off's
+electrical check passes), and:
 
 .. list-table::
    :header-rows: 1
@@ -607,3 +607,63 @@ allows), and:
      - pass, 0.191 and 0.222 ns
    * - stage losses, top, placement to tree and tree to global route
      - pass, 0.878 and 0.387 ns
+   * - flat timing, setup at ss and hold at ff
+     - pass, +0.423 and +0.113 ns
+   * - scan shift, lane and top; unknowns after reset
+     - pass, 1 and 8 chains; 899 cycles
+   * - flat utilization after routing
+     - miss, 65.38%
+   * - hand-off views, slow / typ / fast
+     - miss at slow (``s_axi_rvalid``, -0.672 ns against -0.643), pass at
+       typ and fast
+
+Sign-off of I6
+~~~~~~~~~~~~~~
+
+The top's sign-off on I6 (run S-T9, with ``--record``) started after the
+lane's run L7 had ended, and the lane's layout is the one L7 judged
+(same GDS):
+
+::
+
+    PASS  clocks       16 of 16 items passed, 448 s
+    PASS  lvs          11 of 11 items passed, 1698 s
+    SIGNOFF PASS karun_mp3c: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top, S-T6 (I3)
+     - Top, S-T9 (I6)
+   * - Setup slack at ss (ns)
+     - +0.554, ``row_angles[161]`` to ``angle_change[10][15]``
+     - +0.553, the same path
+   * - Hold slack at ff (ns)
+     - +0.094
+     - +0.106, ``s_axi_wdata[27]`` to ``table_write_data[27]``
+   * - Register clock slew at tt (ps)
+     - within 150
+     - 131.81, ``beta_high[3][9]``
+   * - Port skew of ``clk`` at ss (ns)
+     - 0.183
+     - 0.127
+   * - Cell area of the top (um2)
+     - 423,391
+     - 418,105
+   * - Power in the workload (mW)
+     - 193.90
+     - 192.49
+   * - Static IR drop, ``vccd1`` (%)
+     - 0.366
+     - 0.363
+   * - Mutants caught, all and control
+     - 27 of 30, 16 of 20
+     - 27 of 30, 16 of 20
+
+The recorded figures are in ``runs/signoff.csv``. The CI run on a clean
+clone of commit 99b3029 (the flow of 62e5b1c), with an empty home folder,
+passed in 20 min and rebuilt both levels' layouts byte for byte as I6's.
+The lane's figures stay L7's (setup +0.961 ns, hold +0.138 ns). The clock
+spread's pending row is gone; utilization, the hand-off views check at
+the slow corner and review row K9 stay open.

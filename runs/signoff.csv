@@ -1,19 +1,19 @@
 name,figure,value
 karun_mp3c,bench_latency_cycles,42
 karun_mp3c,bench_sample_cycles,64
-karun_mp3c,cell_area_um2,423391
+karun_mp3c,cell_area_um2,418105
 karun_mp3c,core_area_um2,8.9083e+06
 karun_mp3c,die_area_um2,9.03867e+06
 karun_mp3c,excepted_endpoints,10
 karun_mp3c,exceptions,6
-karun_mp3c,hold_slack_ns,0.094407
+karun_mp3c,hold_slack_ns,0.105535
 karun_mp3c,max_delays_ns,5
 karun_mp3c,period_ns,9.76562
-karun_mp3c,power_mw,193.898
-karun_mp3c,setup_slack_ns,0.554229
+karun_mp3c,power_mw,192.486
+karun_mp3c,setup_slack_ns,0.552531
 karun_mp3c,synth_cells,24028
 karun_mp3c,timed_endpoints,22551
-karun_mp3c,wire_length_um,4.74351e+06
+karun_mp3c,wire_length_um,4.72935e+06
 mp3c_lane,bench_latency_cycles,42
 mp3c_lane,bench_sample_cycles,64
 mp3c_lane,cell_area_um2,476064

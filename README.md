@@ -23,39 +23,42 @@ floorplan in [doc/floorplan.rst](doc/floorplan.rst), the constraints in
 
 ## Status
 
-**Signed off at both levels, with both flow checks holding and some
-project checks open.** The lane (`mp3c_lane`, run L6) and the top
-(`karun_mp3c`, run S-T6) each give SIGNOFF PASS on build I3, made at commit
-1f1f826. On I3 the requirements' two flow checks hold at both levels:
-global-route slack lies within 0.191 ns (lane) and 0.143 ns (top) of
-extracted slack on the 200 worst endpoints, against 290 ps, and no stage
-loses more than its margin. The RTL holds the carry-over of sent edges
-(review row S1), which grew each lane by 18% after the outline was frozen at
-3,797.76 by 2,380.00 um. The project's own checks that still miss are listed
-in `signoff/pending` with their figures: placed and routed utilization over
-the settings' 62% (63.5% and 65.44% at the top, 70.8% placed in the lane),
-the spread of `clk` across the levels (0.447 ns against 0.300 ns at ss),
-and a carry-over case that a freeze window wider than the sample period
-opens (review row K9). Because of these, no release has been made. The
-closure is recorded in [runs/closure.rst](runs/closure.rst).
+**Signed off at both levels, with both flow checks and the clock spread
+holding and some project checks open.** The lane (`mp3c_lane`, run L7) and
+the top (`karun_mp3c`, run S-T9) each give SIGNOFF PASS on build I6, made
+at commit 62e5b1c; the lane's layout is the same from I2 to I6. On I6 the
+requirements' two flow checks hold at both levels: global-route slack lies
+within 0.191 ns (lane) and 0.222 ns (top) of extracted slack on the 200
+worst endpoints, against 290 ps, and no stage loses more than its margin.
+The clock tree's leaves are now balanced on both route stages, and the
+spread of `clk` across the levels is 0.237 ns at ss against 0.300 ns. The
+RTL holds the carry-over of sent edges (review row S1), which grew each
+lane by 18% after the outline was frozen at 3,797.76 by 2,380.00 um. The
+project's own checks that still miss are listed in `signoff/pending` with
+their figures: placed and routed utilization over the settings' 62% (63.5%
+and 65.38% at the top, 70.8% placed in the lane), the hand-off views check
+at the slow corner (one of 902 port checks, `s_axi_rvalid`, 0.029 ns past
+its allowance), and a carry-over case that a freeze window wider than the
+sample period opens (review row K9). Because of these, no release has been
+made. The closure is recorded in [runs/closure.rst](runs/closure.rst).
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 1f1f826, L6 |
-| Core clock, lane | 9.766 ns at ss | setup +0.961 ns, hold +0.138 ns | 1f1f826, L6 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | 1f1f826, S-T6 |
-| Core clock, top | 9.766 ns at ss | setup +0.554 ns, hold +0.094 ns | 1f1f826, S-T6 |
-| Sample period | 64 cycles | 64 | 1f1f826, S-T6 (bench) |
-| Latency, strobe to first edge | 50 cycles | 42 | 1f1f826, S-T6 (bench) |
-| Die area | 9,038,670 um2 | 9,038,670 um2 | 1f1f826, S-T6 |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 2ea613d, L7 (lane layout of I6) |
+| Core clock, lane | 9.766 ns at ss | setup +0.961 ns, hold +0.138 ns | 2ea613d, L7 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | 62e5b1c, S-T9 |
+| Core clock, top | 9.766 ns at ss | setup +0.553 ns, hold +0.106 ns | 62e5b1c, S-T9 |
+| Sample period | 64 cycles | 64 | 62e5b1c, S-T9 (bench) |
+| Latency, strobe to first edge | 50 cycles | 42 | 62e5b1c, S-T9 (bench) |
+| Die area | 9,038,670 um2 | 9,038,670 um2 | 62e5b1c, S-T9 |
 | Cells, all levels | about 90,000 | 219,928 synthesized (4 x 48,975 + 24,028) | b6da686, L4 and S-T4 |
-| Starting utilization | 55% | 55.0% at the floorplan, before the carry-over; 63.5% placed now | 24760db, P3; 1f1f826, I3 |
-| Static IR drop | 2% top, 1% lane | top 0.366%, lane 0.011% | 1f1f826, S-T6 and L6 |
-| Power, workload | | 193.90 mW (SRAMs and lanes 166.65 mW, estimated) | 1f1f826, S-T6 |
-| GR against extracted slack | 290 ps on 200 endpoints | lane 0.191 ns; top 0.143 ns | 1f1f826, I3 |
-| Stage losses on 200 endpoints | settings' margins | within them; top placement to tree 0.878 ns of 1.35 | 1f1f826, I3 |
-| Clock spread of clk, all levels | 0.300 ns | 0.447 ns at ss (open) | 1f1f826, I3 |
-| Mutants caught | 85% all, 70% control | lane 28 of 30, 15 of 20; top 27 of 30, 16 of 20 | 1f1f826, L6 and S-T6 |
+| Starting utilization | 55% | 55.0% at the floorplan, before the carry-over; 63.5% placed now | 24760db, P3; 62e5b1c, I6 |
+| Static IR drop | 2% top, 1% lane | top 0.363%, lane 0.011% | 62e5b1c, S-T9; 2ea613d, L7 |
+| Power, workload | | 192.49 mW (SRAMs and lanes estimated) | 62e5b1c, S-T9 |
+| GR against extracted slack | 290 ps on 200 endpoints | lane 0.191 ns; top 0.222 ns | 62e5b1c, I6 |
+| Stage losses on 200 endpoints | settings' margins | within them; top placement to tree 0.878 ns of 1.35 | 62e5b1c, I6 |
+| Clock spread of clk, all levels | 0.300 ns | 0.237 ns at ss, 0.129 ns at ff | 62e5b1c, I6 |
+| Mutants caught | 85% all, 70% control | lane 28 of 30, 15 of 20; top 27 of 30, 16 of 20 | 2ea613d, L7; 62e5b1c, S-T9 |
 
 ## Hand-off
 
