@@ -145,7 +145,8 @@ stages balance the clock tree's leaves since I4, ``ctl_clk``'s among them,
 which changes how much of a port register's clock path the layout credits
 against the reference register. The miss is listed in ``signoff/pending``
 (``handoff_views``); the model errs on the pessimistic side there, and the
-check stays as it is. On I3 (commit 1f1f826) the check passed at all three
+check stays as it is. ``make handoff`` stops at the miss, so the files of
+I6's hand-off stand without a new manifest. On I3 (commit 1f1f826) the check passed at all three
 corners: -0.558 ns against -0.630 at slow, -0.297 against -0.348 at typ
 and -0.199 against -0.232 at fast.
 On I2 (commit dc49211) the check read -0.524, -0.240 and -0.188 ns, and on
