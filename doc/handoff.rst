@@ -140,13 +140,24 @@ at each corner:
      - pass
 
 On I6 the model reads ``s_axi_rvalid`` 0.029 ns more pessimistic than the
-allowance at the slow corner. Its path was not traced on I6; the route
-stages balance the clock tree's leaves since I4, ``ctl_clk``'s among them,
-which changes how much of a port register's clock path the layout credits
-against the reference register. The miss is listed in ``signoff/pending``
-(``handoff_views``); the model errs on the pessimistic side there, and the
-check stays as it is. ``make handoff`` stops at the miss, so the files of
-I6's hand-off stand without a new manifest. On I3 (commit 1f1f826) the check passed at all three
+allowance at the slow corner. Both sides' worst setup path to the port were
+reported in the check's own set-up (report_checks to the port, with the
+clock path expanded). The layout's path starts at ``u_ctl.state[1]``, whose
+clock pin arrives 6.580 ns after ``ctl_clk`` late, the late latency of the
+reference register in the corner's latency file, and 5.954 ns early. The
+path reaches the port at 8.950 ns and is credited 0.626 ns of common clock
+path, for a slack of 7.071 ns. The model's arc reads
+8.996 ns, 0.046 ns later. Its worst timing group for the port holds load
+points at 0.0035, 0.2018 and 0.6699 pF only, and the chip's load of 0.02 pF
+plus the pin's 0.0035 pF falls between the first two, so the linear reading
+gives 8.567 ns before derate where the layout's path takes 8.524 ns. The
+miss is thus the credit the model can't hold (0.626 ns, within the
+allowance) plus 0.046 ns of table reading, both on the side of safety. The
+other AXI outputs read 0.627 to 0.635 ns worse, within it. The miss is
+listed in ``signoff/pending`` (``handoff_views``), and the check stays as it
+is. ``make handoff`` stops at the miss, so the files of I6's hand-off stand
+without a new manifest, and a manifest older than the views is removed when
+the views are rebuilt. On I3 (commit 1f1f826) the check passed at all three
 corners: -0.558 ns against -0.630 at slow, -0.297 against -0.348 at typ
 and -0.199 against -0.232 at fast.
 On I2 (commit dc49211) the check read -0.524, -0.240 and -0.188 ns, and on
@@ -202,6 +213,12 @@ What the models leave out
    * - Credit between a port's register and the reference register
      - as the check above shows, up to 0.77 ns at the slow corner, on the
        side of safety
+   * - Load between the model's table points
+     - The model writer picks three to six load points a timing group. At
+       the chip's load of 0.02 pF a coarse group reads linearly between
+       0.0035 and 0.2018 pF, 0.046 ns slower than the layout on
+       ``s_axi_rvalid`` at the slow corner (build I6), on the side of
+       safety.
    * - Unused pins
      - ``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]``, ``s_axi_bresp[0]`` and
        ``s_axi_rresp[0]`` have no arcs, because the block ignores the first

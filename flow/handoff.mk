@@ -17,6 +17,9 @@ HANDOFF_FILES := $(HANDOFF)/$(TOP).lef $(HANDOFF_NETLISTS) $(HANDOFF_MODELS) $(H
 $(HANDOFF)/views.stamp: flow/views.tcl constraints/$(TOP).func.sdc $(SETUP_FILES) \
 		$(BUILD)/$(TOP)/final.odb $(BUILD)/$(LANE)/final.odb $(LANE_VIEWS) FORCE
 	$(stamp)
+	@# A manifest older than the views names files that are no longer there.
+	@if [ -e $(HANDOFF)/MANIFEST.tsv ] && [ $@ -nt $(HANDOFF)/MANIFEST.tsv ]; then \
+		rm $(HANDOFF)/MANIFEST.tsv; echo "$(HANDOFF)/MANIFEST.tsv: older than the views, removed"; fi
 
 # one run a corner
 $(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%.latency.tcl: $(HANDOFF)/views.stamp
