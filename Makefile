@@ -33,7 +33,7 @@ FINAL_SCRIPT ?= flow/final.tcl
 GDS_SCRIPT ?= flow/gds.py
 STAGE_FILES := flow/stage.tcl $(PNR_HOOKS)
 
-.PHONY: all setup synth floorplan place cts route final gds views test early check-floorplan check-power-sources ci signoff clean FORCE
+.PHONY: all setup synth floorplan place cts route final gds views test early check-floorplan check-power-sources ci signoff release clean FORCE
 .PHONY: equiv $(foreach level,$(LEVELS),equiv-$(level) early-$(level) check-floorplan-$(level))
 all: gds
 FORCE:
@@ -225,6 +225,12 @@ ci: test ci-mutants gds early check-floorplan check-power-sources equiv ci-gate
 signoff: gds views
 	signoff run signoff/$(LANE).toml
 	signoff run signoff/$(TOP).toml
+
+# the release bars at both levels, the lane first since the top's levels
+# check reads the lane's run
+release: gds views
+	signoff run signoff/$(LANE).toml --release
+	signoff run signoff/$(TOP).toml --release
 
 clean:
 	rm -rf $(SETUP_DIR) $(foreach level,$(LEVELS),$(BUILD)/$(level))
