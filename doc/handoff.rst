@@ -157,7 +157,10 @@ other AXI outputs read 0.627 to 0.635 ns worse, within it. The miss is
 listed in ``signoff/pending`` (``handoff_views``), and the check stays as it
 is. ``make handoff`` stops at the miss, so the files of I6's hand-off stand
 without a new manifest, and a manifest older than the views is removed when
-the views are rebuilt. On I3 (commit 1f1f826) the check passed at all three
+the views are rebuilt. On I7, whose layout is I6's, ``make handoff`` gave
+the same figures and stopped at the same port. With I6's manifest put back
+into I7's hand-off folder, dated before the views, the views' rule removed
+it; a manifest dated after the views stayed. On I3 (commit 1f1f826) the check passed at all three
 corners: -0.558 ns against -0.630 at slow, -0.297 against -0.348 at typ
 and -0.199 against -0.232 at fast.
 On I2 (commit dc49211) the check read -0.524, -0.240 and -0.188 ns, and on

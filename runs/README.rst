@@ -6,7 +6,7 @@ slow corner. Placement runs use ideal clocks, routed runs the flow's figures
 after extraction, and sign-off runs the sign-off command's. Layouts repeat
 exactly at one thread count. T5 to S-T2 were built with ``FLOW_THREADS=6``
 and T7 with 4, at which T6's inputs gave T6's figures again. I1 and its
-trials were built with 8, as CI builds, and the trials I1-a to I1-d with 4. C3 to C5 rerun only the top's route and final stages on I1's database before routing, at 8 threads but C4 at 6. I1-f reruns the top from its tree stage at 6, and I2 was built with 8. O1 to O6 rerun I2's top at 8 threads in a work tree of their own, O1 from placement, O2 to O4 from the global-route stage and O5 and O6 the route stage on O4's database after hold repair, and I3 was built with 8. T1 to T3 rerun I3's top from its tree stage at 8 threads in work trees of their own, and I4 was built with 8. T4 reruns I4's top from its tree stage, T5 and T6 from T4's route stage, T7 from T4's global-route stage and T8 and T9 from T7's route stage, all at 8 threads in work trees of their own, and I5 and I6 were built with 8.
+trials were built with 8, as CI builds, and the trials I1-a to I1-d with 4. C3 to C5 rerun only the top's route and final stages on I1's database before routing, at 8 threads but C4 at 6. I1-f reruns the top from its tree stage at 6, and I2 was built with 8. O1 to O6 rerun I2's top at 8 threads in a work tree of their own, O1 from placement, O2 to O4 from the global-route stage and O5 and O6 the route stage on O4's database after hold repair, and I3 was built with 8. T1 to T3 rerun I3's top from its tree stage at 8 threads in work trees of their own, and I4 was built with 8. T4 reruns I4's top from its tree stage, T5 and T6 from T4's route stage, T7 from T4's global-route stage and T8 and T9 from T7's route stage, all at 8 threads in work trees of their own, and I5 and I6 were built with 8. I7 was built with 8 from an empty build folder.
 Records:
 :doc:`synthesis-sizing`, :doc:`placement-timing`, :doc:`routing-first-pass`,
 :doc:`top-closure`, :doc:`signoff-lane`, :doc:`signoff-top`,
@@ -616,3 +616,33 @@ Records:
      - 0
      - 0
      - SIGNOFF PASS, 30 checks, with --record; clock slew at tt 131.81 ps
+   * - I7
+     - 52a9420
+     - lane and top
+     - GDS
+     - lane +0.791, top +0.423
+     - 0
+     - lane +0.149, top +0.116
+     - 0
+     - 0
+     - from an empty build folder at 8 threads; final DEF of both levels byte for byte as I6's; project checks as I6's
+   * - L8
+     - 8a970b0 (layout of I7)
+     - lane
+     - sign-off, --release
+     - +0.961
+     - 0
+     - +0.138
+     - 0
+     - 0
+     - SIGNOFF PASS, 28 checks, release bars; 476,064 um2, 75.3%
+   * - S-T10
+     - 8a970b0 (layout of I7)
+     - top
+     - sign-off, --release
+     - +0.553
+     - 0
+     - +0.106
+     - 0
+     - 0
+     - SIGNOFF PASS, 31 checks with record, release bars; clock slew at tt 131.82 ps; port skew 0.136 ns

@@ -667,3 +667,44 @@ passed in 20 min and rebuilt both levels' layouts byte for byte as I6's.
 The lane's figures stay L7's (setup +0.961 ns, hold +0.138 ns). The clock
 spread's pending row is gone; utilization, the hand-off views check at
 the slow corner and review row K9 stay open.
+
+Release runs on I7
+~~~~~~~~~~~~~~~~~~
+
+Build I7 was made from an empty build folder at commit 52a9420 with
+``make gds views FLOW_THREADS=8``. No input of the layout had changed since
+62e5b1c, and the final DEF of each level is the same, byte for byte, as
+I6's (lane ``8e26080``, top ``d9445ac`` by MD5). The GDS files differ in
+their header dates only, as before. ``make -k checks`` on I7 gave I6's
+figures again: scan shift at both levels, flat timing (setup +0.423 ns,
+hold +0.113 ns), clock spread 0.237 ns at ss and 0.129 ns at ff,
+correlation gap 0.191 ns (lane) and 0.222 ns (top) with none over, and
+flat utilization 65.38%, the one check that fails.
+
+The release bars were then run at commit 8a970b0 (``make release``), the
+lane first and the top once it had ended. Run L8:
+
+::
+
+    PASS  mutants      2 of 2 items passed, 311 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS mp3c_lane: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+
+Run S-T10:
+
+::
+
+    PASS  lvs          11 of 11 items passed, 1370 s
+    PASS  drc          3 of 3 items passed, 2262 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS karun_mp3c: 31 passed; not applicable: frozen, rebuilt, faults
+
+Both reports carry ``release: true`` and nothing left unrun. The figures
+equal L7's and S-T9's: lane setup +0.961 ns and hold +0.138 ns; top setup
++0.553 ns, hold +0.106 ns, clock slew at tt 131.82 ps, 192.49 mW, IR drop
+0.363%, mutants 27 of 30 and 16 of 20. The port skew of ``clk`` read 0.136
+ns, against 0.127 ns in S-T9 on the same layout; the record check holds it
+within its bound, and the cause of the difference was not looked into.
+The open items of ``signoff/pending`` are the project's own rows, which the
+release bars do not judge; the release notes list them.
