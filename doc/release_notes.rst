@@ -1,0 +1,169 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 is the hardened block ``karun_mp3c`` with its four
+``mp3c_lane`` solver lanes and twelve SRAMs, on sky130 at 102.4 MHz, and the
+flow that builds it. Both levels pass the sign-off command's release bars
+from a clean build at ``FLOW_THREADS=8``: runs L8 and S-T10, at commit
+8a970b0, judged build I7, which was made from an empty build folder at
+commit 52a9420. No input of the layout changed after 62e5b1c, and the
+final DEF of each level of I7 is the same, byte for byte, as that of build
+I6, on which runs L7 and S-T9 gave SIGNOFF PASS.
+The project's own checks that still miss are listed below with their
+figures and reasons; none of them is a sign-off check.
+
+The design
+~~~~~~~~~~
+
+Every sample from the flux observer, one every 64 core cycles, the block
+reads two rows of an optimized pulse pattern from twelve 512x32 SRAMs,
+blends them, turns the coming edges of each phase into switching instants,
+and lets one solver lane per winding system shift its edges over 12
+projected-gradient iterations against the flux error of its system. Edges
+that an earlier sample delayed past the next strobe are carried over (review
+row S1). The four lanes send their edges to the PWM timer in time order, 42
+core cycles after the sample strobe. The Specification document gives the
+function, the Interface document the ports and registers, and the
+Integration document what the chip top must give the block.
+
+Measured figures
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+     - Run
+   * - Sign-off, release bars
+     - SIGNOFF PASS at both levels
+     - lane SIGNOFF PASS, 28 checks; top SIGNOFF PASS, 31 checks
+     - L8, S-T10
+   * - Core clock, top
+     - 9.766 ns at ss
+     - setup +0.553 ns, hold +0.106 ns
+     - S-T10
+   * - Core clock, lane
+     - 9.766 ns at ss
+     - setup +0.961 ns, hold +0.138 ns
+     - L8
+   * - Sample period
+     - 64 cycles
+     - 64
+     - S-T10 (bench)
+   * - Latency, strobe to first edge
+     - 50 cycles
+     - 42
+     - S-T10 (bench)
+   * - Die area
+     - 9,038,670 um2
+     - 9,038,670 um2, 3,797.76 by 2,380.00 um
+     - S-T10
+   * - Static IR drop
+     - 2% top, 1% lane
+     - top 0.363%, lane 0.012%
+     - S-T10, L8
+   * - Power, workload
+     -
+     - 192.49 mW (SRAMs and lanes estimated)
+     - S-T10
+   * - Global route against extraction, 200 worst endpoints
+     - 290 ps
+     - lane 0.191 ns, top 0.222 ns
+     - I6, I7
+   * - Clock spread of ``clk`` across the levels
+     - 0.300 ns
+     - 0.237 ns at ss, 0.129 ns at ff
+     - I6, I7
+   * - Mutants caught
+     - 85% all, 70% control
+     - lane 28 of 30 and 15 of 20; top 27 of 30 and 16 of 20
+     - L8, S-T10
+
+The runs table (runs/README.rst) and the closure record give the runs behind
+these figures, and the README keeps the whole table of targets.
+
+Open items
+~~~~~~~~~~
+
+Each stands in ``signoff/pending`` with its figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Reason
+   * - Placed utilization of the top (``karun_mp3c_placed_utilization``)
+     - 63.5% against the flow settings' 62%
+     - The carry-over of sent edges (review row S1) took each lane from
+       323,281 to 382,811 um2 at synthesis, after the outline was frozen.
+       The layout routes with no violation and signs off.
+   * - Placed utilization of the lane (``mp3c_lane_placed_utilization``)
+     - 70.8% against 62%
+     - as above; the lane's outline was sized for 323,281 um2 of cells
+   * - Flat utilization (``flat_utilization``)
+     - 65.38% against 62%
+     - as above, with the top's clock balance and hold cells
+   * - Carry-over with a freeze window wider than the sample period
+       (``carryover_wide_freeze``, review row K9)
+     - 21 lists restarted, 42 edges switched twice and 36 dropped in
+       ``make check-wide-freeze``
+     - The specification's carry-over rule reaches back at most n_x edges,
+       and a freeze window wider than the sample period lets the timer hold
+       two lists ahead. The run's control part, at the reset value of 820
+       units, passes. Software that widens the freeze window past the
+       sample period meets this case.
+   * - Hand-off views at the slow corner (``handoff_views``)
+     - the model reads ``s_axi_rvalid`` 0.672 ns worse than the layout,
+       against 0.643 ns allowed (1 of 902 port checks)
+     - 0.626 ns is common clock path that a timing model can't credit and
+       0.046 ns is the model writer's linear reading between load points.
+       The model errs on the side of safety. ``make handoff`` stops at the
+       check, so the hand-off has no manifest.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- The correlation gap of the top stands 0.07 ns inside its bound and moves
+  with the global-route result: trials T4 to T9 missed it by 1 to 16
+  endpoints.
+- The correlation check orders its tables by file time, so a partial
+  rebuild that leaves an unchanged final table fails it until that stage
+  is run again.
+- Repairs at the global-route stage can take up to about 1.3 ns of slack
+  within the stage, on an estimate that reads long data wires pessimistic.
+- Mutants: the lane's bench catches 28 of 30 and 15 of 20 control
+  mutants, the top's 27 of 30 and 16 of 20; the Verification document
+  says what each survivor changes.
+
+Limits found misstated
+~~~~~~~~~~~~~~~~~~~~~~
+
+The limits are kept as they stand.
+
+- The plan's "about 90,000 cells" and the lane's planned size do not hold
+  for the specified function: the levels synthesize to 219,928 cells
+  (4 x 48,975 + 24,028).
+- The 4 mW a SRAM of the power limits is counted on top of the SRAM
+  Liberty's own power, so the macro power reads 155.3 mW, not 48 mW.
+- The outline was frozen before the carry-over (review row S1); at the
+  lanes' new size it cannot hold the flow's 62% utilization.
+
+How to rebuild
+~~~~~~~~~~~~~~
+
+From a clean checkout with ``build/`` empty or absent::
+
+    make gds views FLOW_THREADS=8    # both levels, synthesis to GDS
+    make release FLOW_THREADS=8      # the release bars, lane then top
+    make checks FLOW_THREADS=8       # the project's own checks
+    make handoff FLOW_THREADS=8      # the block's hand-off, see Hand-off
+
+Layouts repeat exactly at one thread count; I6 and I7 were built at 8, as
+CI builds. The Flow hand-off document is the guide for the chip's next
+blocks.
