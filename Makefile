@@ -33,7 +33,7 @@ FINAL_SCRIPT ?= flow/final.tcl
 GDS_SCRIPT ?= flow/gds.py
 STAGE_FILES := flow/stage.tcl $(PNR_HOOKS)
 
-.PHONY: all setup synth floorplan place cts route final gds views test early check-floorplan check-power-sources ci signoff release clean FORCE
+.PHONY: all setup synth floorplan place cts route final gds views test early check-floorplan check-power-sources ci signoff release area-ledger clean FORCE
 .PHONY: equiv $(foreach level,$(LEVELS),equiv-$(level) early-$(level) check-floorplan-$(level))
 all: gds
 FORCE:
@@ -225,6 +225,23 @@ ci: test ci-mutants gds early check-floorplan check-power-sources equiv ci-gate
 signoff: gds views
 	signoff run signoff/$(LANE).toml
 	signoff run signoff/$(TOP).toml
+
+# cell area of each level by stage and by what added it
+LEDGER_STAGES := 2_floorplan 4_place 5_cts 6_grt 6_hold 6_route final
+area-ledger: gds
+	@for level in $(LEVELS); do \
+		for stage in $(LEDGER_STAGES); do \
+			LEDGER_STAGE=$$stage FLOW_LEVEL=$$level FLOW_DIR=$(BUILD)/$$level FLOW_THREADS=$(FLOW_THREADS) \
+			$(PNR) flow/area_ledger.tcl > $(BUILD)/$$level/logs/area_ledger_$$stage.log 2>&1 \
+			|| { tail -n 20 $(BUILD)/$$level/logs/area_ledger_$$stage.log; exit 1; }; \
+		done; \
+		{ head -n 1 $(BUILD)/$$level/reports/area_ledger_final.tsv; \
+		  for stage in $(LEDGER_STAGES); do tail -n +2 $(BUILD)/$$level/reports/area_ledger_$$stage.tsv; done; } \
+		> $(BUILD)/$$level/reports/area_ledger.tsv; \
+		echo "$$level: $(BUILD)/$$level/reports/area_ledger.tsv"; \
+		awk -F'\t' '$$2 == "total" { printf "  %-12s %9.0f um2 %6.2f%% of the core\n", $$1, $$4, $$5 }' \
+			$(BUILD)/$$level/reports/area_ledger.tsv; \
+	done
 
 # the release bars at both levels, the lane first since the top's levels
 # check reads the lane's run
