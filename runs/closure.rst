@@ -708,3 +708,139 @@ ns, against 0.127 ns in S-T9 on the same layout; the record check holds it
 within its bound, and the cause of the difference was not looked into.
 The open items of ``signoff/pending`` are the project's own rows, which the
 release bars do not judge; the release notes list them.
+
+Where the cell area goes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make area-ledger`` (``flow/area_ledger.tcl``) reads each stage's saved
+database of a level, one database a run, and sums the cell area by what
+added each cell, from its instance name: synthesis names its gates
+``_N_`` and its registers after the RTL, and every later step names what it
+inserts. Fill and decap cells are left out, and the lanes and SRAMs count
+at the top with their own figures. On I7 (the layout of I6), in um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, origin
+     - Floorplan
+     - Placement
+     - Clock tree
+     - Final
+   * - lane, synthesis logic
+     - 312,231
+     - 301,279
+     - 250,572
+     - 250,572
+   * - lane, registers (scan flops)
+     - 93,418
+     - 92,685
+     - 93,048
+     - 93,048
+   * - lane, taps
+     - 10,852
+     - 10,852
+     - 10,852
+     - 10,852
+   * - lane, setup repair: buffers
+     -
+     - 50,214
+     - 54,592
+     - 54,587
+   * - lane, setup repair: rebuilt logic
+     -
+     -
+     - 68,020
+     - 68,020
+   * - lane, other repair, port buffers, tree, hold, antenna
+     -
+     - 2,730
+     - 8,652
+     - 9,837
+   * - lane, total (share of its core)
+     - 416,501 (64.40%)
+     - 457,760 (70.78%)
+     - 485,736 (75.11%)
+     - 486,916 (75.29%)
+   * - top, synthesis logic
+     - 143,963
+     - 137,538
+     - 122,833
+     - 121,242
+   * - top, registers (scan flops)
+     - 110,675
+     - 110,734
+     - 111,584
+     - 111,372
+   * - top, taps
+     - 43,808
+     - 43,808
+     - 43,808
+     - 43,808
+   * - top, setup repair: buffers
+     -
+     - 92,379
+     - 96,131
+     - 94,112
+   * - top, slew, load and length repair
+     -
+     - 20,696
+     - 10,890
+     - 14,788
+   * - top, setup repair: rebuilt logic
+     -
+     -
+     - 25,097
+     - 24,408
+   * - top, clock tree and its balance
+     -
+     -
+     - 20,552
+     - 19,842
+   * - top, hold repair
+     -
+     -
+     - 5,161
+     - 24,728
+   * - top, SRAM pin, port and observer buffers, antenna
+     -
+     - 5,112
+     - 5,158
+     - 7,613
+   * - top, total
+     - 298,446
+     - 410,267
+     - 441,216
+     - 461,913
+   * - all levels and SRAMs over the top's core
+     - 60.38%
+     - 63.49%
+     -
+     - 65.38%
+
+The shares of the last row take four lanes and twelve SRAMs of 284,538.5
+um2 over the top's core of 8,908,300 um2; at placement and after routing
+they equal check-floorplan's 63.5% and check-utilization's 65.38%.
+
+What it shows:
+
+- The lane is over the settings' 62% before any repair: synthesis, scan
+  flops and taps fill 64.40% of its core at the floorplan. Its outline was
+  sized for 323,281 um2 of cells and the carry-over of review row S1 brought
+  382,811 at synthesis. No setting of the later stages can bring the lane's
+  placed utilization to 62%.
+- At the top, all levels fill 60.38% at the floorplan, and placement's
+  repairs add 3.1 points: 111,821 um2 at the top, most of it setup buffers
+  (92,379) and slew, load and length repair (20,696), and 41,259 um2 in each
+  lane (setup buffers 50,214, less 10,952 of synthesis logic that placement
+  resized or removed). Placement repairs against a setup margin of 2.6 ns at
+  the top (0.60 + 0.65 + 1.35 ns by the settings' rule) and 1.4 ns in the
+  lane, each the sum of the losses measured ahead of it. On I7 the top's
+  largest loss from placement to the tree is 0.878 ns against its 1.35 ns
+  budget; a margin set again from builds with the balanced tree would ask
+  less of placement, which was not tried.
+- The clock tree stage rebuilds logic on the worst paths: in the lane,
+  68,020 um2 of rebuilt logic take the place of 50,707 um2 of synthesis
+  logic. Hold repair adds 19,567 um2 at the top's hold stage.
+- Flat utilization after routing (65.38%) would need 301,000 um2 less to
+  meet 62%, more than all setup repair at both levels adds.

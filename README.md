@@ -96,5 +96,6 @@ It runs the sign-off command's lock, design and bench checks at both levels.
 `make ci` runs what CI runs, `make checks` runs the project's own checks
 (scan shift, unknowns after reset, flat timing, flat utilization, clock
 spread, correlation), and `make signoff` rebuilds every level and runs the
-whole sign-off, and `make release` runs its release bars. `make check-wide-freeze` runs the bench's wide-freeze run,
+whole sign-off, and `make release` runs its release bars. `make area-ledger`
+sums each level's cell area by stage and by the step that added it. `make check-wide-freeze` runs the bench's wide-freeze run,
 which the design fails today and which signoff/pending lists (review row K9).
