@@ -707,7 +707,10 @@ equal L7's and S-T9's: lane setup +0.961 ns and hold +0.138 ns; top setup
 ns, against 0.127 ns in S-T9 on the same layout; the record check holds it
 within its bound, and the cause of the difference was not looked into.
 The open items of ``signoff/pending`` are the project's own rows, which the
-release bars do not judge; the release notes list them.
+release bars do not judge; the release notes list them. The tag ``v1.0`` names commit
+ae127d3, which adds the release notes. CI on a clean clone of ae127d3,
+with an empty home folder, passed in 18 min and rebuilt the final DEF of
+both levels byte for byte as I7's.
 
 Where the cell area goes
 ~~~~~~~~~~~~~~~~~~~~~~~~
