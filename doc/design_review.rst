@@ -318,10 +318,14 @@ that shows the result (``runs/closure.rst``).
        edges switched twice and 36 dropped, with every word matching the
        model.
      - medium
-     - None yet. The specification's rule allows it. The run fails on the
-       RTL and stays out of ``make test``, and its control part at F = 820
-       passes. It stays open.
-     - ``make check-wide-freeze``, ``runs/carry-over.rst``
+     - The specification gives each phase a lead limit T_x = min(2n_x, 2n).
+       A list holds no edge at or past j0 + T_x (such slots are cut and
+       empty, and the bound edge is j0 + min(o + n_x, T_x)), and carry-over
+       holds for d from -T_x to n_x. The timer can then take no edge past
+       j0 + T_x, so the next sample always finds d at least -T_x. The
+       ``wide_freeze`` run is in the run list and passes with no list
+       restarted. The reference model and edge selection follow the rule.
+     - bench run ``wide_freeze``, ``runs/carry-over.rst``
    * - K10
      - The observer sample registers lose up to 2.009 ns from placement to
        the tree, over the 1.35 ns margin. The tree stage's setup repair

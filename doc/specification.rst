@@ -284,9 +284,10 @@ when all of these hold:
   stopped, and both have the same pulse number and the same n for the
   phase;
 * d, the number of edges that the phase angle has passed since the old
-  list's start, lies between -n_x and n_x. It is j0 - b taken modulo 4n
-  into the range -2n to 2n - 1. It is negative when the old list started
-  after j0 because the timer had already taken the edges before it.
+  list's start, lies between -T_x and n_x, where T_x = min(2n_x, 2n) is
+  the phase's lead limit (below). It is j0 - b taken modulo 4n into the
+  range -2n to 2n - 1. It is negative when the old list started after j0
+  because the timer had already taken the edges before it.
 
 Let D be 16 times the number of core cycles from the old sample's strobe to
 the new one's, counted up to 2^20 - 1, so that D is the old instant 0 on the
@@ -294,15 +295,32 @@ new scale (1024 at the normal spacing). The old list's first c slots are the
 ones that the timer switched or froze: c counts the old list's non-empty
 slots whose position p satisfies p - D < F, which are its first slots
 because positions are in order. The new list then starts at edge j0 + o
-with o = c - d (between -n_x and 2n_x), so its first slot takes the first
-edge that the timer has neither switched nor frozen. Without carry-over,
-o = 0.
+with o = c - d (between -n_x and n_x + T_x), so its first slot takes the
+first edge that the timer has neither switched nor frozen. Without
+carry-over, o = 0.
 
-Slot i of the phase takes edge j0 + o + i, and the bound edge is
-j0 + o + n_x. Its initial position is the old position of old slot c + i,
-less D, when carry-over holds, c + i < n_x and that old slot was non-empty.
-Such a slot is carried. Every other slot starts at its nominal instant,
-or at 0 if that is negative.
+A list holds no edge at or past j0 + T_x. Slot i of the phase takes edge
+j0 + o + i when o + i < T_x, and is empty (cut) otherwise. The bound edge is
+j0 + min(o + n_x, T_x), the first edge after the list's last slot. A slot's
+initial position is the old position of old slot c + i, less D, when
+carry-over holds, the slot is not cut, c + i < n_x and that old slot was
+non-empty. Such a slot is carried. Every other non-empty slot starts at its
+nominal instant, or at 0 if that is negative.
+
+The lead limit keeps every list's start within reach of the next one. The
+timer takes only edges that a list sent, so the next list starts at most at
+j0 + T_x of the old sample, and the phase angle does not go back, so the
+next sample finds d at least -T_x and carries over. Without it, a freeze
+window above the sample period, or a solver that pulls edges below F + D
+for two samples running, lets the timer take whole lists ahead of an angle
+that passes none of their edges; the third list starts 2n_x edges on, a
+fourth sample would find d = -2n_x, start again at j0 and switch the
+taken edges a second time. T_x is at most 2n because d is known only
+modulo 4n: with a single entry, 2n_x edges ahead of the angle would be a
+whole turn. A cut edge waits for a later list, which sends it once the
+angle has passed edges before it. Where n is at least n_x, the cut leaves
+every list that starts at most n_x edges after j0 as it was, since such a
+list reaches edge j0 + 2n_x - 1 at most.
 A carried slot's initial position is at least F, so it is movable, and the
 freeze window bounds it from below like any other.
 
@@ -470,8 +488,8 @@ Edge n is the n-th rising edge of ``clk`` after the cycle in which
      - entry counts and places, c from the solver's position registers
    * - 11
      - ``mp3c_edge_sel``
-     - carry-over test, d and o = c - d, quarter turns and places of edges
-       j0 - n_x to j0 + 3n_x
+     - carry-over test, d and o = c - d, the cut slots and the bound edge's
+       place, quarter turns and places of edges j0 - n_x to j0 + 2n_x
    * - 12
      - ``mp3c_edge_sel``
      - the n_x + 1 edges from j0 + o picked by o, their angles, steps,
@@ -515,9 +533,11 @@ Carry-over adds no cycle of latency. With c known at edge 10, edge selection
 finds d and o = c - d in its second stage and looks up only the n_x slots and
 the bound edge from j0 + o, so it multiplies n_x + 1 edges per phase, as it
 would without carry-over. Its second stage works out the quarter turns and
-places of the edges j0 - n_x to j0 + 3n_x, which hold the slots and the bound
-for every o from -n_x to 2n_x, and the third stage picks n_x + 1 of them by a
-one-hot o. Edge selection keeps its output registers until the next sample's
+places of the edges j0 - n_x to j0 + 2n_x, which hold every slot that is not
+cut and the bound for every o from -n_x to n_x + T_x, and the third stage
+picks n_x of them by a one-hot o and the bound by a one-hot place of its
+own, min(o + n_x, T_x), which the second stage works out with the cut
+flags. Edge selection keeps its output registers until the next sample's
 edge 14, so the solver and the reorder read the nominal instants, steps,
 levels and bounds there, and the solver keeps no copy. The load cycle starts
 each carried slot from old slot c + i less D, the old list still being in

@@ -339,6 +339,7 @@ package mp3c_model_pkg;
         longint passed;
         longint taken;
         longint offset;
+        longint lead;
         int entries_before;
         int first;
         int slots;
@@ -385,12 +386,16 @@ package mp3c_model_pkg;
           if (angle <= alpha) first_edge++;
         end
 
+        // lead limit T_x
+        lead = 2 * longint'(slots);
+        if (lead > 2 * longint'(served)) lead = 2 * longint'(served);
+
         // carry-over from the last list of this phase, d signed in -2n to 2n - 1
         passed = floor_mod(first_edge - carry_start[s][x], turn_edges);
         if (passed >= 2 * longint'(served)) passed -= turn_edges;
         taken = 0;
         if (carry_valid[s] && !carry_stopped[s] && carry_pulse[s] == pulse
-            && entries_before == served && passed >= -longint'(slots) && passed <= longint'(slots)) begin
+            && entries_before == served && passed >= -lead && passed <= longint'(slots)) begin
           carry_holds[s][x] = 1'b1;
           for (int i = first; i < first + slots; i++)
             if (!carry_empty[s][i] && carry_position[s][i] - carry_spacing < freeze) taken++;
@@ -407,8 +412,12 @@ package mp3c_model_pkg;
         for (int i = 0; i <= slots; i++) begin
           longint t;
           longint start;
-          edge_of(first_edge + offset + longint'(i), angle, edge_step, edge_level);
-          if (angle > alpha || offset + longint'(i) < 0) t = instant_of(angle - alpha);
+          longint place;
+          place = offset + longint'(i);
+          if (i < slots && place >= lead) continue;
+          if (i == slots && place > lead) place = lead;
+          edge_of(first_edge + place, angle, edge_step, edge_level);
+          if (angle > alpha || place < 0) t = instant_of(angle - alpha);
           else t = INSTANT_LIMIT;
           if (t < NOMINAL_FLOOR) t = NOMINAL_FLOOR;
 

@@ -43,7 +43,7 @@ module mp3c_edge_sel
   localparam int HALF_BITS = (RECIPROCAL_BITS + 4) / 2;
   localparam int PART_BITS = DELTA_BITS + HALF_BITS + 1;
   localparam int PRODUCT_BITS = PART_BITS + HALF_BITS;
-  localparam int WRAPS = 3 * SLOTS_A + 1;
+  localparam int WRAPS = 2 * SLOTS_A + 1;
   localparam int WRAP_BITS = $clog2(WRAPS);
 
   // valid pipeline
@@ -124,8 +124,9 @@ module mp3c_edge_sel
 
     localparam int SLOTS = PHASE_SLOTS[x];
     localparam int FIRST = FIRST_SLOT[x];
-    // offsets -n to 3n from j0, which hold the n slots and the bound for every o
-    localparam int EDGES = 4 * SLOTS + 1;
+    // offsets -n to 2n from j0, which hold every slot that is not cut and the bound
+    localparam int EDGES = 3 * SLOTS + 1;
+    localparam int OFFSETS = 4 * SLOTS + 1;
 
     logic [15:0]        phase_angle;
     logic [1:0]         quarter;
@@ -274,7 +275,11 @@ module mp3c_edge_sel
     logic signed [8:0]          edges_passed;
     logic                       holds;
     logic signed [5:0]          offset;
-    logic [EDGES-SLOTS-1:0]     offset_hot_q;
+    logic signed [5:0]          lead;
+    logic signed [5:0]          bound_place;
+    logic [OFFSETS-1:0]         offset_hot_q;
+    logic [2*SLOTS:0]           bound_hot_q;
+    logic [SLOTS-1:0]           cut_q;
     logic signed [5:0]          offset_q;
     logic                       carry_q;
     logic [EDGE_COUNT_BITS-1:0] taken_q;
@@ -297,17 +302,28 @@ module mp3c_edge_sel
 
     localparam logic signed [8:0] REACH = 9'(SLOTS);
 
+    // The lead limit min(2n_x, 2n) is never below -2n, where d already lies.
     assign holds = kept_valid && !kept_stopped && !stopped && entry_count_q != '0 && kept_pulse == pulse
-                 && kept_entries == entry_count_q && edges_passed >= -REACH && edges_passed <= REACH;
+                 && kept_entries == entry_count_q && edges_passed >= -2 * REACH && edges_passed <= REACH;
     assign offset = holds ? 6'($signed({1'b0, switched_q}) - edges_passed) : '0;
+
+    // lead limit T_x and the bound edge's place min(o + n_x, T_x)
+    assign lead = (entry_count_q < 5'(SLOTS)) ? $signed({entry_count_q, 1'b0}) : 6'(2 * SLOTS);
+    assign bound_place = (offset + $signed(6'(SLOTS)) > lead) ? lead : offset + $signed(6'(SLOTS));
 
     always_ff @(posedge clk) begin
       if (stage_valid[0]) begin
         carry_q <= holds;
         taken_q <= holds ? switched_q : '0;
         offset_q <= offset;
-        for (int k = 0; k < EDGES - SLOTS; k++) begin
+        for (int k = 0; k < OFFSETS; k++) begin
           offset_hot_q[k] <= offset == 6'(k - SLOTS);
+        end
+        for (int e = 0; e <= 2 * SLOTS; e++) begin
+          bound_hot_q[e] <= bound_place == 6'(e);
+        end
+        for (int i = 0; i < SLOTS; i++) begin
+          cut_q[i] <= offset + $signed(6'(i)) >= lead;
         end
       end
     end
@@ -316,7 +332,7 @@ module mp3c_edge_sel
     assign taken[x] = taken_q;
 
     // Stage 3: the new list starts at (j0 + o) mod 4n, the next sample's b.
-    // j0 + o lies in -n to 4n + 2n.
+    // j0 + o lies in -n to 4n + 3n.
     logic [6:0] wrapped_start;
 
     always_comb begin
@@ -339,7 +355,7 @@ module mp3c_edge_sel
       end
     end
 
-    // stage 2: quarter turns and place of every edge from j0 - n to j0 + 3n
+    // stage 2: quarter turns and place of every edge from j0 - n to j0 + 2n
     logic signed [5:0] turns_q [EDGES];
     logic [3:0]        rest_q [EDGES];
 
@@ -402,19 +418,38 @@ module mp3c_edge_sel
       logic                           low;
       logic                           void_edge;
 
-      // Stage 3: the offset o + i picks its quarter turns and place, and
-      // tells whether the edge lies at or after j0.
+      // Stage 3: the offset o + i, or the bound's own place, picks its
+      // quarter turns and place, and tells whether the edge lies at or after
+      // j0. A cut slot picks nothing.
       always_comb begin
         turns = '0;
         rest = '0;
         later = 1'b0;
-        for (int k = 0; k < EDGES - SLOTS; k++) begin
-          if (offset_hot_q[k]) begin
-            turns = turns | turns_q[k + i];
-            rest = rest | rest_q[k + i];
-            later = later | (k + i >= SLOTS);
+        if (i < SLOTS) begin
+          for (int k = 0; k < OFFSETS; k++) begin
+            if (offset_hot_q[k] && k + i < EDGES - 1) begin
+              turns = turns | turns_q[k + i];
+              rest = rest | rest_q[k + i];
+              later = later | (k + i >= SLOTS);
+            end
+          end
+        end else begin
+          for (int e = 0; e <= 2 * SLOTS; e++) begin
+            if (bound_hot_q[e]) begin
+              turns = turns | turns_q[e + SLOTS];
+              rest = rest | rest_q[e + SLOTS];
+              later = 1'b1;
+            end
           end
         end
+      end
+
+      logic cut;
+
+      if (i < SLOTS) begin : g_cut
+        assign cut = cut_q[i];
+      end else begin : g_uncut
+        assign cut = 1'b0;
       end
 
       // the edge's entry, run backwards in odd quarters
@@ -466,7 +501,7 @@ module mp3c_edge_sel
       // below the angle only saturates.
       always_ff @(posedge clk) begin
         delta_q <= delta[DELTA_BITS-1:0];
-        outside_q <= (later && delta <= 0) || delta >= 21'sd262144;
+        outside_q <= cut || (later && delta <= 0) || delta >= 21'sd262144;
         below_q <= delta < -21'sd262144;
       end
 
