@@ -61,7 +61,7 @@
     "plusargs": [
       "+test=workload +ctl_phase=0",
       "+test=review +ctl_phase=1",
-      "+test=carry +seed=3 +ctl_phase=0",
+      "+test=carry,wide_freeze +seed=3 +ctl_phase=0",
       "+test=tables +ctl_phase=0",
       "+test=tables +ctl_phase=1",
       "+test=core_reset +ctl_phase=1",

@@ -5,7 +5,7 @@ module karun_mp3c_tb;
   import mp3c_tb_scoreboard_pkg::*;
   import mp3c_tb_runs_pkg::*;
 
-  localparam int WATCHDOG_CYCLES = 80000;
+  localparam int WATCHDOG_CYCLES = 120000;
 
   mp3c_tb_if bus ();
 

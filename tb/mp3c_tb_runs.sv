@@ -1055,17 +1055,20 @@ package mp3c_tb_runs_pkg;
       scoreboard.finish_timer();
       if (scoreboard.timer.lists_behind == 0)
         fail("no list started before its first edge, so no edge was carried past a sample");
-      if (scoreboard.timer.lists_farthest == 0)
-        fail("no list started 2n_x edges after its first edge");
+      if (scoreboard.timer.lists_at_limit == 0)
+        fail("no list started at j0 + T_x");
+      if (scoreboard.timer.lists_partly_cut == 0)
+        fail("no list held cut slots beside slots that are not cut");
       scoreboard.timer = null;
       carry_corners(16);
     endtask
 
     // The carry run's passes with the angle past the last edge of its quarter, taken on to
-    // six samples. With the rows' freeze windows above the sample period the fourth sample
-    // finds d = -2n_x and starts the list at j0 again, which switches edges of the group a
-    // second time and drops others. The control part runs the same passes at F = 820.
-    // +wide_freeze=control or =wide runs one part alone.
+    // six samples with the angle 8 units further each time. With the rows' freeze windows
+    // above the sample period the timer takes the first two lists whole, the third starts
+    // at j0 + T_x with every slot cut, and the fourth and fifth find d = -T_x and must carry
+    // over. The control part runs the same passes at F = 820. +wide_freeze=control or
+    // =wide runs one part alone.
     task automatic wide_freeze();
       int pulse_of [2] = '{0, 11};
       int pass;
@@ -1085,25 +1088,30 @@ package mp3c_tb_runs_pkg;
 
     task automatic wide_freeze_part(string part, int freeze, int pulse_of [2], inout int pass);
       mp3c_tb_timer timer;
+      string outcome;
       timer = new();
       scoreboard.timer = timer;
       write_register(FLUX_SCALE_ADDRESS, 32'd256);
       write_register(SOLVER_ADDRESS, 32'h0803);
-      for (int x = 0; x < 3; x++) past_quarter_passes(x, pulse_of, pass, 6, freeze);
+      for (int x = 0; x < 3; x++) past_quarter_passes(x, pulse_of, pass, 6, freeze, 1'b0);
       write_register(SOLVER_ADDRESS, 32'h0804);
       check_counters();
       scoreboard.finish_timer();
       scoreboard.timer = null;
 
       // The run ends with $error as well, so that the simulator's exit tells of it.
-      $display("wide freeze, %s part: %0d lists without carry-over because d lies outside -n_x to n_x, %s", part,
-               timer.lists_wrapped, $sformatf("%0d edges switched twice, %0d dropped", timer.twice_at_wraps,
-                                              timer.lost_at_wraps));
-      if (timer.twice_at_wraps > 0 || timer.lost_at_wraps > 0) begin
-        fail($sformatf("wide freeze, %s part: %0d edges switched twice and %0d dropped", part, timer.twice_at_wraps,
-                       timer.lost_at_wraps));
-        $error("wide freeze, %s part: %0d edges switched twice and %0d dropped", part, timer.twice_at_wraps,
-               timer.lost_at_wraps);
+      outcome = $sformatf("%0d lists without carry-over because d lies outside -T_x to n_x, %s", timer.lists_wrapped,
+                          $sformatf("%0d edges switched twice, %0d dropped, %0d timer problems", timer.twice_at_wraps,
+                                    timer.lost_at_wraps, timer.problem_count));
+      $display("wide freeze, %s part: %s; %0d lists at j0 + T_x, %0d carried over from such a list", part, outcome,
+               timer.lists_at_limit, timer.lists_from_limit);
+      if (timer.lists_wrapped + timer.twice_at_wraps + timer.lost_at_wraps + timer.problem_count > 0) begin
+        fail({"wide freeze, ", part, " part: ", outcome});
+        $error("wide freeze, %s part: %s", part, outcome);
+      end
+      if (freeze < 0 && timer.lists_from_limit == 0) begin
+        fail({"wide freeze, ", part, " part: no sample found d = -T_x"});
+        $error("wide freeze, %s part: no sample found d = -T_x", part);
       end
     endtask
 
@@ -1501,11 +1509,11 @@ package mp3c_tb_runs_pkg;
           end
     endtask
 
-    // the case of lists that start 2n_x on: the solver's pulls, their error, and how far a
-    // first iteration moves a slot at that error
+    // the case of lists that start at the lead limit: the solver's pulls, their error, and how
+    // far a first iteration moves a slot at that error
     localparam int HOLD = 0;
-    localparam int TOGETHER = 1;
-    localparam int APART = 2;
+    localparam int EARLIER = 1;
+    localparam int LATER = 2;
     localparam int PULL = 20000;
     localparam int FIRST_STEP_REACH = 6000;
     localparam int QUARTER_ANGLE = 16384;
@@ -1514,19 +1522,19 @@ package mp3c_tb_runs_pkg;
     localparam int PULLED_SPACING = 256;
     localparam int PULLED_ERROR = 12000000;
 
-    // Lists that start 2n_x edges after their first edge j0 (o = 2n_x). Only phase x has
-    // entries, among them a group of 2n_x edges one unit apart some 17 to 35 units ahead
-    // of the phase angle. At a speed of 65,535 a unit is 128 instant units and the angle
-    // moves 8 units a sample, and F lies just above the nominal instant of the group's
-    // n_x-th edge. So the timer takes the first list whole while the angle passes none
-    // of its edges, the second list starts n_x on (c = n_x, d = 0) and is taken whole in
-    // its turn, and the third starts 2n_x on (c = n_x, d = -n_x). The rows put the group
-    // at the start of the phase's quarter, after four entries that the angle has passed,
-    // and, with the angle past the last edge of its quarter, at the start of the next
-    // quarter with 0 to 2 entries before it, so that the third list's slots and bound
-    // reach the quarter after that. The error of phase x leaves the third list's slots
-    // at their nominal instants, pulls them together, or drives them apart towards F and
-    // the bound. Passes take two pulse numbers in turn.
+    // Lists that start at the lead limit j0 + T_x, and lists that start T_x - 1 edges on
+    // with their other slots cut. Only phase x has entries, among them a group of 2n_x edges
+    // one unit apart some 17 to 37 units ahead of the phase angle, so T_x = 2n_x. At a speed
+    // of 65,535 a unit is 128 instant units and the angle moves 8 units a sample, and F lies
+    // just above the nominal instant of the group's n_x-th edge. So the timer takes the first
+    // list whole while the angle passes none of its edges, the second list starts n_x on
+    // (c = n_x, d = 0) and is taken whole in its turn, and the third starts 2n_x on
+    // (c = n_x, d = -n_x) with every slot cut. The rows put the group at the start of the
+    // phase's quarter, after four entries that the angle has passed, and, with the angle
+    // past the last edge of its quarter, at the start of the next quarter with 0 to 2
+    // entries before it, so that the edges after the group and the bounds lie up to a
+    // quarter further on. The error of phase x leaves the fifth list's slot at its nominal
+    // instant or drives it towards F or the bound. Passes take two pulse numbers in turn.
     task automatic carry_two_lists_taken();
       int angle_of [$];
       int pulse_of [2] = '{0, 11};
@@ -1553,14 +1561,15 @@ package mp3c_tb_runs_pkg;
           end
           two_lists_row(x, angle_of, 128 * (16 + slots) + 64, pulse_of);
           for (int quarter = 0; quarter < ((passed == 0) ? 2 : 1); quarter++)
-            for (int variant = HOLD; variant <= APART; variant++) begin
-              if ((quarter > 0 && variant != APART) || (passed > 0 && variant == TOGETHER)) continue;
-              two_lists_taken(x, angle_of, group - 17 + 2 * QUARTER_ANGLE * quarter, variant, pulse_of[pass % 2], 6);
+            for (int variant = HOLD; variant <= LATER; variant++) begin
+              if ((quarter > 0 && variant != LATER) || (passed > 0 && variant == EARLIER)) continue;
+              two_lists_taken(x, angle_of, group - 17 + 2 * QUARTER_ANGLE * quarter, variant, pulse_of[pass % 2], 6,
+                              1'b1, 1'b1);
               pass++;
             end
         end
 
-        past_quarter_passes(x, pulse_of, pass, 3, -1);
+        past_quarter_passes(x, pulse_of, pass, 6, -1, 1'b1);
       end
       // one entry, lists pulled to F by the solver
       for (int x = 0; x < 3; x++)
@@ -1577,8 +1586,10 @@ package mp3c_tb_runs_pkg;
     // Phase x with the angle past the last edge of its quarter and the group at the start
     // of the next one, behind 0 to 2 entries. A freeze window of -1 keeps the rows' own,
     // and any other value replaces it and leaves the passes unchecked but for the timer
-    // and the words.
-    task automatic past_quarter_passes(int x, int pulse_of [2], inout int pass, input int samples, int freeze);
+    // and the words. The fifth list's slot, the edge after the group, is driven to the
+    // bound where that edge opens the next quarter, and to F where an entry comes first.
+    task automatic past_quarter_passes(int x, int pulse_of [2], inout int pass, input int samples, int freeze,
+                                       bit reach);
       int angle_of [$];
       int slots;
       slots = mp3c_tb_timer::slot_count(x);
@@ -1594,10 +1605,11 @@ package mp3c_tb_runs_pkg;
         two_lists_row(x, angle_of, 128 * (33 + slots) + 64, pulse_of);
         if (freeze >= 0) write_register(FREEZE_ADDRESS, 32'(freeze));
         for (int quarter = 0; quarter < 2; quarter++)
-          for (int variant = HOLD; variant <= APART; variant += APART) begin
+          for (int variant = HOLD; variant <= LATER; variant++) begin
             if (variant == HOLD && (x > 0 || quarter > 0)) continue;
+            if ((variant == EARLIER && leading == 0) || (variant == LATER && leading > 0)) continue;
             two_lists_taken(x, angle_of, QUARTER_ANGLE - 17 + 2 * QUARTER_ANGLE * quarter, variant,
-                            pulse_of[pass % 2], samples, freeze < 0);
+                            pulse_of[pass % 2], samples, freeze < 0, reach);
             pass++;
           end
       end
@@ -1645,70 +1657,109 @@ package mp3c_tb_runs_pkg;
       angle += 4 * QUARTER_ANGLE * mp3c_tb_timer::floor_div(quarter_count, 4);
     endfunction
 
-    // nominal instant of an edge delta units ahead at speed 65,535, and whether an
-    // instant lies within the reciprocal's 10^-4 of it
-    static function longint full_speed_instant(longint delta);
-      return delta * 128 + delta / 512;
+    // first edge j0 of such a phase at phase angle alpha, within turn 0
+    static function longint pattern_first_edge(int angle_of [$], longint alpha);
+      longint angle;
+      int step;
+      pattern_first_edge = 0;
+      for (int j = 0; j < 4 * angle_of.size(); j++) begin
+        pattern_edge(angle_of, j, angle, step);
+        if (angle <= alpha) pattern_first_edge++;
+      end
     endfunction
 
-    static function bit near(longint instant, longint wanted);
-      return instant >= wanted - 2 - wanted / 10000 && instant <= wanted + 2 + wanted / 10000;
+    // Nominal instant of an edge delta units ahead at speed 65,535, with the reciprocal
+    // of the Speed reciprocal section: R = 32,767 and lz = 0 there.
+    static function longint full_speed_instant(longint delta);
+      longint m;
+      longint divisor;
+      longint estimate;
+      longint product;
+      longint reciprocal;
+      m = 65535;
+      divisor = 32768 + 512 * ((m >> 9) & 63) + 256;
+      estimate = ((64'd1 << 32) + divisor) / (2 * divisor);
+      product = (m * estimate) & 64'hFFFF_FFFF;
+      reciprocal = (estimate * (((64'd1 << 32) - product) >> 15)) >> 16;
+      return mp3c_tb_timer::floor_div(delta * reciprocal, 256);
+    endfunction
+
+    // nominal instant of edge j of such a phase from phase angle alpha
+    static function longint pattern_instant(int angle_of [$], longint j, longint alpha);
+      longint angle;
+      int step;
+      pattern_edge(angle_of, j, angle, step);
+      return full_speed_instant(angle - alpha);
     endfunction
 
     // One pass of the case above, lane 0 phase x from phase angle alpha: samples 64 cycles
-    // apart, the angle 8 units further on each time. The checks follow the first three
-    // lists. Where the third list's edges lie a quarter away, the pass ends with it,
-    // because a fourth sample would find d = -2n_x and start again at j0. Without checks
-    // only the timer and the words follow the pass.
+    // apart, the first three with the angle 8 units further on each time. The first two
+    // lists take the group and the third starts at j0 + T_x with every slot cut. With reach
+    // set, the fourth sample keeps the angle short of the group's first edge and finds
+    // d = -T_x, the fifth puts the angle on that edge, so that its list starts T_x - 1 edges
+    // on and holds edge j0 + T_x in slot 0 alone, and later samples move the angle 8 units
+    // each. Without it every sample moves the angle 8 units, and the checks follow the first
+    // three lists. Without checks only the timer and the words follow the pass.
     task automatic two_lists_taken(int x, int angle_of [$], int alpha, int variant, int pulse, int samples,
-                                   bit checked = 1'b1);
+                                   bit checked, bit reach);
       int phase_start [3] = '{0, 21845, 43691};
       int alpha_error [4];
       int beta_error [4];
       int slots;
+      int lead;
       int first;
       int freeze;
       int next;
       int position;
       int size;
-      int step_first;
-      int step_last;
       int step;
       int found;
-      bit waiting;
+      int waiting;
+      int followed;
+      int offset_of [5];
+      longint angle_at [$];
       longint j0;
+      longint j0_of;
       longint angle;
+      longint group_angle;
       longint due;
       longint expected_due;
       longint last_due;
       longint instant;
-      longint wanted;
-      longint nominal [$];
+      longint nominal;
       longint bound;
+      longint wanted;
+      longint held;
       string name;
+      string starts;
       string positions;
-      mp3c_tb_sample sample [3];
-      mp3c_tb_timer_list list [3];
+      mp3c_tb_sample sample [5];
+      mp3c_tb_timer_list list [5];
       logic [32:0] word;
 
       slots = mp3c_tb_timer::slot_count(x);
+      lead = mp3c_tb_timer::lead_limit(x, angle_of.size());
       first = mp3c_tb_timer::first_slot(x);
       freeze = int'(scoreboard.config_now.freeze);
+      followed = reach ? 5 : 3;
+      if (samples < followed) begin
+        fail($sformatf("two lists taken: %0d samples follow no %0d lists", samples, followed));
+        return;
+      end
 
-      // the pattern as the third list should find it
-      j0 = 0;
-      for (int j = 0; j < 4 * angle_of.size(); j++) begin
-        pattern_edge(angle_of, j, angle, step);
-        if (angle <= alpha) j0++;
-      end
-      for (int i = 0; i <= slots; i++) begin
-        pattern_edge(angle_of, j0 + 2 * slots + i, angle, step);
-        if (i == 0) step_first = step;
-        if (i == slots - 1) step_last = step;
-        if (i < slots) nominal.push_back(full_speed_instant(angle - alpha - 16));
-        else bound = full_speed_instant(angle - alpha - 16);
-      end
-      size = (variant == HOLD) ? 0 : (variant == TOGETHER) ? PULL * step_first : PULL * step_last;
+      // phase angle of each sample
+      j0 = pattern_first_edge(angle_of, alpha);
+      pattern_edge(angle_of, j0, group_angle, step);
+      for (int i = 0; i < samples; i++)
+        if (!reach || i < 3) angle_at.push_back(alpha + 8 * i);
+        else if (i == 3) angle_at.push_back((alpha + 24 < group_angle) ? alpha + 24 : group_angle - 1);
+        else angle_at.push_back(group_angle + 8 * (i - 4));
+
+      // c - d of each followed list
+      offset_of = '{0, slots, 2 * slots, 2 * slots, 2 * slots - 1};
+
+      pattern_edge(angle_of, j0 + lead, angle, step);
+      size = (variant == HOLD) ? 0 : (variant == EARLIER) ? -PULL * step : PULL * step;
       for (int s = 0; s < 4; s++) begin
         alpha_error[s] = (x == 0) ? size : 0;
         beta_error[s] = (x == 0) ? 0 : (x == 1) ? size : -size;
@@ -1718,17 +1769,17 @@ package mp3c_tb_runs_pkg;
                        mp3c_tb_timer::phase_name(x), angle_of.size(), alpha, size);
       next = bus.cycle + 20;
       for (int i = 0; i < samples; i++) begin
-        if (i < 3) begin
+        if (i < followed) begin
           scoreboard.case_name[next] = $sformatf("%s, list %0d", name, i + 1);
           scoreboard.case_target[next] = -1;
         end
-        plan(next, sample_data(pulse, 31 * 32, 65535, (alpha + phase_start[x] + 8 * i) % 65536, alpha_error,
+        plan(next, sample_data(pulse, 31 * 32, 65535, int'((angle_at[i] + phase_start[x]) % 65536), alpha_error,
                                beta_error));
         next = next + 64;
       end
       wait_quiet();
 
-      for (int k = 0; k < 3; k++) begin
+      for (int k = 0; k < followed; k++) begin
         string key;
         key = $sformatf("%s, list %0d", name, k + 1);
         if (!scoreboard.case_sample.exists(key)) begin
@@ -1740,9 +1791,9 @@ package mp3c_tb_runs_pkg;
       end
       if (!checked) return;
 
-      // the group's edges and the third list's come due before the checks, where they lie near
+      // the edges up to the bound come due before the checks, where they lie near
       last_due = -1;
-      for (int i = 0; i < 3 * slots; i++) begin
+      for (int i = 0; i <= lead + slots; i++) begin
         due = scoreboard.timer.due_of(0, x, list[0].segment[0][x], list[0].start[0][x] + i);
         if (due > last_due && due < 16 * longint'(bus.cycle + 400)) last_due = due;
       end
@@ -1751,124 +1802,143 @@ package mp3c_tb_runs_pkg;
       scoreboard.take_timer_problems();
 
       // where each list starts, in the timer's count and in the model's
-      for (int k = 0; k < 3; k++) begin
+      starts = "";
+      for (int k = 0; k < followed; k++) begin
         longint offset;
         offset = list[k].start[0][x] - list[k].first_edge[0][x];
-        if (offset != longint'(k * slots) || list[k].carried_over[0][x] != (k > 0) || sample[k].offset[0][x] != offset)
+        starts = {starts, (k == 0) ? "" : (k + 1 == followed) ? " and " : ", ", $sformatf("%0d", offset)};
+        if (offset != longint'(offset_of[k]) || list[k].carried_over[0][x] != (k > 0)
+            || sample[k].offset[0][x] != offset)
           fail($sformatf("case %s: list %0d starts %0d edges after j0 (model %0d), not %0d", name, k + 1, offset,
-                         sample[k].offset[0][x], k * slots));
+                         sample[k].offset[0][x], offset_of[k]));
         if (sample[k].mismatches > 0) fail($sformatf("case %s: list %0d differs from the model", name, k + 1));
       end
 
       // the group, frozen at its nominal instants in the first two lists
       for (int k = 0; k < 2; k++)
         for (int i = 0; i < slots; i++) begin
-          pattern_edge(angle_of, j0 + k * slots + i, angle, step);
-          wanted = full_speed_instant(angle - alpha - 8 * k);
+          wanted = pattern_instant(angle_of, j0 + k * slots + i, angle_at[k]);
           word = mp3c_tb_scoreboard::seen_slot(sample[k], 0, first + i, position);
           instant = longint'(word[32:9]);
-          if (!sample[k].frozen[0][first + i] || instant != sample[k].nominal[0][first + i] || !near(instant, wanted))
-            fail($sformatf("case %s: list %0d slot %0d is %s, not frozen near %0d", name, k + 1, i,
+          if (!sample[k].frozen[0][first + i] || instant != sample[k].nominal[0][first + i] || instant != wanted)
+            fail($sformatf("case %s: list %0d slot %0d is %s, not frozen at %0d", name, k + 1, i,
                            mp3c_tb_scoreboard::describe(word), wanted));
         end
 
-      // Every edge of the group switches once where frozen, and no edge of the third list
-      // twice. A fourth list that starts at j0 again drops the third list's waiting edges,
-      // and the timer counts those instead.
-      for (int i = 0; i < 3 * slots; i++) begin
-        found = scoreboard.timer.switches_of(0, x, list[0].segment[0][x], list[0].start[0][x] + i, due);
-        if (i < 2 * slots) begin
-          word = mp3c_tb_scoreboard::seen_slot(sample[i / slots], 0, first + i % slots, position);
-          expected_due = list[i / slots].instant_zero + longint'(word[32:9]);
-          if (found != 1 || due != expected_due)
-            fail($sformatf("case %s: edge %0d switches %0d times, the last at %0d, not once at %0d", name,
-                           list[0].start[0][x] + i, found, due, expected_due));
-        end else begin
-          waiting = scoreboard.timer.due_of(0, x, list[0].segment[0][x], list[0].start[0][x] + i) >= 0;
-          if (found > 1 || (found == 0 && !waiting && scoreboard.timer.segment[0][x] == list[2].segment[0][x]))
-              fail($sformatf("case %s: edge %0d of the third list switches %0d times", name, list[0].start[0][x] + i,
-                           found));
+      // From the third list on, slot i is cut where c - d + i reaches T_x, and the bound
+      // is the nominal instant of edge j0 + T_x of the list's own sample. The fifth list's
+      // slot stays at its nominal instant without error, and goes to F or to the bound
+      // where a first iteration reaches.
+      positions = "";
+      for (int k = 2; k < followed; k++) begin
+        j0_of = pattern_first_edge(angle_of, angle_at[k]);
+        bound = pattern_instant(angle_of, j0_of + ((offset_of[k] + slots < lead) ? offset_of[k] + slots : lead),
+                                angle_at[k]);
+        if (sample[k].bound[0][x] != bound)
+          fail($sformatf("case %s: list %0d has the bound %0d in the model, not %0d", name, k + 1,
+                         sample[k].bound[0][x], bound));
+        for (int i = 0; i < slots; i++) begin
+          word = mp3c_tb_scoreboard::seen_slot(sample[k], 0, first + i, position);
+          instant = longint'(word[32:9]);
+          if (offset_of[k] + i >= lead) begin
+            if (word[6:5] != NO_LEVEL)
+              fail($sformatf("case %s: list %0d slot %0d is %s, where the slot is cut", name, k + 1, i,
+                             mp3c_tb_scoreboard::describe(word)));
+            continue;
+          end
+          nominal = pattern_instant(angle_of, j0_of + offset_of[k] + i, angle_at[k]);
+          wanted = -1;
+          if (variant == HOLD)
+            wanted = nominal;
+          else if (variant == LATER && offset_of[k] + i + 1 == lead && bound - nominal < FIRST_STEP_REACH)
+            wanted = bound;
+          else if (variant == EARLIER && i == 0 && nominal - freeze < FIRST_STEP_REACH)
+            wanted = freeze;
+          if (word[6:5] == NO_LEVEL || (wanted >= 0 && instant != wanted))
+            fail($sformatf("case %s: list %0d slot %0d is %s, not at %0d", name, k + 1, i,
+                           mp3c_tb_scoreboard::describe(word), wanted));
+          positions = {positions, $sformatf(", list %0d slot %0d at %0d, bound %0d", k + 1, i, instant, bound)};
         end
       end
 
-      // The third list's slots: at their nominal instants without error, and where a
-      // first iteration reaches, the last at the bound and the first at F when driven
-      // apart, or two slots at their midpoint when pulled together. A step shift of 3
-      // lets two moving slots settle without swinging back.
-      positions = "";
-      for (int i = 0; i < slots; i++) begin
-        word = mp3c_tb_scoreboard::seen_slot(sample[2], 0, first + i, position);
-        instant = longint'(word[32:9]);
-        positions = {positions, (i == 0) ? "" : " and ", $sformatf("%0d", instant)};
-        wanted = -1;
-        if (variant == HOLD)
-          wanted = nominal[i];
-        else if (variant == APART && i == slots - 1 && bound - nominal[i] < FIRST_STEP_REACH)
-          wanted = bound;
-        else if (variant == APART && i == 0 && step_last != step_first && nominal[0] - freeze < FIRST_STEP_REACH)
-          wanted = freeze;
-        else if (variant == TOGETHER && slots == 2 && step_last != step_first
-                 && nominal[1] - nominal[0] < FIRST_STEP_REACH)
-          wanted = (nominal[0] + nominal[1]) / 2;
-        if (word[6:5] == NO_LEVEL || (wanted >= 0 && !near(instant, wanted)))
-          fail($sformatf("case %s: list 3 slot %0d is %s, not near %0d", name, i, mp3c_tb_scoreboard::describe(word),
-                         wanted));
+      // Every edge of the group switches once where frozen. Edges after it switch at most
+      // once, and with reach the first two of them, which the fifth list and the one after
+      // it hold, switch once or wait to.
+      for (int i = 0; i <= lead + slots; i++) begin
+        held = list[0].start[0][x] + i;
+        found = scoreboard.timer.switches_of(0, x, list[0].segment[0][x], held, due);
+        waiting = scoreboard.timer.waiting_of(0, x, list[0].segment[0][x], held);
+        if (i < 2 * slots) begin
+          word = mp3c_tb_scoreboard::seen_slot(sample[i / slots], 0, first + i % slots, position);
+          expected_due = list[i / slots].instant_zero + longint'(word[32:9]);
+          if (found != 1 || waiting != 0 || due != expected_due)
+            fail($sformatf("case %s: edge %0d switches %0d times, the last at %0d, not once at %0d", name, held,
+                           found, due, expected_due));
+        end else if (found + waiting > 1 || (reach && i < lead + 2 && found + waiting != 1)) begin
+          fail($sformatf("case %s: edge %0d switches %0d times and waits %0d times", name, held, found, waiting));
+        end
       end
-      $display("case %s: lists start 0, %0d and %0d edges after j0, the group switched once each where frozen, %s %s",
-               name, slots, 2 * slots, "list 3 at", positions);
+      $display("case %s: lists start %s edges after j0, the group switched once each where frozen%s", name, starts,
+               positions);
     endtask
 
-    // Lists at o = 2n_x on a phase with a single entry at angle 2, two slots a phase. Its
-    // edges come in pairs 4 units apart around the half turns, and the two edges of a
-    // pair step the same way, so a large error pulls both to F, the second by halving
-    // its distance to the first. The phase angle stays past the entry's edge in the
-    // first or third quarter, half a turn or more behind the pairs. Strobes 256 cycles
-    // apart (D = 4096) let the timer take each pulled pair whole, the first list's
-    // with c = 2, d = 0 and the second's with c = 2, d = -2, so the third starts 4 edges
-    // on (o = 2n_x) and its bound lies 1.75 turns ahead of the angle.
-    // Its error drives its slots up to that bound.
+    // Lists on a phase with a single entry at angle 2, two slots a phase, so that
+    // T_x = 2n = 2. Its edges come in pairs 4 units apart around the half turns, and the
+    // two edges of a pair step the same way, so a large error pulls both to F, the second
+    // by halving its distance to the first. The phase angle stays past the entry's edge in
+    // the first or third quarter, half a turn or more behind the pairs. Strobes 256 cycles
+    // apart (D = 4096) let the timer take the first list's pulled pair whole, so the second
+    // list starts 2 edges on (c = 2, d = 0), at j0 + T_x with both slots cut. The third
+    // sample puts the angle on the pair's first edge, and its list starts one edge on
+    // (c = 0, d = -1): slot 0 takes the next pair's first edge and slot 1 is cut, so the
+    // bound is that pair's second edge. Its error drives slot 0 up to that bound.
     task automatic two_lists_pulled(int x, int quarter, int pulse_of [2], int pulse);
       int phase_start [3] = '{0, 21845, 43691};
       int angle_of [$] = '{2};
+      int offset_of [3];
       int alpha_error [4];
       int beta_error [4];
       int first;
+      int lead;
       int alpha;
       int next;
       int position;
       int size;
       int step;
       int found;
+      longint angle_at [3];
       longint j0;
       longint angle;
       longint due;
       longint instant;
-      longint bound;
+      longint bound [3];
       string name;
+      string starts;
       string pulled;
       mp3c_tb_sample sample [3];
       mp3c_tb_timer_list list [3];
       logic [32:0] word;
 
       first = mp3c_tb_timer::first_slot(x);
+      lead = mp3c_tb_timer::lead_limit(x, angle_of.size());
       alpha = QUARTER_ANGLE - 100 + 2 * QUARTER_ANGLE * quarter;
       two_lists_row(x, angle_of, 820, pulse_of);
       write_register(FLUX_SCALE_ADDRESS, 32'd65535);
       write_register(SOLVER_ADDRESS, 32'h0800);
       name = $sformatf("S1 two lists pulled, phase %s, angle %0d", mp3c_tb_timer::phase_name(x), alpha);
 
-      j0 = 0;
-      for (int j = 0; j < 4; j++) begin
-        pattern_edge(angle_of, j, angle, step);
-        if (angle <= alpha) j0++;
-      end
-      pattern_edge(angle_of, j0 + 6, angle, step);
-      bound = full_speed_instant(angle - alpha - 64);
+      j0 = pattern_first_edge(angle_of, alpha);
+      pattern_edge(angle_of, j0, angle, step);
+      angle_at = '{alpha, alpha + 32, angle};
+      offset_of = '{0, 2, 1};
+      bound[0] = pattern_instant(angle_of, j0 + 2, angle_at[0]);
+      bound[1] = pattern_instant(angle_of, j0 + 2, angle_at[1]);
+      bound[2] = pattern_instant(angle_of, j0 + 3, angle_at[2]);
 
-      // each list's pair pulled earlier, then the third list's slots driven later
+      // the first list's pair pulled earlier, then the third list's slot driven later
       next = bus.cycle + 20;
       for (int i = 0; i < 3; i++) begin
-        pattern_edge(angle_of, j0 + 2 * i, angle, step);
+        pattern_edge(angle_of, (i < 2) ? j0 : j0 + 2, angle, step);
         size = (i < 2) ? -PULLED_ERROR * step : PULLED_ERROR * step;
         for (int s = 0; s < 4; s++) begin
           alpha_error[s] = (x == 0) ? size : 0;
@@ -1876,7 +1946,7 @@ package mp3c_tb_runs_pkg;
         end
         scoreboard.case_name[next] = $sformatf("%s, list %0d", name, i + 1);
         scoreboard.case_target[next] = -1;
-        plan(next, sample_data(pulse, 31 * 32, 65535, (alpha + phase_start[x] + 32 * i) % 65536, alpha_error,
+        plan(next, sample_data(pulse, 31 * 32, 65535, int'((angle_at[i] + phase_start[x]) % 65536), alpha_error,
                                beta_error));
         next = next + PULLED_SPACING;
       end
@@ -1895,36 +1965,52 @@ package mp3c_tb_runs_pkg;
       scoreboard.timer.advance(16 * longint'(bus.cycle));
       scoreboard.take_timer_problems();
 
+      starts = "";
       for (int k = 0; k < 3; k++) begin
         longint offset;
         offset = list[k].start[0][x] - list[k].first_edge[0][x];
-        if (offset != longint'(2 * k) || list[k].carried_over[0][x] != (k > 0) || sample[k].offset[0][x] != offset)
+        starts = {starts, (k == 0) ? "" : (k == 2) ? " and " : ", ", $sformatf("%0d", offset)};
+        if (offset != longint'(offset_of[k]) || list[k].carried_over[0][x] != (k > 0)
+            || sample[k].offset[0][x] != offset)
           fail($sformatf("case %s: list %0d starts %0d edges after j0 (model %0d), not %0d", name, k + 1, offset,
-                         sample[k].offset[0][x], 2 * k));
+                         sample[k].offset[0][x], offset_of[k]));
         if (sample[k].mismatches > 0) fail($sformatf("case %s: list %0d differs from the model", name, k + 1));
+        if (sample[k].bound[0][x] != bound[k])
+          fail($sformatf("case %s: list %0d has the bound %0d in the model, not %0d", name, k + 1,
+                         sample[k].bound[0][x], bound[k]));
       end
 
-      // the first two lists: pulled to F and below F + D, each edge switched once there
+      // the first list: pulled to F and below F + D, each edge switched once there
       pulled = "";
-      for (int k = 0; k < 2; k++)
+      for (int i = 0; i < 2; i++) begin
+        word = mp3c_tb_scoreboard::seen_slot(sample[0], 0, first + i, position);
+        instant = longint'(word[32:9]);
+        pulled = {pulled, (pulled == "") ? "" : " and ", $sformatf("%0d", instant)};
+        found = scoreboard.timer.switches_of(0, x, list[0].segment[0][x], list[0].start[0][x] + i, due);
+        if (sample[0].frozen[0][first + i] || (i == 0 && instant != 820) || instant >= 820 + 16 * PULLED_SPACING
+            || found != 1 || due != list[0].instant_zero + instant)
+          fail($sformatf("case %s: list 1 slot %0d is %s, switched %0d times, the last at %0d", name, i,
+                         mp3c_tb_scoreboard::describe(word), found, due - list[0].instant_zero));
+      end
+
+      // the second list cut whole, the third's slot 1 cut and its slot 0 at the bound
+      for (int k = 1; k < 3; k++)
         for (int i = 0; i < 2; i++) begin
           word = mp3c_tb_scoreboard::seen_slot(sample[k], 0, first + i, position);
-          instant = longint'(word[32:9]);
-          pulled = {pulled, (pulled == "") ? "" : ", ", $sformatf("%0d", instant)};
-          found = scoreboard.timer.switches_of(0, x, list[0].segment[0][x], list[0].start[0][x] + 2 * k + i, due);
-          if (sample[k].frozen[0][first + i] || (i == 0 && instant != 820) || instant >= 820 + 16 * PULLED_SPACING
-              || found != 1 || due != list[k].instant_zero + instant)
-            fail($sformatf("case %s: list %0d slot %0d is %s, switched %0d times, the last at %0d", name, k + 1, i,
-                           mp3c_tb_scoreboard::describe(word), found, due - list[k].instant_zero));
+          if (offset_of[k] + i >= lead && word[6:5] != NO_LEVEL)
+            fail($sformatf("case %s: list %0d slot %0d is %s, where the slot is cut", name, k + 1, i,
+                           mp3c_tb_scoreboard::describe(word)));
         end
-
-      // the third list's last slot at the bound
-      word = mp3c_tb_scoreboard::seen_slot(sample[2], 0, first + 1, position);
-      if (!near(longint'(word[32:9]), bound))
-        fail($sformatf("case %s: list 3 slot 1 is %s, not at the bound near %0d", name,
-                       mp3c_tb_scoreboard::describe(word), bound));
-      $display("case %s: lists start 0, 2 and 4 edges after j0, the pairs pulled to %s, %s %0d", name, pulled,
-               "list 3's last slot at the bound", word[32:9]);
+      word = mp3c_tb_scoreboard::seen_slot(sample[2], 0, first, position);
+      if (word[6:5] == NO_LEVEL || longint'(word[32:9]) != bound[2])
+        fail($sformatf("case %s: list 3 slot 0 is %s, not at the bound %0d", name,
+                       mp3c_tb_scoreboard::describe(word), bound[2]));
+      found = scoreboard.timer.switches_of(0, x, list[0].segment[0][x], list[0].start[0][x] + 2, due);
+      if (found != 0 || scoreboard.timer.waiting_of(0, x, list[0].segment[0][x], list[0].start[0][x] + 2) != 1)
+        fail($sformatf("case %s: edge %0d, which list 3 holds, switched %0d times and is not waiting once", name,
+                       list[0].start[0][x] + 2, found));
+      $display("case %s: lists start %s edges after j0, the pair pulled to %s, %s %0d", name, starts, pulled,
+               "list 2 cut, list 3's slot 0 at the bound", word[32:9]);
     endtask
   endclass
 

@@ -38,6 +38,7 @@ package mp3c_tb_sample_pkg;
     bit           empty [4][EDGE_SLOTS];
     longint       first_position [4][EDGE_SLOTS];
     longint       offset [4][3];
+    longint       bound [4][3];
     longint       residual [4][3];
     bit           unordered [4][3];
 

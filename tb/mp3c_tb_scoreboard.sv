@@ -581,6 +581,7 @@ package mp3c_tb_scoreboard_pkg;
         for (int x = 0; x < 3; x++) begin
           sample.residual[s][x] = model.residual[s][x];
           sample.offset[s][x] = model.carry_offset[s][x];
+          sample.bound[s][x] = model.bound[s][x];
           sample.unordered[s][x] = 1'b0;
         end
         for (int i = 0; i < EDGE_SLOTS; i++) begin

@@ -58,6 +58,7 @@ package mp3c_tb_timer_pkg;
     localparam longint PHASE_OFFSET [3] = '{0, 21845, 43691};
 
     string problems [$];
+    int    problem_count = 0;
 
     // Waiting and switched edges of all lanes and phases. Verilator keeps no queue
     // inside an array of a class, so each is one queue.
@@ -85,7 +86,11 @@ package mp3c_tb_timer_pkg;
     int lost_at_breaks = 0;
     int lists_behind = 0;
     int lists_ahead = 0;
-    int lists_farthest = 0;
+    int lists_at_limit = 0;
+    int lists_from_limit = 0;
+    int lists_cut = 0;
+    int lists_partly_cut = 0;
+    int edges_past_limit = 0;
     int lists_by_offset [int];
     int lists_wrapped = 0;
     int twice_at_wraps = 0;
@@ -123,6 +128,16 @@ package mp3c_tb_timer_pkg;
 
     static function int slot_count(int x);
       return (x == 0) ? SLOTS_A : (x == 1) ? SLOTS_B : SLOTS_C;
+    endfunction
+
+    // lead limit T_x of a phase with n entries
+    static function int lead_limit(int x, int n);
+      return (2 * slot_count(x) < 2 * n) ? 2 * slot_count(x) : 2 * n;
+    endfunction
+
+    function void problem(string text);
+      problems.push_back(text);
+      problem_count++;
     endfunction
 
     // Level after edge j of phase x, per the table of the Edge selection section
@@ -175,11 +190,11 @@ package mp3c_tb_timer_pkg;
       where = $sformatf("lane %0d phase %s", s, phase_name(x));
       if (item.segment == segment[s][x]) begin
         if (item.number < next_edge[s][x])
-          problems.push_back($sformatf("%s: edge %0d switches at %0d after edge %0d", where, item.number, item.due,
-                                       next_edge[s][x] - 1));
+          problem($sformatf("%s: edge %0d switches at %0d after edge %0d", where, item.number, item.due,
+                            next_edge[s][x] - 1));
         else if (item.number > next_edge[s][x])
-          problems.push_back($sformatf("%s: edge %0d switches at %0d, but edge %0d before it never switched", where,
-                                       item.number, item.due, next_edge[s][x]));
+          problem($sformatf("%s: edge %0d switches at %0d, but edge %0d before it never switched", where,
+                            item.number, item.due, next_edge[s][x]));
         next_edge[s][x] = item.number + 1;
       end
       switched.push_back(item);
@@ -212,8 +227,8 @@ package mp3c_tb_timer_pkg;
       // sample's instant 0, 48 cycles after its strobe.
       if (started != null)
         if (!started.arrived)
-          problems.push_back($sformatf("sample %0d starts before the list of sample %0d has arrived", sample.number,
-                                       started.sample));
+          problem($sformatf("sample %0d starts before the list of sample %0d has arrived", sample.number,
+                            started.sample));
       advance(list.instant_zero);
 
       // blended angles and the codes of row m
@@ -293,7 +308,7 @@ package mp3c_tb_timer_pkg;
     function void sample_arrive(mp3c_tb_sample sample);
       mp3c_tb_timer_list list;
       if (!lists.exists(sample.number)) begin
-        problems.push_back($sformatf("sample %0d arrives without an instant 0", sample.number));
+        problem($sformatf("sample %0d arrives without an instant 0", sample.number));
         return;
       end
       list = lists[sample.number];
@@ -314,13 +329,17 @@ package mp3c_tb_timer_pkg;
       longint start;
       longint passed;
       longint open;
+      longint limit;
       int n;
       int slots;
+      int lead;
       int offset;
 
       where = $sformatf("lane %0d phase %s", s, phase_name(x));
       n = list.entries[x];
       slots = slot_count(x);
+      lead = lead_limit(x, n);
+      limit = list.first_edge[s][x] + lead;
 
       for (int i = pending.size() - 1; i >= 0; i--)
         if (pending[i].lane == s && pending[i].phase == x && !pending[i].frozen) begin
@@ -346,20 +365,20 @@ package mp3c_tb_timer_pkg;
       if (same_pattern) begin
         passed = floor_mod(list.first_edge[s][x] - arrived.start[s][x] + 2 * longint'(n), 4 * longint'(n))
                  - 2 * longint'(n);
-        carry = (passed >= -longint'(slots) && passed <= longint'(slots)
+        carry = (passed >= -longint'(lead) && passed <= longint'(slots)
                  && list.first_edge[s][x] - arrived.start[s][x] == passed);
       end
 
       if (carry) begin
         start = open;
-        if (start < list.first_edge[s][x] - slots || start > list.first_edge[s][x] + 2 * slots)
-          problems.push_back($sformatf("%s: sample %0d continues at edge %0d, %0d edges from its first edge %0d",
-                                       where, list.sample, start, start - list.first_edge[s][x],
-                                       list.first_edge[s][x]));
+        if (start < list.first_edge[s][x] - slots || start > limit)
+          problem($sformatf("%s: sample %0d continues at edge %0d, %0d edges from its first edge %0d", where,
+                            list.sample, start, start - list.first_edge[s][x], list.first_edge[s][x]));
         lists_carried++;
         if (start < list.first_edge[s][x]) lists_behind++;
         if (start > list.first_edge[s][x]) lists_ahead++;
-        if (start == list.first_edge[s][x] + 2 * slots) lists_farthest++;
+        if (start == limit) lists_at_limit++;
+        if (passed == -longint'(lead)) lists_from_limit++;
         offset = int'(start - list.first_edge[s][x]);
         lists_by_offset[offset] = lists_by_offset.exists(offset) ? lists_by_offset[offset] + 1 : 1;
       end else begin
@@ -372,6 +391,10 @@ package mp3c_tb_timer_pkg;
       list.start[s][x] = start;
       list.carried_over[s][x] = carry;
       list.segment[s][x] = segment[s][x];
+      if (n > 0 && start + slots > limit) begin
+        lists_cut++;
+        if (start < limit) lists_partly_cut++;
+      end
 
       for (int i = 0; i < slots; i++) begin
         logic [32:0] word;
@@ -386,26 +409,30 @@ package mp3c_tb_timer_pkg;
           end
         if (!found || word[6:5] == NO_LEVEL) continue;
         if (n == 0) begin
-          problems.push_back($sformatf("%s: sample %0d sends slot %0d of a phase with no entries", where,
-                                       list.sample, i));
+          problem($sformatf("%s: sample %0d sends slot %0d of a phase with no entries", where, list.sample, i));
           continue;
         end
         number = start + i;
         instant = longint'(word[32:9]);
+        if (number >= limit) begin
+          edges_past_limit++;
+          problem($sformatf("%s: slot %0d of sample %0d sends edge %0d, at or past edge %0d = j0 + %0d", where, i,
+                            list.sample, number, limit, lead));
+        end
         listed.push_back(number);
         if (word[6:5] != level_of(list, x, number))
-          problems.push_back($sformatf("%s: slot %0d of sample %0d goes to level %b, but its edge %0d goes to %b", where,
-                                       i, list.sample, word[6:5], number, level_of(list, x, number)));
+          problem($sformatf("%s: slot %0d of sample %0d goes to level %b, but its edge %0d goes to %b", where, i,
+                            list.sample, word[6:5], number, level_of(list, x, number)));
         if (carry)
           foreach (dropped[d])
             if (dropped[d].number == number) begin
               dropped[d].listed = 1'b1;
               carried_count++;
               if (instant < list.freeze)
-                problems.push_back({$sformatf("%s: edge %0d, sent by sample %0d at %0d, ", where, number,
-                                              dropped[d].sample, dropped[d].instant),
-                                    $sformatf("comes back from sample %0d at %0d, inside the freeze window %0d",
-                                              list.sample, instant, list.freeze)});
+                problem({$sformatf("%s: edge %0d, sent by sample %0d at %0d, ", where, number, dropped[d].sample,
+                                   dropped[d].instant),
+                         $sformatf("comes back from sample %0d at %0d, inside the freeze window %0d", list.sample,
+                                   instant, list.freeze)});
             end
         if (!carry && same_pattern && number < open) twice_at_wraps++;
         item.lane = s;
@@ -427,7 +454,7 @@ package mp3c_tb_timer_pkg;
       foreach (dropped[d])
         if (carry) begin
           if (!dropped[d].listed)
-            problems.push_back($sformatf(
+            problem($sformatf(
                 "%s: edge %0d, sent by sample %0d at %0d, is dropped by sample %0d and never switches", where,
                 dropped[d].number, dropped[d].sample, dropped[d].instant, list.sample));
         end else if (same_pattern) begin
@@ -453,13 +480,16 @@ package mp3c_tb_timer_pkg;
       $display("timer: %0d lists carried over, %0d of them starting before their first edge and %0d after it",
                lists_carried, lists_behind, lists_ahead);
       offsets = "";
-      for (int o = -SLOTS_A; o <= 2 * SLOTS_A; o++)
+      for (int o = -SLOTS_A; o <= 3 * SLOTS_A; o++)
         if (lists_by_offset.exists(o))
           offsets = {offsets, (offsets == "") ? "" : ", ", $sformatf("%0d at %0d", lists_by_offset[o], o)};
-      $display("timer: carried lists by their start less j0: %s; %0d of them at 2n_x", offsets, lists_farthest);
+      $display("timer: carried lists by their start less j0: %s; %0d of them at j0 + T_x, %0d with d = -T_x", offsets,
+               lists_at_limit, lists_from_limit);
+      $display("timer: %0d lists with cut slots, %0d of them with slots that are not cut; %s", lists_cut,
+               lists_partly_cut, $sformatf("%0d edges sent at or past j0 + T_x", edges_past_limit));
       $display("timer: %0d lists on a new pulse number or after a stop, dropping %0d edges", lists_new_pattern,
                lost_at_breaks);
-      $display("timer: %0d lists without carry-over because d lies outside -n_x to n_x, %s",
+      $display("timer: %0d lists without carry-over because d lies outside -T_x to n_x, %s",
                lists_wrapped, $sformatf("switching %0d edges twice and dropping %0d", twice_at_wraps, lost_at_wraps));
     endfunction
 
@@ -470,6 +500,17 @@ package mp3c_tb_timer_pkg;
             && pending[i].segment == in_segment)
           return pending[i].due;
       return -1;
+    endfunction
+
+    // entries of one edge of lane s and phase x that wait in the timer
+    function int waiting_of(int s, int x, int in_segment, longint number);
+      int count;
+      count = 0;
+      foreach (pending[i])
+        if (pending[i].lane == s && pending[i].phase == x && pending[i].number == number
+            && pending[i].segment == in_segment)
+          count++;
+      return count;
     endfunction
 
     // switchings of one edge of lane s and phase x, and the time of the last one

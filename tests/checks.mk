@@ -42,9 +42,8 @@ check-unknowns:
 	@grep '^unknowns:' $(CHECK_LOGS)/unknowns.log
 	@grep -qx 'UNKNOWNS PASS' $(CHECK_LOGS)/unknowns.log
 
-# The bench's wide-freeze run is a listed miss (signoff/pending), so it stays out of
-# the bench list of sign-off and out of test, checks and ci. WIDE_FREEZE=control or
-# WIDE_FREEZE=wide runs one of its parts alone.
+# The bench's wide-freeze run alone, in the simulator. Sign-off's bench runs it after
+# the carry run. WIDE_FREEZE=control or WIDE_FREEZE=wide runs one of its parts alone.
 WIDE_FREEZE ?= both
 BENCH_TOP = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' designs/$(TOP).json)
 BENCH_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' designs/$(TOP).json)
