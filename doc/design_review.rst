@@ -356,3 +356,18 @@ that shows the result (``runs/closure.rst``).
        trials T4 to T9 missed it by one to 16 endpoints.
      - trials O2 to O6 and T1 to T9, builds I3 to I5,
        ``make check-correlation``
+   * - K12
+     - After the lead limit (row K9) changed the lane's view, the top placed
+       anew, and 7 of its 200 worst endpoints miss the correlation bound
+       (worst 0.931 ns at ``u_interp.local_fraction[0]``), which also loses
+       1.445 ns from placement to the tree against 1.35 ns (build I8).
+     - medium
+     - None kept. The tree stage's setup repair rebuffered the net of
+       ``u_obs_in.sample[176]`` for its critical loads and left the branch
+       to ``local_fraction[0]`` behind a buffer at the west edge, so it ran
+       2,041 um out and back, and the estimate reads that span's repeaters
+       0.93 ns slow. Moving every repeater that repair leaves over 50 um
+       beyond its driver and loads back between them (trial T10) took out
+       the turn but left 20 endpoints over, worst 0.522 ns on the readback
+       paths, and a loss of 1.409 ns on the same endpoint. It stays open.
+     - build I8, trial T10, ``make check-correlation``

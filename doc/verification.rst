@@ -47,8 +47,8 @@ Runs
        flux errors of 3,000 to 9,000 units that push edges past the next
        sample, and three sets of dense edges: the end of a phase's turn,
        clusters where the timer takes both slots of a list, and groups that
-       the timer takes over two lists, so that the third starts 2n_x edges
-       after j0. All of it through the PWM timer (below). Then the corners
+       the timer takes over two lists, so that the third starts at the
+       lead limit j0 + T_x with its slots cut. All of it through the PWM timer (below). Then the corners
        that the timer cannot follow, compared word by word: F of 0 and below 752, spacings of 30
        to 47 cycles, speeds of 128 to 255, angles that jump between samples
        at shifts of 0 to 2, and a slot that starts at 0 from a negative
@@ -82,16 +82,15 @@ Runs
    * - ``test=random``, three seeds
      - samples at random spacings mixed with table and register traffic,
        held responses, and one reset of either domain
-   * - ``test=wide_freeze``, outside the run list
+   * - ``test=wide_freeze``, after ``carry``
      - K9: the carry run's passes with the angle past the last edge of its
-       quarter, taken on to six samples, failing on any edge that a list
-       without carry-over switches twice or drops; a control part of the
-       same passes at F = 820
+       quarter, taken on to six samples, failing on any list restarted at
+       j0, any edge switched twice or dropped and any problem the timer
+       finds; a control part of the same passes at F = 820
 
 The sign-off command takes twelve runs at most, so ``+test`` may name
 several runs separated by commas, which follow one start-up in that order.
-The design fails ``test=wide_freeze``, a listed miss, so it is left out of
-the run list and ``make check-wide-freeze`` runs it alone.
+``make check-wide-freeze`` runs ``test=wide_freeze`` alone.
 
 Assertions in the RTL cover two review findings directly. ``mp3c_solver``
 asserts after every iteration that each phase's positions are in order (R1)
@@ -135,8 +134,10 @@ kind as at the top.
 
 Two lane survivors of that bench changed the place of an edge that only a
 list starting 2n_x edges after j0 reaches (o = 2n_x), and ``test=carry``
-then made no list with o above n_x. The run now makes 63 such lists (see
-Lists that start 2n_x edges on, below), and both survivors fail it. One is
+then made no list with o above n_x. The run then made 63 such lists, and
+both survivors failed it. The lead limit has since replaced that logic (see
+Lists far ahead of j0, below), and the mutant figures of the present RTL
+are in :doc:`../runs/carry-over`. One is
 a bit of the place of the third list's first slot, which the row with four
 passed entries shows. The other is a bit of the remainder of the sixth
 edge past the last of the angle's quarter, which only a phase with a single
@@ -171,8 +172,9 @@ block to these rules:
 
 * A list that carries over starts at the first edge that the timer has
   neither switched nor frozen, and slot i holds the edge after that by i.
-  Its start lies between j0 - n_x and j0 + 2n_x, and every word's level is
-  the level after that edge in the pattern. A list that skips an edge shows
+  Its start lies between j0 - n_x and j0 + T_x, no list sends an edge at or
+  past j0 + T_x, and every word's level is the level after that edge in the
+  pattern. A list that skips an edge shows
   here, because neighbouring edges of a phase never go to the same level.
 * Every edge that the old list held and the timer did not freeze is in the
   new list, at or above F on the new scale. An edge that the solver sent
@@ -221,23 +223,27 @@ The nominals of the specification's example (-124 after 900, 476 after
 whole units of at least 128 instant units each, so the cases take the
 nearest pairs, -129 after 900 and 500 after 1500.
 
-Lists that start 2n_x edges on
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Lists far ahead of j0
+~~~~~~~~~~~~~~~~~~~~~
 
-A list starts 2n_x edges after j0 when the timer has taken two whole lists
-ahead of a phase angle that passed none of their edges. The case builds
-that in two ways, with only the phase under test holding entries, at a
-speed of 65,535, where an angle unit is close to 128 instant units and the
-angle moves 8 units a sample.
+A list starts more than n_x edges after j0 when the timer has taken whole
+lists ahead of a phase angle that passed none of their edges. The lead limit
+T_x = min(2n_x, 2n) then cuts its slots at j0 + T_x. The case builds that in
+two ways, with only the phase under test holding entries, at a speed of
+65,535, where an angle unit is close to 128 instant units and the angle
+moves 8 units a sample.
 
 In the first, F is wider than the sample period. The row holds a group of
 2n_x edges one unit apart, and F lies just above the nominal instant of
 the group's n_x-th edge, so the timer freezes the first list whole at the
 next sample, and the second list, which starts n_x on (c = n_x, d = 0), is
 frozen whole at the sample after. The third finds c = n_x and d = -n_x and
-starts at o = 2n_x. Here is the first row at six slots (n_x = 2,
-F = 2368), entries at 6000 to 6003 and at 6022, 6030 and 6038, phase a in
-lane 0:
+starts at o = 2n_x = T_x with every slot cut. The fourth still finds the
+angle before the group, so d = -T_x and it starts there again, cut. The
+fifth puts the angle on the group's first edge, and its list starts
+T_x - 1 edges on, with slot 0 on the first edge after the group and slot 1
+cut. Here is the first row at six slots (n_x = 2, T_x = 4, F = 2368),
+entries at 6000 to 6003 and at 6022, 6030 and 6038, phase a in lane 0:
 
 .. list-table::
    :header-rows: 1
@@ -260,56 +266,65 @@ lane 0:
    * - k+2
      - 5999
      - 2, -2, 4
-     - 6022, 6030 (bound 6038)
-     - 2943 and 3967 without error, both 3455 when pulled together, 2368
-       (F) and 4991 (the bound) when driven apart
+     - both cut (bound 6022)
+     - none
+   * - k+3
+     - angle before the group
+     - 0, -4, 4
+     - both cut (bound 6022)
+     - none
+   * - k+4
+     - on the group's first edge
+     - 0, -3, 3
+     - 6022, slot 1 cut (bound 6030)
+     - 2815 without error, 2368 (F) when pulled, 3839 (the bound) when
+       driven later
 
 The timer must switch the four edges of the group once each, in order, at
-2175, 2303, 2431 and 2559 on sample k's scale, and the third list's edges
-once each after them. The case checks the start of each list in the
-timer's count and in the model's, the frozen words against the pattern's
-nominal instants, these switchings, and the third list's words against the
-pattern's nominal instants, F, the midpoint or the bound, as the error
-asks. The error is 20,000 flux units on the phase under test, at a step
-shift of 3, so that two slots driven apart settle at F and the bound
-without swinging back. The same construction runs on every phase in the
-first and third quarter, with four entries before the group that the
-angle has passed, so that the third list's first slot takes place 8 of its
-quarter, and with the angle past the last edge of its quarter and the group
-at the start of the next one, with 4 to 6 entries in all, so that the
-third list's slots and bound fall a quarter further on.
+their frozen instants, and the first edges after the group once each after
+them. The case checks the start of each list in the timer's count and in
+the model's, that cut slots are empty, the model's bound against the
+nominal instant of edge j0 + T_x, the fifth list's slot against its nominal
+instant, F or the bound, as the error asks, and these switchings. The error
+is 20,000 flux units on the phase under test, at a step shift of 3. The
+same construction runs on every phase in the first and third quarter, with
+four entries before the group that the angle has passed, and with the angle
+past the last edge of its quarter and the group at the start of the next
+one, with 4 to 6 entries in all, so that the slots and bounds fall a
+quarter further on.
 
 In the second, the solver pulls the lists in. The phase has a single entry
-at angle 2, so its edges come in pairs 4 units apart around each half turn,
-and both edges of a pair step the same way. The angle stands 100 units
-before the end of the first or third quarter, past the entry's edge and
-half a turn or more behind the next pair, and moves 32 units between
-strobes. At a step shift of 0, an error of 12 million flux units
-(``FLUX_SCALE`` at 65,535) pulls the first slot of a pair to F (820) and
-the second after it by halving, to 1849 in the first list and 3895 in the
-second. With strobes 256 cycles apart (D = 4096) the timer has taken each
-pair whole by the next sample, so the third list starts 4 edges on, and
-the opposite error drives its slots up to its bound, 1.75 turns ahead at
-14,683,967.
+at angle 2 (n = 1, so T_x = 2), so its edges come in pairs 4 units apart
+around each half turn, and both edges of a pair step the same way. The
+angle stands 100 units before the end of the first or third quarter, past
+the entry's edge and half a turn or more behind the next pair, and moves
+32 units between strobes. At a step shift of 0, an error of 12 million
+flux units (``FLUX_SCALE`` at 65,535) pulls the first slot of the pair to
+F (820) and the second after it by halving, to 1849. With strobes 256
+cycles apart (D = 4096) the timer takes the pair whole by the next sample,
+so the second list starts at j0 + 2 = j0 + T_x with both slots cut, and the
+third starts 1 edge on, with slot 1 cut and slot 0 driven up to its bound,
+edge j0 + 2, at 4,194,687. Without the cut that bound would lie half a turn
+further on.
 
 The timer prints how many carried lists start at each offset from j0, and
-the run fails if none starts at 2n_x. At six slots the run gives 63: 5 at
--2, 160 at -1, 5,211 at 0, 750 at 1, 87 at 2 and 63 at 4, none at 3.
+the run fails if none starts at j0 + T_x or if no list holds a cut slot
+beside one that is not cut. At six slots the run gives 5 at -2, 139 at
+-1, 4,950 at 0, 1,141 at 1, 176 at 2, 39 at 3 and 78 at 4, 120 of them at
+j0 + T_x and 57 found with d = -T_x, and 165 lists with cut slots.
 
-With the angle past the last edge of its quarter, the pass ends with the
-third list. A fourth sample 8 units on still finds j0 at the group, so
-d = -2n_x, which lies outside -n_x to n_x, and the list starts at j0 again
-and sends the group a second time. ``test=wide_freeze`` runs those passes
-to six samples: the timer counts 21 such lists, switching 42 edges twice
-and dropping 36, and the run fails. The words match the model, so this is
-the specification's rule, and it can only happen when the timer holds
-edges further ahead of the angle than a sample period. The run's control
-part, the same passes at F = 820, counts none.
+``test=wide_freeze`` takes the passes with the angle past the last edge of
+its quarter to six samples, with the angle 8 units on at each. Before the
+lead limit, a fourth sample found d = -2n_x, outside the range then
+allowed, started at j0 again and sent the group a second time: the timer
+counted 21 such lists, switching 42 edges twice and dropping 36. Now it
+counts none, with 63 lists at j0 + T_x, and the control part at F = 820
+counts none either.
 
 What the timer leaves out, because the specification gives no carry-over
 there, is counted and printed at the end of the run: lists on a new pulse
 number, of a stopped lane or after a core reset, and lists whose d lies
-outside -n_x to n_x. The old list's waiting edges are then dropped, and the
+outside -T_x to n_x. The old list's waiting edges are then dropped, and the
 next list starts at j0. The dense sets stand at two pulse numbers in turn,
 so that a jump of the phase angle between their passes falls on a change
 of pulse number. The run counts no list of the second kind.

@@ -6,7 +6,7 @@ slow corner. Placement runs use ideal clocks, routed runs the flow's figures
 after extraction, and sign-off runs the sign-off command's. Layouts repeat
 exactly at one thread count. T5 to S-T2 were built with ``FLOW_THREADS=6``
 and T7 with 4, at which T6's inputs gave T6's figures again. I1 and its
-trials were built with 8, as CI builds, and the trials I1-a to I1-d with 4. C3 to C5 rerun only the top's route and final stages on I1's database before routing, at 8 threads but C4 at 6. I1-f reruns the top from its tree stage at 6, and I2 was built with 8. O1 to O6 rerun I2's top at 8 threads in a work tree of their own, O1 from placement, O2 to O4 from the global-route stage and O5 and O6 the route stage on O4's database after hold repair, and I3 was built with 8. T1 to T3 rerun I3's top from its tree stage at 8 threads in work trees of their own, and I4 was built with 8. T4 reruns I4's top from its tree stage, T5 and T6 from T4's route stage, T7 from T4's global-route stage and T8 and T9 from T7's route stage, all at 8 threads in work trees of their own, and I5 and I6 were built with 8. I7 was built with 8 from an empty build folder.
+trials were built with 8, as CI builds, and the trials I1-a to I1-d with 4. C3 to C5 rerun only the top's route and final stages on I1's database before routing, at 8 threads but C4 at 6. I1-f reruns the top from its tree stage at 6, and I2 was built with 8. O1 to O6 rerun I2's top at 8 threads in a work tree of their own, O1 from placement, O2 to O4 from the global-route stage and O5 and O6 the route stage on O4's database after hold repair, and I3 was built with 8. T1 to T3 rerun I3's top from its tree stage at 8 threads in work trees of their own, and I4 was built with 8. T4 reruns I4's top from its tree stage, T5 and T6 from T4's route stage, T7 from T4's global-route stage and T8 and T9 from T7's route stage, all at 8 threads in work trees of their own, and I5 and I6 were built with 8. I7 was built with 8 from an empty build folder. I8, after the lead limit, was built with 8 with every stage redone, and T10 reran it from synthesis at 8 with a step that moved repeaters back between their driver and loads.
 Records:
 :doc:`synthesis-sizing`, :doc:`placement-timing`, :doc:`routing-first-pass`,
 :doc:`top-closure`, :doc:`signoff-lane`, :doc:`signoff-top`,
@@ -646,3 +646,33 @@ Records:
      - 0
      - 0
      - SIGNOFF PASS, 31 checks with record, release bars; clock slew at tt 131.82 ps; port skew 0.136 ns
+   * - I8
+     - c9067bb
+     - lane
+     - GDS
+     - +0.736
+     - 0
+     - +0.146
+     - 0
+     - 0
+     - lead limit (row K9); 481,770 um2, 74.5%; gap 0.191 ns, none over
+   * - I8
+     - c9067bb
+     - top
+     - GDS
+     - +0.543
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 461,733 um2, 73.4%; gap 0.931 ns, 7 over; placement to tree 1.445 ns at one endpoint; spread 0.216 ns; flat utilization 65.14%
+   * - T10
+     - bb71af2 with the repeater step (not kept)
+     - top
+     - GDS
+     - +0.420
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 87 and 43 repeaters moved, farthest 2,041 um; gap 0.522 ns, 20 over; placement to tree 1.409 ns; spread 0.202 ns

@@ -418,3 +418,82 @@ Not checked: the case on the routed netlists of both levels, which the
 gate-level runs of the merged tree will give, and slot counts other than
 six. The pulled passes need two slots a phase, and the other rows need
 3n_x + 5 entries at most 16.
+
+Lead limit (review row K9)
+--------------------------
+
+With a freeze window wider than the sample period, the timer took two whole
+lists ahead of a phase angle that passed none of their edges, the third list
+started 2n_x edges on, and a fourth sample found d = -2n_x. The rule then
+allowed carry-over for d from -n_x to n_x only, so that list started at j0
+again and sent the taken edges a second time. The specification now gives
+each phase a lead limit T_x = min(2n_x, 2n). A list holds no edge at or past
+j0 + T_x (such slots are cut and empty), its bound edge is
+j0 + min(o + n_x, T_x), and carry-over holds for d from -T_x to n_x. The
+timer takes only edges that a list sent, so the next list starts at most at
+j0 + T_x, and since the angle does not go back the next sample finds d at
+least -T_x. A solver that pulls edges below F + D for two samples reaches
+the same place at F = 820, which the second construction of the carry run
+(a single entry, so T_x = 2) now covers. Where n is at least n_x, a list
+that starts at most n_x edges after j0 is unchanged.
+
+Edge selection works out the cut flags and the bound's place in its second
+stage, beside the one-hot o, and now looks up the edges j0 - n_x to
+j0 + 2n_x instead of j0 + 3n_x. The latency stays at 42 cycles and a sample
+at 64 cycles.
+
+The timer of the testbench now fails on any edge sent at or past j0 + T_x,
+accepts d from -T_x to n_x, and the carry run's far lists are checked cut,
+with the bound and the first slot after the group exact (Verification,
+section Lists far ahead of j0). ``test=wide_freeze`` runs after ``carry`` in
+both bench lists and fails on any restart, any edge switched twice or
+dropped and any problem of the timer. On the RTL and model before the
+change (commit 5679d16) with the new bench, in the simulator:
+
+::
+
+    ERROR cycle 1179: timer: lane 0 phase a: slot 1 of sample 10 sends edge 24, at or past edge 24 = j0 + 4
+    wide freeze, control part: 0 lists without carry-over because d lies outside -T_x to n_x, 0 edges switched twice, 0 dropped, 18 timer problems
+    ERROR cycle 715: timer: lane 0 phase a: edge 8, sent by sample 2 at 4191744, comes back from sample 3 at 1279, inside the freeze window 4544
+    ERROR cycle 779: timer: lane 0 phase a: edge 8 switches at 11983, but edge 5 before it never switched
+    ERROR cycle 38348: case S1 two lists taken, phase a, 7 entries, angle 5983, error 0: list 4 starts 5 edges after j0 (model 0), not 4
+    BENCH FAIL test=carry seed=3: 20 errors (stopped at the error limit)
+
+On the RTL of a91f02f with the bench of bb71af2, ``+test=carry,wide_freeze``:
+
+::
+
+    case S1 two lists taken, phase a, 7 entries, angle 5983, error 0: lists start 0, 2, 4, 4 and 3 edges after j0, the group switched once each where frozen, list 5 slot 0 at 2815, bound 3839
+    case S1 two lists pulled, phase a, angle 16284: lists start 0, 2 and 1 edges after j0, the pair pulled to 820 and 1849, list 2 cut, list 3's slot 0 at the bound 4194687
+    timer: carried lists by their start less j0: 5 at -2, 139 at -1, 4950 at 0, 1141 at 1, 176 at 2, 39 at 3, 78 at 4; 120 of them at j0 + T_x, 57 with d = -T_x
+    timer: 0 lists without carry-over because d lies outside -T_x to n_x, switching 0 edges twice and dropping 0
+    wide freeze, wide part: 0 lists without carry-over because d lies outside -T_x to n_x, 0 edges switched twice, 0 dropped, 0 timer problems; 63 lists at j0 + T_x, 42 carried over from such a list
+    BENCH PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (5679d16, build I7)
+     - After (a91f02f)
+   * - ``wide_freeze``, wide part: lists restarted, edges switched twice, dropped
+     - 21, 42, 36
+     - 0, 0, 0
+   * - lane cells at synthesis
+     - 48,975
+     - 51,399
+   * - lane cell area at synthesis (um2)
+     - 383,834
+     - 402,332
+   * - lane cell area routed (um2)
+     - 486,916
+     - 481,770
+   * - latency, sample period (cycles)
+     - 42, 64
+     - 42, 64
+
+Synthesis reports 4.8% more lane area, most of which placement's repair
+takes back: the routed lane is 1.1% smaller. Synthesis met its estimate of
+the clock closer (-1.371 ns against -1.958 ns before layout), so it sized
+the edge path differently, and the figures move by more than the few
+registers and compares that the change adds.

@@ -847,3 +847,59 @@ What it shows:
   logic. Hold repair adds 19,567 um2 at the top's hold stage.
 - Flat utilization after routing (65.38%) would need 301,000 um2 less to
   meet 62%, more than all setup repair at both levels adds.
+
+Build I8, after the lead limit
+------------------------------
+
+The lead limit of review row K9 changed edge selection, so build I8 redid
+every stage of both levels at 8 threads (commit c9067bb). The lane routes at
+481,770 um2 (74.5%) with setup +0.736 ns and hold +0.146 ns at the flow's
+extraction, and its correlation is as before: a worst gap of 0.191 ns, none
+over the bound, and every stage within its margin. The top, whose lane view
+changed, placed anew. Its timing is close to I7's (setup +0.543 ns, hold
++0.080 ns), the clock spread is 0.216 ns at ss and 0.171 ns at ff, and flat
+utilization is 65.14%. The correlation of the top misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, 200 worst endpoints
+     - I7
+     - I8
+     - T10 (repeater step)
+   * - global route against extraction, worst
+     - 0.222 ns, none over
+     - 0.931 ns, 7 over
+     - 0.522 ns, 20 over
+   * - placement to tree, worst
+     - 0.878 ns
+     - 1.445 ns
+     - 1.409 ns
+   * - clock tree to global route, worst
+     - within 0.65 ns
+     - 0.283 ns
+     - 0.352 ns
+   * - setup, flow's extraction
+     - +0.423 ns
+     - +0.543 ns
+     - +0.420 ns
+
+The endpoint behind both misses is ``u_interp.local_fraction[0]``, fed
+from the observer sample register ``u_obs_in.sample[176]`` at the west edge.
+Its slack is 4.683 ns at placement and 4.542 ns after the tree is built,
+so the tree costs it 0.14 ns. The tree stage's setup repair then rebuffers
+the sample's net for its critical loads and leaves this branch behind a
+buffer at x = 39 um, after a chain that has already run east to
+x = 2,068 um, so the branch runs 2,041 um out and back (slack 3.245 ns).
+The global-route stage adds slew repeaters along both spans, and its
+estimate reads them 0.93 ns slower than extraction. The endpoint keeps
+1.978 ns of slack at the end.
+
+Trial T10 moved every repeater that setup repair leaves more than 50 um
+beyond the box of its driver and loads back into that box, after the
+repairs of the tree and global-route stages (87 and 43 moved). The turn
+went, but the endpoint still lost 1.409 ns at the tree stage, and 20
+readback endpoints (``u_tables.readback_channel``) then missed the bound by
+up to 0.232 ns, where the estimate reads high-fanout select nets heavy. The
+step was not kept, and the two checks stay open in ``signoff/pending``
+(rows ``correlation`` and ``stage_margins``).
