@@ -9,7 +9,7 @@ karun_mp3c,exceptions,6
 karun_mp3c,hold_slack_ns,0.086829
 karun_mp3c,max_delays_ns,5
 karun_mp3c,period_ns,9.76562
-karun_mp3c,power_mw,141.275
+karun_mp3c,power_mw,189.419
 karun_mp3c,setup_slack_ns,0.618389
 karun_mp3c,synth_cells,24028
 karun_mp3c,timed_endpoints,22550
