@@ -1578,6 +1578,13 @@ package mp3c_tb_runs_pkg;
             two_lists_pulled(x, quarter, pulse_of, pulse_of[pass % 2]);
             pass++;
           end
+      // two entries, the bound a half turn on
+      for (int x = 0; x < 3; x++)
+        for (int quarter = 0; quarter < 2; quarter++)
+          if (mp3c_tb_timer::slot_count(x) == 2) begin
+            two_entries_taken(x, quarter, pulse_of, pulse_of[pass % 2]);
+            pass++;
+          end
       write_register(FLUX_SCALE_ADDRESS, 32'd256);
       write_register(SOLVER_ADDRESS, 32'h0804);
       check_counters();
@@ -2011,6 +2018,173 @@ package mp3c_tb_runs_pkg;
                        list[0].start[0][x] + 2, found));
       $display("case %s: lists start %s edges after j0, the pair pulled to %s, %s %0d", name, starts, pulled,
                "list 2 cut, list 3's slot 0 at the bound", word[32:9]);
+    endtask
+
+    // Lists on a phase with two entries, 18 and 17 units before the end of the quarter,
+    // two slots a phase, so that T_x = 2n = 4. The phase angle stands on the second entry
+    // in the first or third quarter, so no entry of its quarter lies ahead. Edges j0 and
+    // j0 + 1 lie 34 and 35 units on, and j0 + 2 to j0 + 5 about half a turn on, two each
+    // side of the end of the next quarter but one. F lies just above the nominal instant of
+    // j0 + 1, so the timer takes the first list whole, and the second starts 2 edges on
+    // (c = 2, d = 0) with its bound on j0 + 4. Its two edges step opposite ways, and a large
+    // error pulls slot 0 to F and drives slot 1 up to that bound. The timer takes slot 0,
+    // and the third list starts 3 edges on (c = 1, d = -2): slot 0 holds j0 + 3 at the
+    // bound, again j0 + 4, and slot 1 is cut.
+    task automatic two_entries_taken(int x, int quarter, int pulse_of [2], int pulse);
+      int phase_start [3] = '{0, 21845, 43691};
+      int angle_of [$] = '{QUARTER_ANGLE - 18, QUARTER_ANGLE - 17};
+      // c - d of each list
+      int offset_of [3] = '{0, 2, 3};
+      int alpha_error [4];
+      int beta_error [4];
+      int slots;
+      int first;
+      int lead;
+      int freeze;
+      int alpha;
+      int next;
+      int position;
+      int size;
+      int step;
+      int pulled_step;
+      int found;
+      int waiting;
+      longint angle_at [3];
+      longint j0;
+      longint angle;
+      longint held;
+      longint due;
+      longint last_due;
+      longint expected_due;
+      longint instant;
+      longint wanted;
+      longint bound [3];
+      string name;
+      string starts;
+      string positions;
+      mp3c_tb_sample sample [3];
+      mp3c_tb_timer_list list [3];
+      logic [32:0] word;
+
+      slots = mp3c_tb_timer::slot_count(x);
+      first = mp3c_tb_timer::first_slot(x);
+      lead = mp3c_tb_timer::lead_limit(x, angle_of.size());
+      freeze = 128 * (33 + slots) + 64;
+      alpha = QUARTER_ANGLE - 17 + 2 * QUARTER_ANGLE * quarter;
+      two_lists_row(x, angle_of, freeze, pulse_of);
+      write_register(FLUX_SCALE_ADDRESS, 32'd65535);
+      write_register(SOLVER_ADDRESS, 32'h0800);
+      name = $sformatf("S1 two lists taken, two entries, phase %s, angle %0d", mp3c_tb_timer::phase_name(x), alpha);
+
+      j0 = pattern_first_edge(angle_of, alpha);
+      angle_at = '{alpha, alpha + 8, alpha + 16};
+      for (int k = 0; k < 3; k++)
+        bound[k] = pattern_instant(angle_of, j0 + ((offset_of[k] + slots < lead) ? offset_of[k] + slots : lead),
+                                   angle_at[k]);
+
+      // One error for all three lists: it delays j0 + 3 and pulls j0 + 2, which step the
+      // other way. The first list is frozen and does not move.
+      pattern_edge(angle_of, j0 + 3, angle, step);
+      pattern_edge(angle_of, j0 + 2, angle, pulled_step);
+      if (pulled_step != -step) begin
+        fail($sformatf("case %s: edges %0d and %0d step the same way", name, j0 + 2, j0 + 3));
+        return;
+      end
+      size = PULLED_ERROR * step;
+      for (int s = 0; s < 4; s++) begin
+        alpha_error[s] = (x == 0) ? size : 0;
+        beta_error[s] = (x == 0) ? 0 : (x == 1) ? size : -size;
+      end
+      next = bus.cycle + 20;
+      for (int i = 0; i < 3; i++) begin
+        scoreboard.case_name[next] = $sformatf("%s, list %0d", name, i + 1);
+        scoreboard.case_target[next] = -1;
+        plan(next, sample_data(pulse, 31 * 32, 65535, int'((angle_at[i] + phase_start[x]) % 65536), alpha_error,
+                               beta_error));
+        next = next + 64;
+      end
+      wait_quiet();
+
+      for (int k = 0; k < 3; k++) begin
+        string key;
+        key = $sformatf("%s, list %0d", name, k + 1);
+        if (!scoreboard.case_sample.exists(key)) begin
+          fail({"case ", name, ": a sample of the pass did not complete"});
+          return;
+        end
+        sample[k] = scoreboard.case_sample[key];
+        list[k] = scoreboard.timer.lists[sample[k].number];
+      end
+
+      // the edges up to j0 + 2 come due before the checks
+      last_due = -1;
+      for (int i = 0; i < 3; i++) begin
+        due = scoreboard.timer.due_of(0, x, list[0].segment[0][x], list[0].start[0][x] + i);
+        if (due > last_due && due < 16 * longint'(bus.cycle + 400)) last_due = due;
+      end
+      if (last_due >= 16 * longint'(bus.cycle)) to_cycle(int'(last_due / 16) + 2);
+      scoreboard.timer.advance(16 * longint'(bus.cycle));
+      scoreboard.take_timer_problems();
+
+      // where each list starts, in the timer's count and in the model's, and its bound
+      starts = "";
+      for (int k = 0; k < 3; k++) begin
+        longint offset;
+        offset = list[k].start[0][x] - list[k].first_edge[0][x];
+        starts = {starts, (k == 0) ? "" : (k == 2) ? " and " : ", ", $sformatf("%0d", offset)};
+        if (offset != longint'(offset_of[k]) || list[k].carried_over[0][x] != (k > 0)
+            || sample[k].offset[0][x] != offset)
+          fail($sformatf("case %s: list %0d starts %0d edges after j0 (model %0d), not %0d", name, k + 1, offset,
+                         sample[k].offset[0][x], offset_of[k]));
+        if (sample[k].mismatches > 0) fail($sformatf("case %s: list %0d differs from the model", name, k + 1));
+        if (sample[k].bound[0][x] != bound[k])
+          fail($sformatf("case %s: list %0d has the bound %0d in the model, not %0d", name, k + 1,
+                         sample[k].bound[0][x], bound[k]));
+      end
+
+      // Slot i of list k holds edge j0 + o + i, or is cut where o + i reaches T_x. The
+      // first list is frozen at its nominal instants, the second's slot 0 is pulled to F,
+      // and the last slot before the cut lies on the bound, the nominal of j0 + 4.
+      positions = "";
+      for (int k = 0; k < 3; k++)
+        for (int i = 0; i < slots; i++) begin
+          word = mp3c_tb_scoreboard::seen_slot(sample[k], 0, first + i, position);
+          instant = longint'(word[32:9]);
+          if (offset_of[k] + i >= lead) begin
+            if (word[6:5] != NO_LEVEL)
+              fail($sformatf("case %s: list %0d slot %0d is %s, where the slot is cut", name, k + 1, i,
+                             mp3c_tb_scoreboard::describe(word)));
+            positions = {positions, $sformatf(", list %0d slot %0d cut", k + 1, i)};
+            continue;
+          end
+          if (k == 0) wanted = pattern_instant(angle_of, j0 + i, angle_at[0]);
+          else if (offset_of[k] + i + 1 == lead) wanted = bound[k];
+          else wanted = freeze;
+          if (word[6:5] == NO_LEVEL || instant != wanted || sample[k].frozen[0][first + i] != (k == 0))
+            fail($sformatf("case %s: list %0d slot %0d is %s, not %s at %0d", name, k + 1, i,
+                           mp3c_tb_scoreboard::describe(word), (k == 0) ? "frozen" : "movable", wanted));
+          positions = {positions, $sformatf(", list %0d slot %0d at %0d", k + 1, i, instant)};
+        end
+
+      // Edges j0 to j0 + 2 switch once each where the lists left them, j0 + 3 waits once
+      // at the third list's bound, and the timer never holds j0 + 4 or j0 + 5.
+      for (int i = 0; i < 6; i++) begin
+        held = list[0].start[0][x] + i;
+        found = scoreboard.timer.switches_of(0, x, list[0].segment[0][x], held, due);
+        waiting = scoreboard.timer.waiting_of(0, x, list[0].segment[0][x], held);
+        if (i < 3) begin
+          word = mp3c_tb_scoreboard::seen_slot(sample[i / 2], 0, first + i % 2, position);
+          expected_due = list[i / 2].instant_zero + longint'(word[32:9]);
+          if (found != 1 || waiting != 0 || due != expected_due)
+            fail($sformatf("case %s: edge %0d switches %0d times, the last at %0d, not once at %0d", name, held,
+                           found, due, expected_due));
+        end else if (found != 0 || waiting != ((i == 3) ? 1 : 0)) begin
+          fail($sformatf("case %s: edge %0d switches %0d times and waits %0d times, not %0d", name, held, found,
+                         waiting, (i == 3) ? 1 : 0));
+        end
+      end
+      $display("case %s: lists start %s edges after j0, bounds %0d, %0d and %0d%s", name, starts, bound[0], bound[1],
+               bound[2], positions);
     endtask
   endclass
 
