@@ -229,7 +229,7 @@ Lists far ahead of j0
 A list starts more than n_x edges after j0 when the timer has taken whole
 lists ahead of a phase angle that passed none of their edges. The lead limit
 T_x = min(2n_x, 2n) then cuts its slots at j0 + T_x. The case builds that in
-two ways, with only the phase under test holding entries, at a speed of
+three ways, with only the phase under test holding entries, at a speed of
 65,535, where an angle unit is close to 128 instant units and the angle
 moves 8 units a sample.
 
@@ -307,11 +307,25 @@ third starts 1 edge on, with slot 1 cut and slot 0 driven up to its bound,
 edge j0 + 2, at 4,194,687. Without the cut that bound would lie half a turn
 further on.
 
+In the third, a phase has two entries (n = 2, T_x = 4), at 16,366 and
+16,367, and the angle stands on the second, so that no entry of its quarter
+lies ahead and the edges from j0 on fall in the next quarters. F = 4544
+freezes the first list at its nominals, so the second starts at o = 2, and
+an error of 12 million flux units pulls its slot 0 (edge j0 + 2) to F and
+drives its slot 1 (j0 + 3) onto the bound edge j0 + 4. The timer takes slot
+0 only, so the third list starts at o = 3 with slot 0 on the bound again and
+slot 1 cut. The case checks each start, each bound against the nominal
+instant of j0 + min(o + n_x, T_x), the slots at F and at the bound exactly,
+and the switchings. It is the only case that places an edge four past the
+last entry ahead in the quarter with two entries, where the bound of a
+list at o of 2 or more lies.
+
 The timer prints how many carried lists start at each offset from j0, and
 the run fails if none starts at j0 + T_x or if no list holds a cut slot
 beside one that is not cut. At six slots the run gives 5 at -2, 139 at
--1, 4,950 at 0, 1,141 at 1, 176 at 2, 39 at 3 and 78 at 4, 120 of them at
-j0 + T_x and 57 found with d = -T_x, and 165 lists with cut slots.
+-1, 4,986 at 0, 1,141 at 1, 182 at 2, 45 at 3 and 78 at 4, 120 of them at
+j0 + T_x and 57 found with d = -T_x, and 171 lists with cut slots, 51 of
+them beside slots that are not cut.
 
 ``test=wide_freeze`` takes the passes with the angle past the last edge of
 its quarter to six samples, with the angle 8 units on at each. Before the
