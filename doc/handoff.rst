@@ -116,6 +116,37 @@ the layout credits the clock path that a port's register shares with the
 reference register and the model can't. Sign-off gives no such credit
 either. A port timed on one side only fails too.
 
+On build I8 (commit 126586a, after the lead limit) the check passes at all
+three corners, and ``make handoff`` wrote the hand-off's 24 files with
+their manifest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Model minus layout (ns)
+     - Allowed (ns)
+     - Verdict
+   * - slow
+     - -0.539 to +0.000
+     - -0.571 to +0.005
+     - pass
+   * - typ
+     - -0.266 to +0.000
+     - -0.315 to +0.005
+     - pass
+   * - fast
+     - -0.175 to +0.000
+     - -0.210 to +0.005
+     - pass
+
+The allowance follows the reference register's spread, which the top's new
+placement on I8 changed, so the margin of 0.032 ns at the slow corner is the
+layout's, as the history below shows, and the table-point error of
+``s_axi_rvalid`` described below is still in the model. The abstract check
+found the same 463 signal pins and 58 straps of each supply net at each
+edge.
+
 Results on the layout of build I6 (commit 62e5b1c), with 902 port checks
 at each corner:
 
