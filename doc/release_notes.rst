@@ -1,6 +1,117 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 adds the lead limit of carry-over (review row K9). With a
+freeze window wider than the sample period, or a solver that pulls edges
+below F + D for two samples, the PWM timer could take whole lists ahead of
+a phase angle that passed none of their edges. A later sample then found d
+out of range, started its list at j0 again and switched taken edges a
+second time (21 lists, 42 edges switched twice and 36 dropped in the bench
+run ``wide_freeze``). Each phase now has a lead limit T_x = min(2n_x, 2n):
+a list holds no edge at or past j0 + T_x, and carry-over holds for d from
+-T_x to n_x, so the next sample always carries over. The specification,
+the reference model, edge selection and the testbench follow the rule, and
+``wide_freeze`` runs in both bench lists. The latency stays at 42 cycles.
+The flow is release 1.0's.
+
+Build I8 redid every stage of both levels at ``FLOW_THREADS=8`` (commit
+c9067bb), and a clean clone rebuilt both final DEFs byte for byte. The
+release bars pass on it: the lane in run L10, the top in run S-T12.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+     - Run
+   * - Sign-off, release bars
+     - SIGNOFF PASS at both levels
+     - lane SIGNOFF PASS, 28 checks; top SIGNOFF PASS, 31 checks
+     - L10, S-T12
+   * - Core clock, top
+     - 9.766 ns at ss
+     - setup +0.618 ns, hold +0.087 ns
+     - S-T12
+   * - Core clock, lane
+     - 9.766 ns at ss
+     - setup +0.909 ns, hold +0.143 ns
+     - L10
+   * - Latency, sample period
+     - 50 cycles, 64 cycles
+     - 42, 64
+     - S-T12 (bench)
+   * - Static IR drop
+     - 2% top, 1% lane
+     - top 0.361%, lane 0.012%
+     - S-T12, L10
+   * - Power, workload
+     -
+     - 189.42 mW (SRAMs and lanes estimated)
+     - S-T12
+   * - Global route against extraction, 200 worst endpoints
+     - 290 ps
+     - lane 0.191 ns; top 0.931 ns, 7 endpoints over
+     - I8
+   * - Slack lost by stage, 200 worst endpoints
+     - settings' margins
+     - lane within; top 1.445 ns from placement to the tree at one
+       endpoint, against 1.35 ns
+     - I8
+   * - Clock spread of ``clk`` across the levels
+     - 0.300 ns
+     - 0.216 ns at ss, 0.171 ns at ff
+     - I8
+   * - Mutants caught
+     - 85% all, 70% control
+     - lane 27 of 30 and 15 of 20; top 28 of 30 and 17 of 20
+     - L10, S-T12
+
+Open items of release 1.1, each in ``signoff/pending`` with its figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Reason
+   * - Correlation of the top (``correlation``, review row K12)
+     - global-route slack up to 0.931 ns from extracted slack, 7 of the
+       200 worst endpoints over 290 ps
+     - The lane's new view placed the top anew. The tree stage's setup
+       repair left the branch of ``u_obs_in.sample[176]`` to
+       ``u_interp.local_fraction[0]`` running 2,041 um out and back, and
+       the estimate reads that span's repeaters 0.93 ns slow. Moving such
+       repeaters back (trial T10) left 20 readback endpoints over instead
+       and was not kept. Release 1.0's layout met the bound.
+   * - Stage margin of the top (``stage_margins``)
+     - 1.445 ns lost from placement to the tree at
+       ``u_interp.local_fraction[0]``, against 1.35 ns
+     - the same branch; the tree itself costs the endpoint 0.14 ns
+   * - Placed utilization of the top and the lane, flat utilization
+     - 63.6%, 71.2% and 65.14% against the flow settings' 62%
+     - as in release 1.0 below
+   * - Lane mutant 0 (a weakness of the bench, not listed in
+       ``signoff/pending`` since the mutant check passes)
+     - survives the bench of bca6b1b (run L11), 27 of 30 caught
+     - It changes the place of an edge four or more past the last entry
+       ahead in the quarter, on one multiplexer of the remainder chain
+       that no case reaches. The two-entry case of bca6b1b catches the
+       same change at m = 4 with two entries, but not this one.
+
+The hand-off views check passes on I8 at all three corners (slow -0.539 ns
+against -0.571 ns allowed), so ``make handoff`` writes the whole hand-off
+with its manifest. Its margin follows the layout: I7's missed by 0.029 ns.
+
+After a change that moves the recorded figures, ``make release`` fails
+``record``. Write the figures first in runs of their own, the lane before
+the top (``signoff run signoff/NAME.toml --only ... --record``), since each
+lane counts at the top with the power of its own run, and never run the
+two levels at once, since a run empties its folder first.
+
 Release 1.0
 -----------
 

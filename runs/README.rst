@@ -676,3 +676,64 @@ Records:
      - 0
      - 0
      - 87 and 43 repeaters moved, farthest 2,041 um; gap 0.522 ns, 20 over; placement to tree 1.409 ns; spread 0.202 ns
+   * - L9
+     - c9067bb (layout of I8)
+     - lane
+     - sign-off, --only with --record
+     - +0.909
+     - 0
+     - +0.143
+     - 0
+     - not run
+     - record renewed: 51,399 cells at synthesis, 470,918 um2, 12.04 mW
+   * - S-T11
+     - c9067bb (layout of I8)
+     - top
+     - sign-off, --only with --record
+     - +0.618
+     - 0
+     - +0.087
+     - 0
+     - not run
+     - record renewed; its power (141.28 mW) left the lanes out, because L9's folder was emptied while it ran
+   * - L10
+     - 57f7945 (layout of I8)
+     - lane
+     - sign-off, --release
+     - +0.909
+     - 0
+     - +0.143
+     - 0
+     - 0
+     - SIGNOFF PASS, 28 checks, release bars; IR 0.012%; mutants 27 of 30, 15 of 20
+   * - S-T11b
+     - 1b93ce1 (layout of I8)
+     - top
+     - sign-off, --only power with --record
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - power renewed after L10: 189.42 mW, each lane at its own 12.04 mW
+   * - S-T12
+     - bca6b1b (layout of I8)
+     - top
+     - sign-off, --release
+     - +0.618
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - SIGNOFF PASS, 31 checks with record, release bars; 189.42 mW; IR 0.361%; clock slew at tt 130.15 ps; port skew 0.152 ns; mutants 28 of 30, 17 of 20
+   * - L11
+     - bca6b1b (layout of I8)
+     - lane
+     - sign-off, --only mutants
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - bench with the two-entry case: 27 of 30, 15 of 20, mutant 0 still survives
+

@@ -497,3 +497,33 @@ takes back: the routed lane is 1.1% smaller. Synthesis met its estimate of
 the clock closer (-1.371 ns against -1.958 ns before layout), so it sized
 the edge path differently, and the figures move by more than the few
 registers and compares that the change adds.
+
+Mutants after the lead limit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane's release run L10 (bench of 57f7945) caught 27 of 30 mutants and
+15 of 20 control mutants. Survivor 0 inverts bit 2 of the remainder of m by
+n with which edge selection places an edge m places past the last entry
+still ahead in the angle's quarter, in phase a. With the cut, a list uses
+edges up to j0 + 2n_x only, and the single-entry case that reached this
+remainder before now stops at j0 + 2. The remainder is still used by the
+bound edge j0 + 4 of a phase of two entries with no entry ahead in its
+quarter and a list at o of 2 or more, which no case built. Commit bca6b1b
+adds that case to the carry run (Verification, section Lists far ahead of
+j0). In a copy of the RTL with bit 2 of that remainder inverted only at
+m = 4, the bench before the case passes and the bench with it fails, every
+error from the new case:
+
+::
+
+    ERROR cycle 70597: case S1 two lists taken, two entries, phase a, angle 16367: list 2 slot 1 is instant 6292415 phase 0 level 00 slot 1, not movable at 4197503
+
+With the bit inverted at every m, the pulled lists of a single entry fail
+as well. The sign-off command's own mutant 0 still survives the bench of
+bca6b1b, though (run L11, ``--only mutants``: 27 of 30 and 15 of 20 again).
+Its change sits on one multiplexer of the chain that keeps the remainder of
+the largest k with k n <= m, and such a pick shows only where that k is the
+last one to hold. At m = 4 and k = 1 that takes a phase of three or four
+entries with no entry ahead and a list at o of 2 or more, which the case
+does not build. We have not matched the multiplexer to its m and k, so the
+survivor stays open, with the case kept for the bound it does check.

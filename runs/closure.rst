@@ -903,3 +903,56 @@ readback endpoints (``u_tables.readback_channel``) then missed the bound by
 up to 0.232 ns, where the estimate reads high-fanout select nets heavy. The
 step was not kept, and the two checks stay open in ``signoff/pending``
 (rows ``correlation`` and ``stage_margins``).
+
+Sign-off of I8
+~~~~~~~~~~~~~~
+
+The record of both levels moved with the lead limit (lane cells at
+synthesis 48,975 to 51,399, lane power 12.64 to 12.04 mW), so the first
+release run of the lane failed ``record`` alone, and the figures were
+written again in runs of their own (L9, S-T11 and S-T11b, see the runs
+table). The top's power must be recorded after the lane's run, since each
+lane counts with the power of its own run. The release bars then passed at
+both levels on the layout of I8, the lane in run L10 (files of 57f7945) and
+the top in run S-T12 (files of bca6b1b, with the bench's two-entry case):
+
+::
+
+    PASS  mutants      2 of 2 items passed, 634 s
+    PASS  lvs          11 of 11 items passed, 1824 s
+    PASS  drc          3 of 3 items passed, 2932 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS karun_mp3c: 31 passed; not applicable: frozen, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - I7 (L8, S-T10)
+     - I8 (L10, S-T12)
+   * - top setup, hold at sign-off
+     - +0.553 ns, +0.106 ns
+     - +0.618 ns, +0.087 ns
+   * - lane setup, hold at sign-off
+     - +0.961 ns, +0.138 ns
+     - +0.909 ns, +0.143 ns
+   * - top power, workload
+     - 192.49 mW
+     - 189.42 mW
+   * - static IR drop, top and lane
+     - 0.363%, 0.012%
+     - 0.361%, 0.012%
+   * - clock slew at tt, port skew of clk at ss
+     - 131.82 ps, 0.136 ns
+     - 130.15 ps, 0.152 ns
+   * - mutants, top
+     - 27 of 30, 16 of 20
+     - 28 of 30, 17 of 20
+   * - mutants, lane
+     - 28 of 30, 15 of 20
+     - 27 of 30, 15 of 20 (L10)
+
+A clean clone of aee1d8e, run as CI runs it with an empty home folder,
+passed in 23 minutes, and a clone of 1b93ce1 rebuilt both final DEFs byte
+for byte as I8's.

@@ -23,55 +23,56 @@ floorplan in [doc/floorplan.rst](doc/floorplan.rst), the constraints in
 
 ## Status
 
-**Release 1.0: signed off at both levels with the release bars, both flow
-checks and the clock spread holding, and some project checks open.** The
-lane (`mp3c_lane`, run L8) and the top (`karun_mp3c`, run S-T10) each pass
-`signoff run --release` at commit 8a970b0, on build I7, made from an empty
-build folder at 8 threads; I7's layouts are I6's byte for byte (commit
-62e5b1c), which runs L7 and S-T9 signed off before. The requirements' two
-flow checks hold at both levels: global-route slack lies within 0.191 ns
-(lane) and 0.222 ns (top) of extracted slack on the 200 worst endpoints,
-against 290 ps, and no stage loses more than its margin. The spread of
-`clk` across the levels is 0.237 ns at ss against 0.300 ns. The RTL holds
-the carry-over of sent edges (review row S1), which grew each lane by 18%
-after the outline was frozen at 3,797.76 by 2,380.00 um. The project's own
-checks that still miss are listed in `signoff/pending` with their figures:
-placed and routed utilization over the settings' 62% (63.5% and 65.38% at
-the top, 70.8% placed in the lane), the hand-off views check at the slow
-corner (one of 902 port checks, `s_axi_rvalid`, 0.029 ns past its
-allowance, traced to the model's linear reading between load points, on
-the side of safety), and a carry-over case that a freeze window wider than
-the sample period opens (review row K9). The release notes,
-[doc/release_notes.rst](doc/release_notes.rst), list them with the known
-weaknesses and how to rebuild; the closure is recorded in
+**Release 1.1: signed off at both levels with the release bars after the
+lead limit of carry-over; the top's correlation flow check and some project
+checks open.** Release 1.1 adds the lead limit of review row K9: a list
+holds no edge at or past j0 + min(2n_x, 2n), so a freeze window wider than
+the sample period, or a solver that pulls edges in for two samples, no
+longer makes a later list start again and switch edges twice. Build I8 redid
+every stage of both levels at 8 threads, and a clean clone rebuilt its final
+DEFs byte for byte. The lane (`mp3c_lane`, run L10) and the top
+(`karun_mp3c`, run S-T12) pass `signoff run --release` on it. The lane's
+flow checks hold (global route within 0.191 ns of extraction), and the
+spread of `clk` across the levels is 0.216 ns at ss against 0.300 ns. The
+block's hand-off is complete, its views check passing at all three corners.
+The project's own checks that miss are listed in `signoff/pending` with
+their figures: at the top, global-route slack lies up to 0.931 ns from
+extracted slack on 7 of the 200 worst endpoints (against 290 ps), and one
+endpoint loses 1.445 ns from placement to the tree against its 1.35 ns
+margin (review row K12; release 1.0's layout met both); and placed and
+routed utilization stay over the settings' 62% (63.6% and 65.14% at the
+top, 71.2% placed in the lane). Release 1.0 (tag `v1.0`, runs L8 and S-T10)
+had both flow checks holding and the K9 case open. The release notes,
+[doc/release_notes.rst](doc/release_notes.rst), list the open items with
+the known weaknesses and how to rebuild; the closure is recorded in
 [runs/closure.rst](runs/closure.rst).
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 28 checks | 8a970b0, L8 (layout of I7, as I6) |
-| Core clock, lane | 9.766 ns at ss | setup +0.961 ns, hold +0.138 ns | 8a970b0, L8 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 31 checks | 8a970b0, S-T10 (layout of I7, as I6) |
-| Core clock, top | 9.766 ns at ss | setup +0.553 ns, hold +0.106 ns | 8a970b0, S-T10 |
-| Sample period | 64 cycles | 64 | 8a970b0, S-T10 (bench) |
-| Latency, strobe to first edge | 50 cycles | 42 | 8a970b0, S-T10 (bench) |
-| Die area | 9,038,670 um2 | 9,038,670 um2 | 8a970b0, S-T10 |
-| Cells, all levels | about 90,000 | 219,928 synthesized (4 x 48,975 + 24,028) | b6da686, L4 and S-T4 |
-| Starting utilization | 55% | 55.0% at the floorplan, before the carry-over; 63.5% placed now | 24760db, P3; 62e5b1c, I6 |
-| Static IR drop | 2% top, 1% lane | top 0.363%, lane 0.012% | 8a970b0, S-T10 and L8 |
-| Power, workload | | 192.49 mW (SRAMs and lanes estimated) | 8a970b0, S-T10 |
-| GR against extracted slack | 290 ps on 200 endpoints | lane 0.191 ns; top 0.222 ns | 62e5b1c, I6; 52a9420, I7 |
-| Stage losses on 200 endpoints | settings' margins | within them; top placement to tree 0.878 ns of 1.35 | 62e5b1c, I6; 52a9420, I7 |
-| Clock spread of clk, all levels | 0.300 ns | 0.237 ns at ss, 0.129 ns at ff | 62e5b1c, I6; 52a9420, I7 |
-| Mutants caught | 85% all, 70% control | lane 28 of 30, 15 of 20; top 27 of 30, 16 of 20 | 8a970b0, L8 and S-T10 |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 28 checks | 57f7945, L10 (layout of I8) |
+| Core clock, lane | 9.766 ns at ss | setup +0.909 ns, hold +0.143 ns | 57f7945, L10 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 31 checks | bca6b1b, S-T12 (layout of I8) |
+| Core clock, top | 9.766 ns at ss | setup +0.618 ns, hold +0.087 ns | bca6b1b, S-T12 |
+| Sample period | 64 cycles | 64 | bca6b1b, S-T12 (bench) |
+| Latency, strobe to first edge | 50 cycles | 42 | bca6b1b, S-T12 (bench) |
+| Die area | 9,038,670 um2 | 9,038,670 um2 | bca6b1b, S-T12 |
+| Cells, all levels | about 90,000 | 229,624 synthesized (4 x 51,399 + 24,028) | c9067bb, L9 and S-T11 |
+| Starting utilization | 55% | 55.0% at the floorplan, before the carry-over; 63.6% placed now | 24760db, P3; c9067bb, I8 |
+| Static IR drop | 2% top, 1% lane | top 0.361%, lane 0.012% | bca6b1b, S-T12; 57f7945, L10 |
+| Power, workload | | 189.42 mW (SRAMs and lanes estimated) | bca6b1b, S-T12 |
+| GR against extracted slack | 290 ps on 200 endpoints | lane 0.191 ns; top 0.931 ns, 7 over (open) | c9067bb, I8 |
+| Stage losses on 200 endpoints | settings' margins | lane within them; top placement to tree 1.445 ns of 1.35 at one endpoint (open) | c9067bb, I8 |
+| Clock spread of clk, all levels | 0.300 ns | 0.216 ns at ss, 0.171 ns at ff | c9067bb, I8 |
+| Mutants caught | 85% all, 70% control | lane 27 of 30, 15 of 20; top 28 of 30, 17 of 20 | 57f7945, L10; bca6b1b, S-T12 |
 
 ## Hand-off
 
 `make handoff` builds the block's hand-off for the chip top (GDS, netlists,
 abstract, Liberty per corner, SPEF, chip-level constraints and a manifest)
 into `build/karun_mp3c/handoff`, described in
-[doc/handoff.rst](doc/handoff.rst). Its views check fails at the slow
-corner on I7 (row `handoff_views` of `signoff/pending`), so `make handoff`
-stops before the manifest. The flow's hand-off for the chip's next
+[doc/handoff.rst](doc/handoff.rst). On I8 its views check passes at all
+three corners and it writes all 24 files with the manifest (commit
+126586a). The flow's hand-off for the chip's next
 blocks (set-up lists, RC and margin tables, correlation report and a
 bring-up guide) is [doc/flow_handoff.rst](doc/flow_handoff.rst).
 
@@ -97,5 +98,5 @@ It runs the sign-off command's lock, design and bench checks at both levels.
 (scan shift, unknowns after reset, flat timing, flat utilization, clock
 spread, correlation), and `make signoff` rebuilds every level and runs the
 whole sign-off, and `make release` runs its release bars. `make area-ledger`
-sums each level's cell area by stage and by the step that added it. `make check-wide-freeze` runs the bench's wide-freeze run,
-which the design fails today and which signoff/pending lists (review row K9).
+sums each level's cell area by stage and by the step that added it. `make check-wide-freeze` runs the bench's wide-freeze run
+(review row K9) alone, which sign-off's bench runs after the carry run.
