@@ -1,14 +1,15 @@
 // Edge selection and nominal instants of one lane
 //
-// For each phase we count the entries whose edge in the current quarter wave
-// lies at or before the phase angle, which numbers the first edge j0 after it,
-// and count the old list's edges that the timer took (c). The next stage tests
+// The three phases go through one datapath in turn, two cycles each, a first.
+// For a phase we count the entries whose edge in the current quarter wave lies
+// at or before the phase angle, which numbers the first edge j0 after it, and
+// count the old list's edges that the timer took (c). The next stage tests
 // whether the old list carries over, which gives d and the new list's start
 // j0 + o with o = c - d. Only the n slots and the bound edge from there on are
 // looked up and scaled into instants, each by a multiplier that takes the
-// reciprocal in two halves, one in stage 4 and one in stage 5. The lane input
-// register holds a sample for at least MIN_SPACING cycles, so the stages read
-// static operands there.
+// reciprocal in two halves, the low one in a phase's first cycle of stage 4 and
+// the high one in its second. The lane input register holds a sample for at
+// least MIN_SPACING cycles, so the stages read static operands there.
 module mp3c_edge_sel
   import mp3c_pkg::*;
 (
@@ -46,31 +47,75 @@ module mp3c_edge_sel
   localparam int WRAPS = 2 * SLOTS_A + 1;
   localparam int WRAP_BITS = $clog2(WRAPS);
 
+  // The datapath is as wide as phase a, which has the most slots. Offsets
+  // -SLOTS to 2 SLOTS from j0 hold every slot that is not cut and the bound.
+  localparam int SLOTS = SLOTS_A;
+  localparam int EDGES = 3 * SLOTS + 1;
+  localparam int OFFSETS = 4 * SLOTS + 1;
+
   // valid pipeline
-  logic [3:0] stage_valid;
+  logic [7:0] stage_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[2:0], in_valid};
+      stage_valid <= {stage_valid[6:0], in_valid};
     end
   end
 
-  // The instants leave stage 5 a cycle after out_valid, in time for the
+  // Phase c's instants leave stage 5 a cycle after out_valid, in time for the
   // solver's load cycle, which is the first to read them.
-  assign out_valid = stage_valid[3];
+  assign out_valid = stage_valid[7];
 
-  // R * 2^(lz mod 4) in two halves, the low one for stage 4 and the high one for stage 5
+  // phase in stage 0, and its copy in stage 1
+  logic [1:0] phase_in;
+  logic [1:0] phase_first_q;
+
+  always_comb begin
+    if (stage_valid[1] || stage_valid[2]) begin
+      phase_in = 2'd1;
+    end else if (stage_valid[3] || stage_valid[4]) begin
+      phase_in = 2'd2;
+    end else begin
+      phase_in = 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    phase_first_q <= phase_in;
+  end
+
+  // slot count, first slot, lead limit and the phase's offset, by phase
+  function automatic logic [4:0] slots_of(logic [1:0] phase);
+    case (phase)
+      2'd1: return 5'(SLOTS_B);
+      2'd2: return 5'(SLOTS_C);
+      default: return 5'(SLOTS_A);
+    endcase
+  endfunction
+
+  function automatic logic [15:0] offset_of(logic [1:0] phase);
+    case (phase)
+      2'd1: return PHASE_OFFSET[1];
+      2'd2: return PHASE_OFFSET[2];
+      default: return PHASE_OFFSET[0];
+    endcase
+  endfunction
+
+  // R * 2^(lz mod 4) in two halves, the low one in the first cycle of a
+  // phase's stage 4 and the high one in its second
   logic [2*HALF_BITS-1:0] scaled_reciprocal;
   logic [HALF_BITS-1:0]   reciprocal_half;
+  logic                   high_half;
   logic [3:0]             coarse_shift;
 
   assign scaled_reciprocal = (2 * HALF_BITS)'(reciprocal) << shift[1:0];
   assign coarse_shift = {shift[3:2], 2'b00};
+  assign high_half = stage_valid[3] || stage_valid[5] || stage_valid[7];
 
   always_ff @(posedge clk) begin
-    if (stage_valid[2]) begin
+    if (stage_valid[2] || stage_valid[4] || stage_valid[6]) begin
       reciprocal_half <= scaled_reciprocal[2*HALF_BITS-1:HALF_BITS];
     end else begin
       reciprocal_half <= scaled_reciprocal[HALF_BITS-1:0];
@@ -100,457 +145,542 @@ module mp3c_edge_sel
     end
   end
 
-  // carry-over state of the last list
+  // Carry-over state of the last list. The phases test it in turn, so it
+  // changes only after phase c's test.
   logic       kept_valid;
   logic       kept_stopped;
   logic [3:0] kept_pulse;
+  logic [6:0] kept_start [3];
+  logic [4:0] kept_entries [3];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       kept_valid <= 1'b0;
-    end else if (stage_valid[1]) begin
+    end else if (stage_valid[5]) begin
       kept_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (stage_valid[1]) begin
+    if (stage_valid[5]) begin
       kept_stopped <= stopped;
       kept_pulse <= pulse;
     end
   end
 
-  for (genvar x = 0; x < 3; x++) begin : g_phase
+  // stage 0: the phase angle and its place in the quarter wave
+  logic [15:0]        phase_offset;
+  logic [15:0]        phase_angle;
+  logic [1:0]         quarter;
+  logic [13:0]        inner;
+  logic [14:0]        mirrored;
+  logic [14:0]        threshold;
+  logic [ENTRIES-1:0] serves;
+  logic [ENTRIES-1:0] above;
+  logic [ENTRIES-1:0] passed_entry;
+  logic [ENTRIES-1:0] ahead;
+  logic [4:0]         entry_count;
+  logic [4:0]         passed_count;
+  logic [4:0]         ahead_count;
+  logic [3:0]         count_sum [5][ENTRIES];
+  logic [1:0]         level_sum [5][ENTRIES];
+  logic [3:0]         position [ENTRIES];
+  logic [1:0]         level_before [ENTRIES];
 
-    localparam int SLOTS = PHASE_SLOTS[x];
-    localparam int FIRST = FIRST_SLOT[x];
-    // offsets -n to 2n from j0, which hold every slot that is not cut and the bound
-    localparam int EDGES = 3 * SLOTS + 1;
-    localparam int OFFSETS = 4 * SLOTS + 1;
+  assign phase_offset = offset_of(phase_in);
+  assign phase_angle = angle - phase_offset;
+  assign quarter = phase_angle[15:14];
+  assign inner = phase_angle[13:0];
+  assign mirrored = {angle[13:0] == phase_offset[13:0], 14'(phase_offset[13:0] - angle[13:0])};
 
-    logic [15:0]        phase_angle;
-    logic [1:0]         quarter;
-    logic [13:0]        inner;
-    logic [14:0]        mirrored;
-    logic [14:0]        threshold;
-    logic [ENTRIES-1:0] serves;
-    logic [ENTRIES-1:0] above;
-    logic [ENTRIES-1:0] passed_entry;
-    logic [ENTRIES-1:0] ahead;
-    logic [4:0]         entry_count;
-    logic [4:0]         passed_count;
-    logic [4:0]         ahead_count;
-    logic [4:0]         entry_count_q;
-    logic [4:0]         passed_count_q;
-    logic [4:0]         ahead_count_q;
-    logic [4:0]         wrap_turns [WRAPS];
-    logic [3:0]         wrap_rest [WRAPS];
-    logic [4:0]         back_turns [WRAPS];
-    logic [3:0]         back_rest [WRAPS];
-    logic [3:0]         count_sum [5][ENTRIES];
-    logic [1:0]         level_sum [5][ENTRIES];
-    logic [3:0]         position [ENTRIES];
-    logic [3:0]         position_q [ENTRIES];
-    logic [3:0]         last_position_q;
-    logic [1:0]         quarter_q;
-    logic [1:0]         level_before [ENTRIES];
-    logic               none;
+  // In an even quarter an entry has passed when a_k <= alpha mod 2^14, in
+  // an odd one when a_k >= 2^14 - alpha mod 2^14. Both take one compare
+  // against a threshold of the phase. Entries above 2^14 break the table
+  // format, and the count then differs from a literal count over the turn.
+  assign threshold = quarter[0] ? mirrored : 15'(inner) + 15'd1;
 
-    // phase angle and its place in the quarter wave
-    assign phase_angle = angle - PHASE_OFFSET[x];
-    assign quarter = phase_angle[15:14];
-    assign inner = phase_angle[13:0];
-    assign mirrored = {angle[13:0] == PHASE_OFFSET[x][13:0], 14'(PHASE_OFFSET[x][13:0] - angle[13:0])};
-
-    // In an even quarter an entry has passed when a_k <= alpha mod 2^14, in
-    // an odd one when a_k >= 2^14 - alpha mod 2^14. Both take one compare
-    // against a threshold of the phase. Entries above 2^14 break the table
-    // format, and the count then differs from a literal count over the turn.
-    assign threshold = quarter[0] ? mirrored : 15'(inner) + 15'd1;
-
-    always_comb begin
-      for (int k = 0; k < ENTRIES; k++) begin
-        serves[k] = codes[k][3] | (codes[k][1:0] == 2'(x));
-        above[k] = angles[k] >= {1'b0, threshold};
-        passed_entry[k] = serves[k] & (above[k] ~^ quarter[0]);
-        ahead[k] = serves[k] & (above[k] ^ quarter[0]);
-      end
+  always_comb begin
+    for (int k = 0; k < ENTRIES; k++) begin
+      serves[k] = codes[k][3] | (codes[k][1:0] == phase_in);
+      above[k] = angles[k] >= {1'b0, threshold};
+      passed_entry[k] = serves[k] & (above[k] ~^ quarter[0]);
+      ahead[k] = serves[k] & (above[k] ^ quarter[0]);
     end
+  end
 
-    always_comb begin
-      entry_count = '0;
-      passed_count = '0;
-      ahead_count = '0;
-      for (int k = 0; k < ENTRIES; k++) begin
-        entry_count = entry_count + 5'(serves[k]);
-        passed_count = passed_count + 5'(passed_entry[k]);
-        ahead_count = ahead_count + 5'(ahead[k]);
-      end
+  always_comb begin
+    entry_count = '0;
+    passed_count = '0;
+    ahead_count = '0;
+    for (int k = 0; k < ENTRIES; k++) begin
+      entry_count = entry_count + 5'(serves[k]);
+      passed_count = passed_count + 5'(passed_entry[k]);
+      ahead_count = ahead_count + 5'(ahead[k]);
     end
+  end
 
-    assign none = ~|serves;
-
-    // Place of each entry in the phase's list, and the level before it. Both
-    // are prefix sums, built as a tree of four levels to keep them short.
-    always_comb begin
+  // Place of each entry in the phase's list, and the level before it. Both
+  // are prefix sums, built as a tree of four levels to keep them short.
+  always_comb begin
+    for (int k = 0; k < ENTRIES; k++) begin
+      count_sum[0][k] = 4'(serves[k]);
+      level_sum[0][k] = serves[k] ? (codes[k][2] ? 2'd3 : 2'd1) : 2'd0;
+    end
+    for (int l = 0; l < 4; l++) begin
       for (int k = 0; k < ENTRIES; k++) begin
-        count_sum[0][k] = 4'(serves[k]);
-        level_sum[0][k] = serves[k] ? (codes[k][2] ? 2'd3 : 2'd1) : 2'd0;
-      end
-      for (int l = 0; l < 4; l++) begin
-        for (int k = 0; k < ENTRIES; k++) begin
-          count_sum[l + 1][k] = count_sum[l][k];
-          level_sum[l + 1][k] = level_sum[l][k];
-          if (k[l]) begin
-            count_sum[l + 1][k] = count_sum[l][k] + count_sum[l][((k >> l) << l) - 1];
-            level_sum[l + 1][k] = level_sum[l][k] + level_sum[l][((k >> l) << l) - 1];
-          end
+        count_sum[l + 1][k] = count_sum[l][k];
+        level_sum[l + 1][k] = level_sum[l][k];
+        if (k[l]) begin
+          count_sum[l + 1][k] = count_sum[l][k] + count_sum[l][((k >> l) << l) - 1];
+          level_sum[l + 1][k] = level_sum[l][k] + level_sum[l][((k >> l) << l) - 1];
         end
       end
-      position[0] = '0;
-      level_before[0] = '0;
-      for (int k = 1; k < ENTRIES; k++) begin
-        position[k] = count_sum[4][k - 1];
-        level_before[k] = level_sum[4][k - 1];
-      end
     end
+    position[0] = '0;
+    level_before[0] = '0;
+    for (int k = 1; k < ENTRIES; k++) begin
+      position[k] = count_sum[4][k - 1];
+      level_before[k] = level_sum[4][k - 1];
+    end
+  end
 
-    // entry k's place is at most k, so the first entries need fewer bits
-    for (genvar k = 0; k < ENTRIES; k++) begin : g_entry
-      localparam int PLACE_BITS = $clog2(k + 1);
-      if (PLACE_BITS > 0) begin : g_stored
-        logic [PLACE_BITS-1:0] place_q;
-        always_ff @(posedge clk) begin
-          place_q <= position[k][PLACE_BITS-1:0];
+  // c of the phase in stage 0
+  logic [EDGE_COUNT_BITS-1:0] switched_count;
+
+  always_comb begin
+    switched_count = '0;
+    for (int x = 0; x < 3; x++) begin
+      if (phase_in == 2'(x)) begin
+        for (int slot = FIRST_SLOT[x]; slot < FIRST_SLOT[x] + PHASE_SLOTS[x]; slot++) begin
+          switched_count = switched_count + EDGE_COUNT_BITS'(switched[slot]);
         end
-        assign position_q[k] = 4'(place_q);
-      end else begin : g_first
-        assign position_q[k] = '0;
       end
     end
+  end
 
-    // stage 1: the counts, and c, registered before their fan-out
-    logic [EDGE_COUNT_BITS-1:0] switched_count;
-    logic [EDGE_COUNT_BITS-1:0] switched_q;
+  // stage 1: the counts, places, levels and c, registered before their fan-out
+  logic [3:0]                 position_q [ENTRIES];
+  logic [1:0]                 level_before_q [ENTRIES];
+  logic [3:0]                 last_position_q;
+  logic [1:0]                 quarter_q;
+  logic [4:0]                 entry_count_q;
+  logic [4:0]                 passed_count_q;
+  logic [4:0]                 ahead_count_q;
+  logic [EDGE_COUNT_BITS-1:0] switched_q;
 
+  // entry k's place is at most k, so the first entries need fewer bits
+  for (genvar k = 0; k < ENTRIES; k++) begin : g_entry
+    localparam int PLACE_BITS = $clog2(k + 1);
+    if (PLACE_BITS > 0) begin : g_stored
+      logic [PLACE_BITS-1:0] place_q;
+      always_ff @(posedge clk) begin
+        place_q <= position[k][PLACE_BITS-1:0];
+      end
+      assign position_q[k] = 4'(place_q);
+    end else begin : g_first
+      assign position_q[k] = '0;
+    end
+    if (k > 0) begin : g_level
+      logic [1:0] level_q;
+      always_ff @(posedge clk) begin
+        level_q <= level_before[k];
+      end
+      assign level_before_q[k] = level_q;
+    end else begin : g_ground
+      assign level_before_q[k] = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    last_position_q <= 4'(entry_count - 5'd1);
+    quarter_q <= quarter;
+    entry_count_q <= entry_count;
+    passed_count_q <= passed_count;
+    ahead_count_q <= ahead_count;
+    switched_q <= switched_count;
+  end
+
+  // Quotient and remainder of m by n for the few m that the edges reach,
+  // and for the edges before j0 the turns and place of the m-th last edge
+  // before a quarter's start, -1 - floor(m / n) and n - 1 - m mod n.
+  logic [4:0] wrap_turns [WRAPS];
+  logic [3:0] wrap_rest [WRAPS];
+  logic [4:0] back_turns [WRAPS];
+  logic [3:0] back_rest [WRAPS];
+
+  always_comb begin
+    for (int m = 0; m < WRAPS; m++) begin
+      wrap_turns[m] = '0;
+      wrap_rest[m] = 4'(m);
+      for (int k = 1; k <= m; k++) begin
+        if (k * int'(entry_count_q) <= m) begin
+          wrap_turns[m] = 5'(k);
+          wrap_rest[m] = 4'(m - k * int'(entry_count_q));
+        end
+      end
+      back_turns[m] = 5'd1 + wrap_turns[m];
+      back_rest[m] = 4'(entry_count_q - 5'd1) - wrap_rest[m];
+    end
+  end
+
+  // stage 2: carry-over test against the last list, with j0 = n q + passed
+  // and d = j0 - b taken into -2n to 2n - 1, then o = c - d
+  logic [4:0]         phase_slots;
+  logic [6:0]         turn_edges;
+  logic [6:0]         first_edge;
+  logic signed [8:0]  edge_change;
+  logic signed [8:0]  edges_passed;
+  logic               holds;
+  logic signed [5:0]  offset;
+  logic signed [5:0]  lead;
+  logic signed [5:0]  bound_place;
+  logic [OFFSETS-1:0] offset_hot_q;
+  logic [2*SLOTS:0]   bound_hot_q;
+  logic [SLOTS:0]     cut_q;
+  logic signed [5:0]  offset_q;
+  logic [6:0]         phase_kept_start;
+  logic [4:0]         phase_kept_entries;
+
+  assign phase_slots = slots_of(phase_first_q);
+
+  always_comb begin
+    case (phase_first_q)
+      2'd1: begin
+        phase_kept_start = kept_start[1];
+        phase_kept_entries = kept_entries[1];
+      end
+      2'd2: begin
+        phase_kept_start = kept_start[2];
+        phase_kept_entries = kept_entries[2];
+      end
+      default: begin
+        phase_kept_start = kept_start[0];
+        phase_kept_entries = kept_entries[0];
+      end
+    endcase
+  end
+
+  assign turn_edges = {entry_count_q, 2'b00};
+  assign first_edge = 7'(quarter_q) * 7'(entry_count_q) + 7'(passed_count_q);
+  assign edge_change = $signed({2'b0, first_edge}) - $signed({2'b0, phase_kept_start});
+
+  always_comb begin
+    if (edge_change < -$signed({3'b0, entry_count_q, 1'b0})) begin
+      edges_passed = edge_change + $signed({2'b0, turn_edges});
+    end else if (edge_change >= $signed({3'b0, entry_count_q, 1'b0})) begin
+      edges_passed = edge_change - $signed({2'b0, turn_edges});
+    end else begin
+      edges_passed = edge_change;
+    end
+  end
+
+  // The lead limit min(2n_x, 2n) is never below -2n, where d already lies.
+  assign holds = kept_valid && !kept_stopped && !stopped && entry_count_q != '0 && kept_pulse == pulse
+               && phase_kept_entries == entry_count_q
+               && edges_passed >= -2 * $signed({4'b0, phase_slots}) && edges_passed <= $signed({4'b0, phase_slots});
+  assign offset = holds ? 6'($signed({1'b0, switched_q}) - edges_passed) : '0;
+
+  // lead limit T_x and the bound edge's place min(o + n_x, T_x)
+  assign lead = (entry_count_q < phase_slots) ? $signed({entry_count_q, 1'b0}) : $signed({phase_slots, 1'b0});
+  assign bound_place = (offset + $signed({1'b0, phase_slots}) > lead) ? lead : offset + $signed({1'b0, phase_slots});
+
+  always_ff @(posedge clk) begin
+    offset_q <= offset;
+    for (int k = 0; k < OFFSETS; k++) begin
+      offset_hot_q[k] <= offset == 6'(k - SLOTS);
+    end
+    for (int e = 0; e <= 2 * SLOTS; e++) begin
+      bound_hot_q[e] <= bound_place == 6'(e);
+    end
+    for (int i = 0; i <= SLOTS; i++) begin
+      cut_q[i] <= offset + $signed(6'(i)) >= lead;
+    end
+  end
+
+  // the phase's carry flag and c, kept for the solver
+  logic [2:0]                       carry_q;
+  logic [2:0][EDGE_COUNT_BITS-1:0] taken_q;
+
+  for (genvar x = 0; x < 3; x++) begin : g_flags
+    always_ff @(posedge clk) begin
+      if (stage_valid[2 * x]) begin
+        carry_q[x] <= holds;
+        taken_q[x] <= holds ? switched_q : '0;
+      end
+    end
+  end
+
+  assign carry = carry_q;
+  assign taken = taken_q;
+
+  // Stage 3: the new list starts at (j0 + o) mod 4n, the next sample's b.
+  // j0 + o lies in -n to 4n + 3n. Stage 1 still holds the phase in the
+  // first cycle of its stage 2.
+  logic [6:0] wrapped_start;
+
+  always_comb begin
+    logic signed [8:0] value;
+    value = $signed({2'b0, first_edge}) + 9'(offset_q);
+    for (int turn = 0; turn <= SLOTS / 2 + 1; turn++) begin
+      if (value < 0) begin
+        value = value + $signed({2'b0, turn_edges});
+      end else if (value >= $signed({2'b0, turn_edges})) begin
+        value = value - $signed({2'b0, turn_edges});
+      end
+    end
+    wrapped_start = 7'(value);
+  end
+
+  for (genvar x = 0; x < 3; x++) begin : g_kept
+    always_ff @(posedge clk) begin
+      if (stage_valid[2 * x + 1]) begin
+        kept_start[x] <= wrapped_start;
+        kept_entries[x] <= entry_count_q;
+      end
+    end
+  end
+
+  // stage 2: quarter turns and place of every edge from j0 - n to j0 + 2n
+  logic signed [5:0] turns_q [EDGES];
+  logic [3:0]        rest_q [EDGES];
+
+  for (genvar e = 0; e < EDGES; e++) begin : g_offset
+
+    localparam int OFFSET = e - SLOTS;
+
+    logic signed [5:0] turns;
+    logic [3:0]        rest;
+
+    // Edge j0 + OFFSET lies floor((passed_count + OFFSET) / n) quarters on
+    // from the phase angle's quarter. Past the entries still ahead in this
+    // quarter, or before the ones passed, the rest is a small division that
+    // the phase shares.
     always_comb begin
-      switched_count = '0;
-      for (int slot = FIRST; slot < FIRST + SLOTS; slot++) begin
-        switched_count = switched_count + EDGE_COUNT_BITS'(switched[slot]);
+      turns = '0;
+      rest = 4'(passed_count_q + 5'(OFFSET));
+      if (OFFSET < 0 && passed_count_q < 5'(-OFFSET)) begin
+        turns = -$signed({1'b0, back_turns[WRAP_BITS'(5'(-OFFSET - 1) - passed_count_q)]});
+        rest = back_rest[WRAP_BITS'(5'(-OFFSET - 1) - passed_count_q)];
+      end
+      if (OFFSET >= 0 && ahead_count_q <= 5'(OFFSET)) begin
+        turns = 6'sd1 + $signed({1'b0, wrap_turns[WRAP_BITS'(5'(OFFSET) - ahead_count_q)]});
+        rest = wrap_rest[WRAP_BITS'(5'(OFFSET) - ahead_count_q)];
       end
     end
 
     always_ff @(posedge clk) begin
-      last_position_q <= 4'(entry_count - 5'd1);
-      quarter_q <= quarter;
-      entry_count_q <= entry_count;
-      passed_count_q <= passed_count;
-      ahead_count_q <= ahead_count;
-      switched_q <= switched_count;
+      turns_q[e] <= turns;
+      rest_q[e] <= rest;
     end
 
-    // Quotient and remainder of m by n for the few m that the edges reach,
-    // and for the edges before j0 the turns and place of the m-th last edge
-    // before a quarter's start, -1 - floor(m / n) and n - 1 - m mod n.
-    always_comb begin
-      for (int m = 0; m < WRAPS; m++) begin
-        wrap_turns[m] = '0;
-        wrap_rest[m] = 4'(m);
-        for (int k = 1; k <= m; k++) begin
-          if (k * int'(entry_count_q) <= m) begin
-            wrap_turns[m] = 5'(k);
-            wrap_rest[m] = 4'(m - k * int'(entry_count_q));
-          end
+  end
+
+  // The phase's angle and entries again. Stage 1 still holds the phase in
+  // the first cycle of its stage 2, where stage 3 takes its operands.
+  logic [15:0]        stage_angle;
+  logic [ENTRIES-1:0] stage_serves;
+
+  assign stage_angle = angle - offset_of(phase_first_q);
+
+  always_comb begin
+    for (int k = 0; k < ENTRIES; k++) begin
+      stage_serves[k] = codes[k][3] | (codes[k][1:0] == phase_first_q);
+    end
+  end
+
+  // Delta and flags are taken at the end of the first cycle of a phase's
+  // stage 2, and held through both cycles of its stage 4.
+  logic delta_load;
+
+  assign delta_load = stage_valid[1] || stage_valid[3] || stage_valid[5];
+
+  // phases with no entries, and the stage 5 write of each phase
+  logic [2:0] none;
+  logic [2:0] phase_write;
+
+  always_comb begin
+    for (int x = 0; x < 3; x++) begin
+      none[x] = 1'b1;
+      for (int k = 0; k < ENTRIES; k++) begin
+        if (codes[k][3] || codes[k][1:0] == 2'(x)) begin
+          none[x] = 1'b0;
         end
-        back_turns[m] = 5'd1 + wrap_turns[m];
-        back_rest[m] = 4'(entry_count_q - 5'd1) - wrap_rest[m];
       end
     end
+  end
 
-    // stage 2: carry-over test against the last list, with j0 = n q + passed
-    // and d = j0 - b taken into -2n to 2n - 1, then o = c - d
-    logic [6:0]                 turn_edges;
-    logic [6:0]                 first_edge;
-    logic signed [8:0]          edge_change;
-    logic signed [8:0]          edges_passed;
-    logic                       holds;
-    logic signed [5:0]          offset;
-    logic signed [5:0]          lead;
-    logic signed [5:0]          bound_place;
-    logic [OFFSETS-1:0]         offset_hot_q;
-    logic [2*SLOTS:0]           bound_hot_q;
-    logic [SLOTS-1:0]           cut_q;
-    logic signed [5:0]          offset_q;
-    logic                       carry_q;
-    logic [EDGE_COUNT_BITS-1:0] taken_q;
-    logic [6:0]                 kept_start;
-    logic [4:0]                 kept_entries;
+  assign phase_write = {stage_valid[7], stage_valid[5], stage_valid[3]};
 
-    assign turn_edges = {entry_count_q, 2'b00};
-    assign first_edge = 7'(quarter_q) * 7'(entry_count_q) + 7'(passed_count_q);
-    assign edge_change = $signed({2'b0, first_edge}) - $signed({2'b0, kept_start});
+  // one edge for each slot and one for the bound, edge j0 + o + i
+  for (genvar i = 0; i <= SLOTS; i++) begin : g_edge
+
+    logic signed [5:0]              turns;
+    logic [3:0]                     rest;
+    logic                           later;
+    logic                           is_slot;
+    logic                           is_bound;
+    logic signed [6:0]              edge_quarter;
+    logic                           odd;
+    logic [3:0]                     index;
+    logic [ENTRIES-1:0]             picked;
+    logic [15:0]                    picked_angle;
+    logic                           picked_negative;
+    logic [1:0]                     picked_level;
+    logic signed [5:0]              half_turns;
+    logic signed [20:0]             delta;
+    logic [1:0]                     level_after;
+    logic signed [DELTA_BITS-1:0]   delta_q;
+    logic                           outside_q;
+    logic                           below_q;
+    logic                           step_negative_q;
+    logic [1:0]                     level_after_q;
+    logic signed [DELTA_BITS-1:0]   carried;
+    logic signed [PART_BITS-1:0]    part;
+    logic signed [PART_BITS-1:0]    low_part_q;
+    logic signed [PRODUCT_BITS-1:0] product;
+    logic signed [NOMINAL_BITS-1:0] instant;
+    logic                           high;
+    logic                           low;
+
+    // Stage 3: the offset o + i, or the bound's own place, picks its
+    // quarter turns and place, and tells whether the edge lies at or after
+    // j0. Edge i is a slot of a phase with more than i slots and the bound of
+    // a phase with i. A cut slot picks nothing.
+    assign is_slot = 5'(i) < phase_slots;
+    assign is_bound = 5'(i) == phase_slots;
 
     always_comb begin
-      if (edge_change < -$signed({3'b0, entry_count_q, 1'b0})) begin
-        edges_passed = edge_change + $signed({2'b0, turn_edges});
-      end else if (edge_change >= $signed({3'b0, entry_count_q, 1'b0})) begin
-        edges_passed = edge_change - $signed({2'b0, turn_edges});
-      end else begin
-        edges_passed = edge_change;
-      end
-    end
-
-    localparam logic signed [8:0] REACH = 9'(SLOTS);
-
-    // The lead limit min(2n_x, 2n) is never below -2n, where d already lies.
-    assign holds = kept_valid && !kept_stopped && !stopped && entry_count_q != '0 && kept_pulse == pulse
-                 && kept_entries == entry_count_q && edges_passed >= -2 * REACH && edges_passed <= REACH;
-    assign offset = holds ? 6'($signed({1'b0, switched_q}) - edges_passed) : '0;
-
-    // lead limit T_x and the bound edge's place min(o + n_x, T_x)
-    assign lead = (entry_count_q < 5'(SLOTS)) ? $signed({entry_count_q, 1'b0}) : 6'(2 * SLOTS);
-    assign bound_place = (offset + $signed(6'(SLOTS)) > lead) ? lead : offset + $signed(6'(SLOTS));
-
-    always_ff @(posedge clk) begin
-      if (stage_valid[0]) begin
-        carry_q <= holds;
-        taken_q <= holds ? switched_q : '0;
-        offset_q <= offset;
+      turns = '0;
+      rest = '0;
+      later = 1'b0;
+      if (is_slot) begin
         for (int k = 0; k < OFFSETS; k++) begin
-          offset_hot_q[k] <= offset == 6'(k - SLOTS);
+          if (offset_hot_q[k] && k + i < EDGES - 1 && k + i - SLOTS < 2 * int'(phase_slots)) begin
+            turns = turns | turns_q[k + i];
+            rest = rest | rest_q[k + i];
+            later = later | (k + i >= SLOTS);
+          end
         end
+      end
+      if (is_bound) begin
         for (int e = 0; e <= 2 * SLOTS; e++) begin
-          bound_hot_q[e] <= bound_place == 6'(e);
-        end
-        for (int i = 0; i < SLOTS; i++) begin
-          cut_q[i] <= offset + $signed(6'(i)) >= lead;
+          if (bound_hot_q[e]) begin
+            turns = turns | turns_q[e + SLOTS];
+            rest = rest | rest_q[e + SLOTS];
+            later = 1'b1;
+          end
         end
       end
     end
 
-    assign carry[x] = carry_q;
-    assign taken[x] = taken_q;
-
-    // Stage 3: the new list starts at (j0 + o) mod 4n, the next sample's b.
-    // j0 + o lies in -n to 4n + 3n.
-    logic [6:0] wrapped_start;
+    // the edge's entry, run backwards in odd quarters
+    assign edge_quarter = $signed({5'b0, quarter_q}) + 7'(turns);
+    assign odd = edge_quarter[0];
+    assign index = odd ? last_position_q - rest : rest;
 
     always_comb begin
-      logic signed [8:0] value;
-      value = $signed({2'b0, first_edge}) + 9'(offset_q);
-      for (int turn = 0; turn <= SLOTS / 2 + 1; turn++) begin
-        if (value < 0) begin
-          value = value + $signed({2'b0, turn_edges});
-        end else if (value >= $signed({2'b0, turn_edges})) begin
-          value = value - $signed({2'b0, turn_edges});
-        end
+      picked_angle = '0;
+      picked_negative = 1'b0;
+      picked_level = '0;
+      for (int k = 0; k < ENTRIES; k++) begin
+        picked[k] = stage_serves[k] & (position_q[k] == index);
+        picked_angle = picked_angle | (picked[k] ? angles[k] : 16'd0);
+        picked_negative = picked_negative | (picked[k] & codes[k][2]);
+        picked_level = picked_level | (picked[k] ? level_before_q[k] : 2'd0);
       end
-      wrapped_start = 7'(value);
     end
+
+    // Quarter q of turn u starts its edges from (2u + {0, 1, 1, 2}[q]) half
+    // turns, which is floor((4u + q + 1) / 2), also for turn -1.
+    assign half_turns = 6'((edge_quarter + 7'sd1) >>> 1);
+
+    always_comb begin
+      delta = $signed({half_turns, 15'd0}) - $signed({5'b0, stage_angle});
+      if (odd) begin
+        delta = delta - $signed({5'b0, picked_angle});
+      end else begin
+        delta = delta + $signed({5'b0, picked_angle});
+      end
+    end
+
+    // Odd quarters run the list backwards, so the level after the edge
+    // is the level before its entry. The second half wave is negated.
+    always_comb begin
+      if (odd) begin
+        level_after = picked_level;
+      end else begin
+        level_after = picked_level + (picked_negative ? 2'd3 : 2'd1);
+      end
+      if (edge_quarter[1]) begin
+        level_after = 2'd0 - level_after;
+      end
+    end
+
+    // An edge from j0 on that lies at or before the phase angle comes only
+    // from a row that breaks the table rules, and it counts as overflowed.
+    // Earlier edges keep their negative delta, and one of 2^18 or more
+    // below the angle only saturates.
+    always_ff @(posedge clk) begin
+      if (delta_load) begin
+        delta_q <= delta[DELTA_BITS-1:0];
+        outside_q <= (is_slot && cut_q[i]) || (later && delta <= 0) || delta >= 21'sd262144;
+        below_q <= delta < -21'sd262144;
+        step_negative_q <= picked_negative ^ edge_quarter[0] ^ edge_quarter[1];
+        level_after_q <= level_after;
+      end
+    end
+
+    // stage 4 multiplies by the low half and stage 5 by the high half,
+    // adding what the low product carries over
+    assign carried = high_half ? DELTA_BITS'(low_part_q >>> HALF_BITS) : '0;
+    assign part = PART_BITS'(delta_q * $signed({1'b0, reciprocal_half})) + PART_BITS'(carried);
 
     always_ff @(posedge clk) begin
-      if (stage_valid[1]) begin
-        kept_start <= wrapped_start;
-        kept_entries <= entry_count_q;
-      end
+      low_part_q <= part;
     end
 
-    // stage 2: quarter turns and place of every edge from j0 - n to j0 + 2n
-    logic signed [5:0] turns_q [EDGES];
-    logic [3:0]        rest_q [EDGES];
+    // stage 5: the rest of the shift by lz, divide by 256 and test against
+    // 2^24 and -2^24
+    assign product = {part, low_part_q[HALF_BITS-1:0]};
+    assign instant = NOMINAL_BITS'((product <<< coarse_shift) >>> 8);
+    assign high = !product[PRODUCT_BITS-1] && |(product & overflow_mask);
+    assign low = below_q || (product[PRODUCT_BITS-1] && |(~product & overflow_mask));
 
-    for (genvar e = 0; e < EDGES; e++) begin : g_offset
+    // Each phase keeps its own output registers until the next sample. The
+    // range flags of the product are applied after the register, which the
+    // solver reads a cycle later.
+    for (genvar x = 0; x < 3; x++) begin : g_out
 
-      localparam int OFFSET = e - SLOTS;
+      if (i <= PHASE_SLOTS[x]) begin : g_used
 
-      logic signed [5:0] turns;
-      logic [3:0]        rest;
+        logic [NOMINAL_BITS-1:0] nominal_out;
+        logic                    empty_out;
+        logic                    step_negative_out;
+        logic [1:0]              level_out;
+        logic                    low_out;
+        logic                    high_out;
 
-      // Edge j0 + OFFSET lies floor((passed_count + OFFSET) / n) quarters on
-      // from the phase angle's quarter. Past the entries still ahead in this
-      // quarter, or before the ones passed, the rest is a small division that
-      // the phase shares.
-      always_comb begin
-        turns = '0;
-        rest = 4'(passed_count_q + 5'(OFFSET));
-        if (OFFSET < 0 && passed_count_q < 5'(-OFFSET)) begin
-          turns = -$signed({1'b0, back_turns[WRAP_BITS'(5'(-OFFSET - 1) - passed_count_q)]});
-          rest = back_rest[WRAP_BITS'(5'(-OFFSET - 1) - passed_count_q)];
-        end
-        if (OFFSET >= 0 && ahead_count_q <= 5'(OFFSET)) begin
-          turns = 6'sd1 + $signed({1'b0, wrap_turns[WRAP_BITS'(5'(OFFSET) - ahead_count_q)]});
-          rest = wrap_rest[WRAP_BITS'(5'(OFFSET) - ahead_count_q)];
-        end
-      end
-
-      always_ff @(posedge clk) begin
-        turns_q[e] <= turns;
-        rest_q[e] <= rest;
-      end
-
-    end
-
-    // one edge for each slot and one for the bound, edge j0 + o + i
-    for (genvar i = 0; i <= SLOTS; i++) begin : g_edge
-
-      logic signed [5:0]              turns;
-      logic [3:0]                     rest;
-      logic                           later;
-      logic signed [6:0]              edge_quarter;
-      logic                           odd;
-      logic [3:0]                     index;
-      logic [ENTRIES-1:0]             picked;
-      logic [15:0]                    picked_angle;
-      logic                           picked_negative;
-      logic [1:0]                     picked_level;
-      logic signed [5:0]              half_turns;
-      logic signed [20:0]             delta;
-      logic [1:0]                     level_after;
-      logic signed [DELTA_BITS-1:0]   delta_q;
-      logic                           outside_q;
-      logic                           below_q;
-      logic signed [DELTA_BITS-1:0]   carried;
-      logic signed [PART_BITS-1:0]    part;
-      logic signed [PART_BITS-1:0]    low_part_q;
-      logic signed [PRODUCT_BITS-1:0] product;
-      logic signed [NOMINAL_BITS-1:0] instant;
-      logic                           high;
-      logic                           low;
-      logic                           void_edge;
-
-      // Stage 3: the offset o + i, or the bound's own place, picks its
-      // quarter turns and place, and tells whether the edge lies at or after
-      // j0. A cut slot picks nothing.
-      always_comb begin
-        turns = '0;
-        rest = '0;
-        later = 1'b0;
-        if (i < SLOTS) begin
-          for (int k = 0; k < OFFSETS; k++) begin
-            if (offset_hot_q[k] && k + i < EDGES - 1) begin
-              turns = turns | turns_q[k + i];
-              rest = rest | rest_q[k + i];
-              later = later | (k + i >= SLOTS);
-            end
-          end
-        end else begin
-          for (int e = 0; e <= 2 * SLOTS; e++) begin
-            if (bound_hot_q[e]) begin
-              turns = turns | turns_q[e + SLOTS];
-              rest = rest | rest_q[e + SLOTS];
-              later = 1'b1;
-            end
+        always_ff @(posedge clk) begin
+          if (phase_write[x]) begin
+            nominal_out <= instant;
+            low_out <= low;
+            high_out <= high;
+            empty_out <= stopped | none[x] | outside_q;
+            step_negative_out <= step_negative_q;
+            level_out <= level_after_q;
           end
         end
-      end
 
-      logic cut;
-
-      if (i < SLOTS) begin : g_cut
-        assign cut = cut_q[i];
-      end else begin : g_uncut
-        assign cut = 1'b0;
-      end
-
-      // the edge's entry, run backwards in odd quarters
-      assign edge_quarter = $signed({5'b0, quarter_q}) + 7'(turns);
-      assign odd = edge_quarter[0];
-      assign index = odd ? last_position_q - rest : rest;
-
-      always_comb begin
-        picked_angle = '0;
-        picked_negative = 1'b0;
-        picked_level = '0;
-        for (int k = 0; k < ENTRIES; k++) begin
-          picked[k] = serves[k] & (position_q[k] == index);
-          picked_angle = picked_angle | (picked[k] ? angles[k] : 16'd0);
-          picked_negative = picked_negative | (picked[k] & codes[k][2]);
-          picked_level = picked_level | (picked[k] ? level_before[k] : 2'd0);
+        if (i < PHASE_SLOTS[x]) begin : g_slot
+          assign nominal[FIRST_SLOT[x] + i] = low_out ? {1'b1, {INSTANT_BITS{1'b0}}} : nominal_out;
+          assign empty[FIRST_SLOT[x] + i] = empty_out | high_out;
+          assign step_negative[FIRST_SLOT[x] + i] = step_negative_out;
+          assign level[FIRST_SLOT[x] + i] = level_out;
+        end else begin : g_bound
+          // the bound edge lies after j0, so only the overflow applies
+          assign bound[x] = (empty_out | high_out) ? {INSTANT_BITS{1'b1}} : nominal_out[INSTANT_BITS-1:0];
         end
-      end
 
-      // Quarter q of turn u starts its edges from (2u + {0, 1, 1, 2}[q]) half
-      // turns, which is floor((4u + q + 1) / 2), also for turn -1.
-      assign half_turns = 6'((edge_quarter + 7'sd1) >>> 1);
-
-      always_comb begin
-        delta = $signed({half_turns, 15'd0}) - $signed({5'b0, phase_angle});
-        if (odd) begin
-          delta = delta - $signed({5'b0, picked_angle});
-        end else begin
-          delta = delta + $signed({5'b0, picked_angle});
-        end
-      end
-
-      // Odd quarters run the list backwards, so the level after the edge
-      // is the level before its entry. The second half wave is negated.
-      always_comb begin
-        if (odd) begin
-          level_after = picked_level;
-        end else begin
-          level_after = picked_level + (picked_negative ? 2'd3 : 2'd1);
-        end
-        if (edge_quarter[1]) begin
-          level_after = 2'd0 - level_after;
-        end
-      end
-
-      // An edge from j0 on that lies at or before the phase angle comes only
-      // from a row that breaks the table rules, and it counts as overflowed.
-      // Earlier edges keep their negative delta, and one of 2^18 or more
-      // below the angle only saturates.
-      always_ff @(posedge clk) begin
-        delta_q <= delta[DELTA_BITS-1:0];
-        outside_q <= cut || (later && delta <= 0) || delta >= 21'sd262144;
-        below_q <= delta < -21'sd262144;
-      end
-
-      // stage 4 multiplies by the low half and stage 5 by the high half,
-      // adding what the low product carries over
-      assign carried = stage_valid[3] ? DELTA_BITS'(low_part_q >>> HALF_BITS) : '0;
-      assign part = PART_BITS'(delta_q * $signed({1'b0, reciprocal_half})) + PART_BITS'(carried);
-
-      always_ff @(posedge clk) begin
-        low_part_q <= part;
-      end
-
-      // stage 5: the rest of the shift by lz, divide by 256 and test against
-      // 2^24 and -2^24
-      assign product = {part, low_part_q[HALF_BITS-1:0]};
-      assign instant = NOMINAL_BITS'((product <<< coarse_shift) >>> 8);
-      assign high = !product[PRODUCT_BITS-1] && |(product & overflow_mask);
-      assign low = below_q || (product[PRODUCT_BITS-1] && |(~product & overflow_mask));
-      assign void_edge = stopped | none | outside_q;
-
-      logic [NOMINAL_BITS-1:0] nominal_out;
-      logic                    empty_out;
-      logic                    step_negative_out;
-      logic [1:0]              level_out;
-      logic                    low_out;
-      logic                    high_out;
-
-      // Step and level settle in stage 3, and are registered with the
-      // instant. The range flags of the product are applied after the
-      // register, which the solver reads a cycle later.
-      always_ff @(posedge clk) begin
-        if (stage_valid[3]) begin
-          nominal_out <= instant;
-          low_out <= low;
-          high_out <= high;
-          empty_out <= void_edge;
-          step_negative_out <= picked_negative ^ edge_quarter[0] ^ edge_quarter[1];
-          level_out <= level_after;
-        end
-      end
-
-      if (i < SLOTS) begin : g_slot
-        assign nominal[FIRST + i] = low_out ? {1'b1, {INSTANT_BITS{1'b0}}} : nominal_out;
-        assign empty[FIRST + i] = empty_out | high_out;
-        assign step_negative[FIRST + i] = step_negative_out;
-        assign level[FIRST + i] = level_out;
-      end else begin : g_bound
-        // the bound edge lies after j0, so only the overflow applies
-        assign bound[x] = (empty_out | high_out) ? {INSTANT_BITS{1'b1}} : nominal_out[INSTANT_BITS-1:0];
       end
 
     end

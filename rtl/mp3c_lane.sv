@@ -104,7 +104,7 @@ module mp3c_lane
     sample_cycles <= cycles;
   end
 
-  // edge selection, edges 10 to 14, and flux error, edges 10 to 13
+  // edge selection, edges 10 to 18, and flux error, edges 10 to 13
   logic                                      selection_valid;
   logic                                      flux_valid;
   logic [EDGE_SLOTS-1:0][NOMINAL_BITS-1:0]   nominal;
@@ -158,7 +158,19 @@ module mp3c_lane
     .error_beta  (error_beta)
   );
 
-  // solver, edges 14 to 39
+  // The flux error waits in its output register for the last phase's
+  // instants.
+  logic [3:0] flux_wait;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flux_wait <= '0;
+    end else begin
+      flux_wait <= {flux_wait[2:0], flux_valid};
+    end
+  end
+
+  // solver, edges 18 to 43
   logic                                    solved_valid;
   logic [EDGE_SLOTS-1:0][1:0]              solved_level;
 
@@ -166,7 +178,7 @@ module mp3c_lane
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
-    .in_valid       (selection_valid & flux_valid),
+    .in_valid       (selection_valid & flux_wait[3]),
     .nominal        (nominal),
     .empty          (empty),
     .step_negative  (step_negative),
@@ -188,7 +200,7 @@ module mp3c_lane
     .residual_over  (residual_over)
   );
 
-  // reorder, edges 40 to 42
+  // reorder, edges 44 to 46
   mp3c_reorder u_reorder (
     .clk        (clk),
     .rst_n      (rst_n),

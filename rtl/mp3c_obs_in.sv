@@ -39,12 +39,14 @@ module mp3c_obs_in
   output logic [15:0]       drops
 );
 
-  logic [4:0]   spacing;
-  logic         spacing_done;
-  logic         accept;
-  logic         drop;
-  logic         dropped;
-  logic [189:0] sample;
+  localparam int COUNT_BITS = $clog2(MIN_SPACING);
+
+  logic [COUNT_BITS-1:0] spacing;
+  logic                  spacing_done;
+  logic                  accept;
+  logic                  drop;
+  logic                  dropped;
+  logic [189:0]          sample;
 
   // acceptance
   assign spacing_done = (spacing == '0);
@@ -57,7 +59,7 @@ module mp3c_obs_in
     if (!rst_n) begin
       spacing <= '0;
     end else if (accept) begin
-      spacing <= 5'(MIN_SPACING - 1);
+      spacing <= COUNT_BITS'(MIN_SPACING - 1);
     end else if (!spacing_done) begin
       spacing <= spacing - 1'b1;
     end

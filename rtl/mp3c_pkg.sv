@@ -17,7 +17,7 @@ package mp3c_pkg;
 
   // fixed timing of the sample path
   localparam int ITERATIONS = 12;
-  localparam int MIN_SPACING = 30;
+  localparam int MIN_SPACING = 34;
 
   // widths
   localparam int INSTANT_BITS = 24;

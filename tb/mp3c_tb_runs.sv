@@ -525,8 +525,8 @@ package mp3c_tb_runs_pkg;
       write_register(CTRL_ADDRESS, 32'd1);
 
       base = bus.cycle + 10;
-      accepted = '{base, base + 30, base + 60, base + 124, base + 188};
-      dropped = '{base + 1, base + 12, base + 29, base + 31, base + 59, base + 125, base + 126};
+      accepted = '{base, base + 34, base + 68, base + 132, base + 196};
+      dropped = '{base + 1, base + 12, base + 33, base + 35, base + 67, base + 133, base + 134};
       foreach (accepted[i]) plan(accepted[i], random_sample(4, 31 * 32 + source.below(32), 2000));
       foreach (dropped[i]) plan(dropped[i], scoreboard.noise());
       check_counters();
@@ -537,10 +537,10 @@ package mp3c_tb_runs_pkg;
       write_register(CTRL_ADDRESS, 32'd0);
       base = bus.cycle + 4;
       plan(base, random_sample(4, 31 * 32, 2000));
-      plan(base + 30, random_sample(4, 31 * 32, 2000));
+      plan(base + 34, random_sample(4, 31 * 32, 2000));
       check_counters();
       expect_outcome(base, IGNORED, "disabled");
-      expect_outcome(base + 30, IGNORED, "disabled");
+      expect_outcome(base + 34, IGNORED, "disabled");
 
       // a strobe while disabled does not restart the spacing
       write_register(CTRL_ADDRESS, 32'd1);
@@ -552,14 +552,14 @@ package mp3c_tb_runs_pkg;
       plan(ignored, random_sample(4, 31 * 32 + 5, 2000));
       wait_cycles(4);
       write_register(CTRL_ADDRESS, 32'd1);
-      if (bus.cycle + 2 >= base + 29) fail("spacing case ran late");
-      plan(base + 29, scoreboard.noise());
-      plan(base + 30, random_sample(4, 31 * 32 + 7, 2000));
+      if (bus.cycle + 2 >= base + 33) fail("spacing case ran late");
+      plan(base + 33, scoreboard.noise());
+      plan(base + 34, random_sample(4, 31 * 32 + 7, 2000));
       check_counters();
       expect_outcome(base, ACCEPTED, "spacing after disable");
       expect_outcome(ignored, IGNORED, "spacing after disable");
-      expect_outcome(base + 29, DROPPED, "spacing after disable");
-      expect_outcome(base + 30, ACCEPTED, "spacing after disable");
+      expect_outcome(base + 33, DROPPED, "spacing after disable");
+      expect_outcome(base + 34, ACCEPTED, "spacing after disable");
 
       // a run of back-to-back strobes
       base = bus.cycle + 6;
@@ -660,11 +660,11 @@ package mp3c_tb_runs_pkg;
       check_counters();
 
       // A one-cycle core reset that meets the middle one of three samples in each of
-      // its lane cycles from edge 5 to 14, edge selection among them. The samples
+      // its lane cycles from edge 5 to 18, edge selection among them. The samples
       // follow one pattern at a steady speed with errors that delay edges past the
       // next sample, so the third would carry over if the lane kept the lists of
       // the samples before the reset.
-      for (int d = 5; d <= 14; d++) begin
+      for (int d = 5; d <= 18; d++) begin
         int alpha_error [4];
         int beta_error [4];
         int theta;
@@ -963,8 +963,8 @@ package mp3c_tb_runs_pkg;
             int gap;
             int roll;
             roll = source.below(100);
-            gap = (roll < 12) ? source.range(1, 29) : (roll < 22) ? 30 : (roll < 27) ? source.range(100, 200)
-                  : source.range(31, 90);
+            gap = (roll < 12) ? source.range(1, 33) : (roll < 22) ? 34 : (roll < 27) ? source.range(100, 200)
+                  : source.range(35, 90);
             next = next + gap;
             if (control_kind && next >= reset_at - 20 && next <= reset_at + 60) next = reset_at + 61;
             while (bus.cycle >= next - 1) @(negedge bus.clk);
@@ -1299,7 +1299,7 @@ package mp3c_tb_runs_pkg;
           row.three_level(pulse_of[g] + 1, kind_of[g], pulse_of[g], r, source, (g % 2) == 1);
           load_row(pulse_of[g], r, row);
         end
-        // The window stays above the 752 units from instant 0 to a whole list, or an
+        // The window stays above the 816 units from instant 0 to a whole list, or an
         // edge of the old list could come due while the new list is on its way.
         write_register(FREEZE_ADDRESS, 32'(source.range(820, 1300)));
         write_register(SOLVER_ADDRESS, {19'b0, 5'(source.range(5, 9)), 3'b0, 5'(source.range(1, 3))});
@@ -1328,8 +1328,8 @@ package mp3c_tb_runs_pkg;
     endtask
 
     // Carry-over where the timer model does not follow, with the words compared
-    // with the model alone: freeze windows of 0 and below the 752 units to a whole
-    // list, spacings of 30 to 47 cycles, speeds of 128 to 255 with three edges of
+    // with the model alone: freeze windows of 0 and below the 816 units to a whole
+    // list, spacings of 34 to 51 cycles, speeds of 128 to 255 with three edges of
     // each phase in turn less than 400 units ahead, and phase angles that jump
     // forward between samples at penalty and step shifts of 0 to 2. Each kind runs
     // on a pulse number other than the one before.
@@ -1388,7 +1388,7 @@ package mp3c_tb_runs_pkg;
             plan(next, sample_data(6, 31 * 32, speed, $rtoi(theta) % 65536, alpha_error, beta_error));
           else
             plan(next, sample_data(pulse, modulation[kind % 2], speed, $rtoi(theta) % 65536, alpha_error, beta_error));
-          if (kind == 2) spacing = source.range(30, 47);
+          if (kind == 2) spacing = source.range(34, 51);
           step = real'(speed) * real'(spacing) / 524288.0;
           if (kind == 4) step = step + real'(source.below(400));
           theta = theta + step;

@@ -8,8 +8,8 @@ package mp3c_tb_scoreboard_pkg;
 
   // Fixed numbers of the block, kept apart from the design's own package so that a
   // wrong constant there cannot hide.
-  localparam int LATENCY = 42;
-  localparam int SHORTEST_SPACING = 30;
+  localparam int LATENCY = 46;
+  localparam int SHORTEST_SPACING = 34;
   localparam int PHASE_A_SLOTS = (EDGE_SLOTS + 2) / 3;
   localparam int PHASE_B_SLOTS = (EDGE_SLOTS + 1) / 3;
   localparam logic [1:0] LEVEL_0 = 2'b00;

@@ -52,7 +52,7 @@ package mp3c_tb_timer_pkg;
   class mp3c_tb_timer;
     localparam longint TURN = 65536;
     localparam longint LAST_TIME = 64'h3FFF_FFFF_FFFF_FFFF;
-    localparam int LATENCY = 42;
+    localparam int LATENCY = 46;
     localparam logic [1:0] NO_LEVEL = 2'b10;
     localparam longint LANE_OFFSET [4] = '{0, 2731, 5461, 8192};
     localparam longint PHASE_OFFSET [3] = '{0, 21845, 43691};
@@ -224,7 +224,7 @@ package mp3c_tb_timer_pkg;
       list.stopped = (sample.data[175:160] == 16'd0);
 
       // A list is taken whole, so each sample's list must be in before the next
-      // sample's instant 0, 48 cycles after its strobe.
+      // sample's instant 0, 52 cycles after its strobe.
       if (started != null)
         if (!started.arrived)
           problem($sformatf("sample %0d starts before the list of sample %0d has arrived", sample.number,
