@@ -246,6 +246,39 @@ global_placement -timing_driven -routability_driven -density $flow(place_density
     -timing_driven_net_weight_max $flow(place_net_weight_max) \
     -timing_driven_nets_percentage $flow(place_timing_nets_pct)
 
+# input buffers by their pins
+# A block's pin carries the wire from the pin to its first gate into the
+# level above as antenna area. The placer left the lane's port buffers up to
+# 65 um from their west pins on met3, which broke the top's ratio on three
+# nets into the lanes (build I10). Each input's first cell, the port buffer
+# or the inverter that timing-driven placement put in its place, moves to
+# its pin when it lies further than input_buffer_reach_um from it, and the
+# legalization below finds it a site there. The pin's net is kept from later
+# repairs, whose rebuffering put a new first cell 250 um in (build I11).
+if {$flow(input_buffer_reach_um) > 0} {
+    set core [$block getCoreArea]
+    set reach [expr {$flow(input_buffer_reach_um) * $dbu}]
+    set moved 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+        set inst [[lindex [$net getITerms] 0] getInst]
+        set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+        if {[$inst isFixed] || $cell eq ""} continue
+        if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]} continue
+        $net setDoNotTouch 1
+        set pin [[lindex [$bterm getBPins] 0] getBBox]
+        set box [$inst getBBox]
+        if {abs([$box xCenter] - [$pin xCenter]) + abs([$box yCenter] - [$pin yCenter]) <= $reach} continue
+        set x [expr {min(max([$pin xCenter] - [$box getDX] / 2, [$core xMin]), [$core xMax] - [$box getDX])}]
+        set y [expr {min(max([$pin yCenter] - [$box getDY] / 2, [$core yMin]), [$core yMax] - [$box getDY])}]
+        $inst setLocation $x $y
+        incr moved
+    }
+    puts "placement: $moved input buffers moved to their pins"
+}
+
 # scan chains
 source $flow_dir/scan_stitch.tcl
 

@@ -148,6 +148,8 @@ set flow(place_net_weight_max) 10
 set flow(place_timing_nets_pct) 20
 set flow(max_wire_length_um) 800
 set flow(place_wns_floor_ns) -0.49
+# The top's pins are the die's, so its port buffers stay where placement puts them.
+set flow(input_buffer_reach_um) 0
 
 # setup margins in ns
 # Each stage's repair keeps the slack that the stages still ahead of it

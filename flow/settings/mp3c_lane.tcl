@@ -68,6 +68,9 @@ set flow(place_net_weight_max) 10
 set flow(place_timing_nets_pct) 20
 set flow(max_wire_length_um) 800
 set flow(place_wns_floor_ns) -0.49
+# An input's port buffer stays within this distance of its pin, so that the
+# top sees a short stub behind each lane pin (antenna, build I10).
+set flow(input_buffer_reach_um) 10
 
 # setup margins in ns
 # Each stage's repair keeps the slack that the stages still ahead of it
