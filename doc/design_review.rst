@@ -58,7 +58,8 @@ First review
      - medium
      - A strobe is dropped only when it would reach the solver while the
        previous sample holds it, so the shortest spacing was 25 cycles
-       (30 since carry-over, see S1).
+       (30 with carry-over, see S1, and 34 since edge selection takes the
+       phases in turn).
      - bench runs ``workload`` (64 cycles a sample) and ``early``
    * - R6
      - Solver cycle B as first ordered needs 10.87 ns with derate, setup and
@@ -129,8 +130,9 @@ Second review
      - Each lane keeps the list it sent last per phase and starts the next
        list at the first edge that the timer has neither switched nor
        frozen, with carried slots at their old positions less D. The
-       shortest strobe spacing goes from 25 to 30 cycles, so that the old
-       list's count of taken edges is known at edge 10.
+       shortest strobe spacing went from 25 to 30 cycles, so that the old
+       list's count of taken edges is known at edge 10 (34 cycles since
+       edge selection takes the phases in turn).
      - bench run ``carry`` (the three cases of the example, a long run and
        dense edges through a PWM timer model, corners word by word) and
        the S1 resets of ``core_reset``; runs/carry-over.rst
@@ -175,8 +177,9 @@ Found while specifying
      - The solver's one set-up cycle must add 3e_x and the nominal sums of
        all slots, a 14-term sum, about 11 ns at the slow corner.
      - medium
-     - Set-up takes two cycles, so the latency is 42 cycles, 8 under the
-       limit.
+     - Set-up takes two cycles, so the latency was 42 cycles, 8 under the
+       limit. It is 46 cycles, 4 under, since edge selection takes the
+       phases in turn.
      - bench latency figure
    * - P2
      - The flux error needs a sine, an interpolation, the amplitude product
@@ -233,8 +236,8 @@ that shows the result (``runs/closure.rst``).
      - high
      - Each lane keeps every phase's sent edges and instants, and the next
        list starts at the first edge that is neither switched nor frozen.
-       The shortest strobe spacing is 30 cycles. The lane grew from
-       323,281 to 382,811 um2 at synthesis.
+       The shortest strobe spacing was 30 cycles (34 since c8d9cdd). The
+       lane grew from 323,281 to 382,811 um2 at synthesis.
      - bench run ``carry`` with the timer model; sign-off gate-level runs on
        both netlists (S-T4)
    * - K2

@@ -109,7 +109,7 @@ Sample port
 A sample is taken in each cycle in which ``obs_valid`` is high. It is
 accepted, dropped or ignored as the specification's Acceptance section says.
 Every accepted sample makes each channel send exactly ``EDGE_SLOTS`` words on
-consecutive cycles, the first 42 cycles after the strobe cycle. The channels
+consecutive cycles, the first 46 cycles after the strobe cycle. The channels
 of all four lanes send in the same cycles. ``pwmN_edge`` is 0 while
 ``pwmN_valid`` is low. There is no backpressure.
 
@@ -171,7 +171,7 @@ the bytes written. A read-only register ignores writes and answers OKAY.
      - ``DROPS``
      - RO
      - 0
-     - strobes dropped for coming less than 30 cycles after the last
+     - strobes dropped for coming less than 34 cycles after the last
        accepted one, 15:0, stops at 0xFFFF
    * - 0x0030 + 4s
      - ``RESIDUALs`` (s = 0 to 3)
@@ -237,7 +237,7 @@ Where requests meet
        access waits at most two core cycles for the reads of a sample.
    * - A table read and a sample
      - The readback returns the word as it is at the port-0 edge.
-   * - Strobes closer than 30 cycles
+   * - Strobes closer than 34 cycles
      - The later strobe is dropped and counted in ``DROPS``. The sample in
        flight is not disturbed.
    * - Strobe with ``enable`` 0

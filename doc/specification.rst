@@ -40,9 +40,9 @@ Clocks and sizes
    * - Sample period
      - 64 core cycles, 1024 instant units
    * - Shortest strobe spacing
-     - 30 core cycles
+     - 34 core cycles
    * - Latency, strobe to first edge word
-     - 42 core cycles, limit 50
+     - 46 core cycles, limit 50
 
 Number formats
 --------------
@@ -144,9 +144,9 @@ Acceptance
 ~~~~~~~~~~
 
 A strobe is accepted when ``CTRL.enable`` is 1, the core domain is out of
-reset and at least 30 core cycles have passed since the last accepted strobe
-(strobe cycles 30 apart are accepted). A strobe that fails only the spacing
-rule is dropped and counted in ``DROPS``. The spacing lets each lane count,
+reset and at least 34 core cycles have passed since the last accepted strobe
+(strobe cycles 34 apart are accepted, 33 apart are dropped). A strobe that
+fails only the spacing rule is dropped and counted in ``DROPS``. The spacing lets each lane count,
 at the sample's edge 10, the edges of its previous list that the timer has
 taken, from that list's final positions (see Pipeline and latency). While ``enable`` is 0, strobes are
 ignored and not counted. At the normal spacing of 64 every strobe is
@@ -483,63 +483,76 @@ Edge n is the n-th rising edge of ``clk`` after the cycle in which
    * - 9
      - lane
      - lane input register
-   * - 10
+   * - 10, 12, 14
      - ``mp3c_edge_sel``
      - entry counts and places, c from the solver's position registers
-   * - 11
+   * - 11, 13, 15
      - ``mp3c_edge_sel``
      - carry-over test, d and o = c - d, the cut slots and the bound edge's
        place, quarter turns and places of edges j0 - n_x to j0 + 2n_x
-   * - 12
+   * - 12, 14, 16
      - ``mp3c_edge_sel``
      - the n_x + 1 edges from j0 + o picked by o, their angles, steps,
        levels and deltas
-   * - 13, 14
+   * - 13, 15, 17
      - ``mp3c_edge_sel``
-     - products in two halves, nominal instants and bounds
+     - products by the low half of the reciprocal
+   * - 14, 16, 18
+     - ``mp3c_edge_sel``
+     - products by the high half, nominal instants and bounds into the
+       phase's output registers
    * - 10 to 13
      - ``mp3c_flux``
-     - flux error
-   * - 14
+     - flux error, which then waits in its output register
+   * - 18
      - ``mp3c_solver``
      - capture: beta part of the abc error, configuration, carry-over flags
-   * - 15
+   * - 19
      - ``mp3c_solver``
      - load: initial positions, carried slots from old slot c + i less D,
        set-up pass of the trees over the nominal instants, tree constants
-   * - 16 to 39
+   * - 20 to 43
      - ``mp3c_solver``
      - 12 iterations, cycle A at even edges, cycle B at odd edges
-   * - 40 to 42
+   * - 44 to 46
      - ``mp3c_reorder``
      - ranks, sorted words, output register
 
-The first word of every channel is out in the cycle after edge 42, so the
-latency is 42 cycles and the 8 left under the limit of 50 are kept for
+Edge selection takes the phases in turn (see Phase-serial edge selection
+below), so each of its rows gives three edges, one each for phases a, b
+and c.
+
+The first word of every channel is out in the cycle after edge 46, so the
+latency is 46 cycles and the 4 left under the limit of 50 are kept for
 repeater registers that timing closure may add across the die. The bench
-measures 42 cycles in every run and 64 cycles a sample in the workload run.
+measures 46 cycles in every run and 64 cycles a sample in the workload run.
 
 The shortest spacing comes from carry-over. Edge selection counts c at edge
-10 of a sample from the solver's position registers, which take the previous
-sample's final positions at that sample's edge 39. Edge 9 of the new sample
-must therefore come at or after edge 39 of the old one, which takes 30
-cycles. At that spacing the lane input register takes the new sample at the
-old one's last update, so the solver copies the freeze window, the shifts and
-the residual limit when it captures a sample. The solver holds a sample from
-edge 14 to its residual check at edge 41, and every other stage for one
-cycle. The output holds a sample for ``EDGE_SLOTS`` cycles, fewer than 30.
+10 of a sample (phase a, and b and c at edges 12 and 14) from the solver's
+position registers, which take the previous sample's final positions at
+that sample's edge 43. Edge 9 of the new sample must therefore come at or
+after edge 43 of the old one, which takes 34 cycles. At that spacing the
+lane input register takes the new sample at the old one's last update, so
+the solver copies the freeze window, the shifts and the residual limit when
+it captures a sample. The solver holds a sample from edge 18 to its
+residual check at edge 45. Edge selection holds a phase for two cycles in
+each of its stages, and every other stage holds a sample for one cycle. The
+output holds a sample for ``EDGE_SLOTS`` cycles, fewer than 34.
 
-Carry-over adds no cycle of latency. With c known at edge 10, edge selection
-finds d and o = c - d in its second stage and looks up only the n_x slots and
-the bound edge from j0 + o, so it multiplies n_x + 1 edges per phase, as it
-would without carry-over. Its second stage works out the quarter turns and
-places of the edges j0 - n_x to j0 + 2n_x, which hold every slot that is not
-cut and the bound for every o from -n_x to n_x + T_x, and the third stage
-picks n_x of them by a one-hot o and the bound by a one-hot place of its
-own, min(o + n_x, T_x), which the second stage works out with the cut
-flags. Edge selection keeps its output registers until the next sample's
-edge 14, so the solver and the reorder read the nominal instants, steps,
-levels and bounds there, and the solver keeps no copy. The load cycle starts
+Carry-over adds no cycle of latency. With c known when a phase enters edge
+selection, the phase's second stage finds d and o = c - d, and only the n_x
+slots and the bound edge from j0 + o are looked up, so edge selection
+multiplies n_x + 1 edges per phase, as it would without carry-over. The
+second stage works out the quarter turns and places of the edges j0 - n_x
+to j0 + 2n_x, which hold every slot that is not cut and the bound for every
+o from -n_x to n_x + T_x, and the third stage picks n_x of them by a one-hot
+o and the bound by a one-hot place of its own, min(o + n_x, T_x), which the
+second stage works out with the cut flags. Edge selection keeps the output
+registers of phases a, b and c until the next sample's edges 14, 16 and 18,
+so the solver and the reorder read the nominal instants, steps, levels and
+bounds there, and the solver keeps no copy. At the shortest spacing the old
+sample's reorder reads them last at its edge 46, which is the new sample's
+edge 12, before the first of them is written again. The load cycle starts
 each carried slot from old slot c + i less D, the old list still being in
 the position registers. Each lane keeps its start edges b, n, the pulse
 number and the stopped flag in the edge selection, and counts the strobe
@@ -603,10 +616,10 @@ path, by 0.147 ns, and the routed lane meets it with +0.961 ns at ss
 Cost of carry-over
 ~~~~~~~~~~~~~~~~~~
 
-Carry-over adds no cycle of latency and no iteration, so the latency stays
-at 42 cycles. It raises the shortest spacing from 25 to 30 cycles, which
-leaves 34 cycles under the sample period of 64. It costs area. Synthesis of
-the lane at six slots gives:
+Carry-over adds no cycle of latency and no iteration. It raised the
+shortest spacing from 25 to 30 cycles, because c is counted from the old
+list's final positions, and it costs area. Synthesis of the lane at six
+slots gave:
 
 .. list-table::
    :header-rows: 1
@@ -632,12 +645,70 @@ The first carry-over worked out 3n_x + 1 edges per phase up to the delta,
 multiplied 2n_x + 1 of them (15 instead of 9 at six slots) and let the load
 cycle pick the slots, with 13-term trees in the solver. Counting c at edge
 10 lets edge selection pick the n_x + 1 edges in the angle domain, ahead of
-the multipliers, so it keeps the 9 products of the lane without carry-over,
-and the set-up pass keeps the trees at N + 3 terms. The lane as built has
-8,206 cells (20%) and 18% of area more than the first synthesis, and 25%
-fewer cells than the first carry-over. It fills 59% of the lane core frozen
-with the RTL (0.647 mm2), which holds the first synthesis's area at 50%, so
-the lane's outline has to be checked again at placement.
+the multipliers, so 218cf9d kept the 9 products of the lane without
+carry-over, and the set-up pass keeps the trees at N + 3 terms. That lane
+had 8,206 cells (20%) and 18% of area more than the first synthesis, and
+25% fewer cells than the first carry-over. It filled 59% of the lane core
+frozen with the RTL (0.647 mm2), which holds the first synthesis's area at
+50%, so the lane's outline had to be checked again at placement. Before
+phase-serial edge selection (below) the placed lane filled 71.2% of that
+core.
+
+Phase-serial edge selection
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Edge selection does the same work for each phase, so we run the three
+phases through one datapath in turn, phase a first, two cycles each. Phase a
+enters the first stage at edge 10, b at edge 12 and c at edge 14, and their
+instants are written at edges 14, 16 and 18. The datapath is as wide as
+phase a, which has the most slots, and a phase number taken from the valid
+pipeline picks each phase's angle offset, slot count and serving entries.
+Each phase keeps its own carry-over state (start edge b and entry count n),
+its own carry flag and c for the solver, and its own output registers. The
+pulse number, the stopped flag and the valid flag of the last lists are
+shared and change only after phase c's carry-over test.
+
+Each stage holds a phase for two cycles, and the multipliers use this to
+take the reciprocal in two halves, as before. A phase's deltas are
+registered once, the low half is multiplied in the first cycle of the
+phase's multiplier stage and the high half, with the carry of the low
+product, in the second. The next phase follows straight on, so one
+multiplier per edge (n_a slots and the bound) serves all three phases, 3
+multipliers at six slots instead of 9. The flux error still finishes at
+edge 13 and waits in its output register until the solver captures at
+edge 18.
+
+The cost is 4 cycles, which moves the solver and the reorder 4 edges on.
+The latency goes from 42 to 46 cycles, leaving 4 under the limit of 50 for
+repeater registers, and the shortest spacing from 30 to 34 cycles, leaving
+30 under the sample period of 64. We made the change because the lane and
+the top were over the flow settings' utilization of 62% within the outline
+frozen before carry-over (the lane at 71.2% placed, all levels at 63.6% at
+the top's placement and 65.01% after routing), while edge selection did
+its work three times side by side and the latency limit still left 8
+cycles. Synthesis of the lane with the same script and constraints at six
+slots gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane RTL
+     - Cells
+     - Registers
+     - Area (um2)
+   * - phases side by side (61f1ab7)
+     - 51,399
+     - 3,445
+     - 402,332
+   * - phase-serial (c8d9cdd)
+     - 37,952
+     - 2,869
+     - 294,810
+
+Synthesized alone at the same clock and without port budgets, edge
+selection goes from 126,381 to 58,175 um2 and from 1,166 to 636 registers.
+At placement of build I10 the lane fills 54.0% of its core (646,719 um2),
+against 71.2% before.
 
 Resets
 ------
@@ -717,4 +788,6 @@ um2 of SRAM, at 55% utilization and 1.6:1:
 
 From here on an RTL change needs a reason from a report, a review or a
 failing test, named in its commit. The carry-over of sent edges (row S1 of
-:doc:`design_review`) is the first such change.
+:doc:`design_review`) is the first such change. Phase-serial edge selection
+(c8d9cdd) is a later one, made for the placed utilization (see
+Phase-serial edge selection).

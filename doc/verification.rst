@@ -10,7 +10,7 @@ they stand in the top, so one testbench serves both levels. The sign-off
 command builds it in Verilator and runs each entry of its run list.
 
 A run checks, beside the words themselves, the number of words per sample,
-the cycle of the first word (42 cycles after the strobe), that ``pwmN_edge``
+the cycle of the first word (46 cycles after the strobe), that ``pwmN_edge``
 is 0 while its valid is low, the AXI handshake rules, the responses and the
 read data. Every run prints the worst latency it saw, and the workload run
 prints the mean cycles per sample.
@@ -49,8 +49,8 @@ Runs
        clusters where the timer takes both slots of a list, and groups that
        the timer takes over two lists, so that the third starts at the
        lead limit j0 + T_x with its slots cut. All of it through the PWM timer (below). Then the corners
-       that the timer cannot follow, compared word by word: F of 0 and below 752, spacings of 30
-       to 47 cycles, speeds of 128 to 255, angles that jump between samples
+       that the timer cannot follow, compared word by word: F of 0 and below 816, spacings of 34
+       to 51 cycles, speeds of 128 to 255, angles that jump between samples
        at shifts of 0 to 2, and a slot that starts at 0 from a negative
        nominal
    * - ``test=review``
@@ -67,7 +67,7 @@ Runs
    * - ``test=core_reset``
      - R2: core reset alone in mid-burst, with a sample in the pipeline and
        around table writes, and a strobe in the first cycle after it; S1:
-       one-cycle resets that meet a sample at each of its edges 5 to 14,
+       one-cycle resets that meet a sample at each of its edges 5 to 18,
        followed by a sample that must not carry over
    * - ``test=ctl_reset``, both phases
      - R2: control reset alone with a response pending, with a table write
@@ -76,11 +76,13 @@ Runs
    * - ``test=registers,early``
      - register map, reset values, SLVERR, read-only registers, byte
        strobes, both channels offered at once, first and last word of every
-       SRAM; then R5: strobes closer than 30 cycles, one exactly at 30,
-       back-to-back strobes, strobes while disabled, ``DROPS`` and
-       ``SAMPLES``
+       SRAM; then R5: strobes 34, 68, 132 and 196 cycles after a first one,
+       which are accepted, and 1, 12, 33, 35, 67, 133 and 134 cycles after
+       it, which are dropped, back-to-back strobes, strobes while disabled,
+       ``DROPS`` and ``SAMPLES``
    * - ``test=random``, three seeds
-     - samples at random spacings mixed with table and register traffic,
+     - samples at random gaps of 1 to 33 cycles (dropped), exactly 34, 35
+       to 90 or 100 to 200, mixed with table and register traffic,
        held responses, and one reset of either domain
    * - ``test=wide_freeze``, after ``carry``
      - K9: the carry run's passes with the angle past the last edge of its
@@ -136,18 +138,35 @@ Two lane survivors of that bench changed the place of an edge that only a
 list starting 2n_x edges after j0 reaches (o = 2n_x), and ``test=carry``
 then made no list with o above n_x. The run then made 63 such lists, and
 both survivors failed it. The lead limit has since replaced that logic (see
-Lists far ahead of j0, below), and the mutant figures of the present RTL
-are in :doc:`../runs/carry-over`. One is
+Lists far ahead of j0, below), and the mutant figures of the lead-limit
+RTL (a91f02f) are in :doc:`../runs/carry-over`. One is
 a bit of the place of the third list's first slot, which the row with four
 passed entries shows. The other is a bit of the remainder of the sixth
 edge past the last of the angle's quarter, which only a phase with a single
 entry uses, at the bound of the third list, and only the pulled lists
 reach it. With these cases (bench of bddee2f) the testbench catches 28 of
 30 and 15 of 20 at the lane, and 27 of 30 and 16 of 20 at the top, as
-:doc:`../runs/carry-over` records. Under the lead limit the lane's mutant 0 sits on
-the remainder of m = 4 by k = 4, which only a phase of at most one entry
-selects and which no list of such a phase uses, so no case can catch it; it
-survives (27 of 30 caught), as :doc:`../runs/carry-over` records.
+:doc:`../runs/carry-over` records. Under the lead limit (RTL of a91f02f)
+the lane's mutant 0 sat on the remainder of m = 4 by k = 4, which only a
+phase of at most one entry selects and which no list of such a phase uses,
+so no case can catch it; it survived (27 of 30 caught), as
+:doc:`../runs/carry-over` records.
+
+With phase-serial edge selection (RTL of c8d9cdd) the testbench catches 28
+of 30 and 17 of 20 at the lane, and 27 of 30 and 18 of 20 at the top. Two
+survivors lie in the new logic, and neither shows at the ports at six
+slots. At the top, the test of a phase's entries in its ``none`` flag is
+inverted. A phase without entries has every slot cut, because its lead
+limit is 0, and its bound is read only by its own non-empty slots, so the
+flag changes nothing that leaves the lane. In the lane, the load enable of
+slot 1's below-range flag is stuck at 1, so the flag is taken again in the
+second cycle of the phase's stage 2, from the next phase's places. At six
+slots an edge lies at most five quarter turns before the phase angle, so
+its delta is never below -2^18 and the flag is 0 in both cycles. The other
+survivors are of the kinds above: a large negative step on one slot, the
+neighbour flag of an empty slot and two solver enables in the lane, and at
+the top the port-0 busy term, the readback channel flag, the reorder
+capture gate's clock and a load-cycle enable in a lane's solver.
 
 The runs of each reset alone once read rows that they had never written,
 so they relied on the SRAMs starting at zero, and failed from random
@@ -161,7 +180,7 @@ model of the PWM timer (``tb/mp3c_tb_timer.sv``), built as the
 specification's section Carry-over of sent edges describes the timer. Per
 lane and phase it keeps the edges it has been given. At a sample's instant 0
 (the core edge after the strobe cycle) it freezes the waiting edges that lie
-below that sample's F on its scale. When the sample's last word is out, 42 +
+below that sample's F on its scale. When the sample's last word is out, 46 +
 ``EDGE_SLOTS`` cycles after the strobe, it drops the other edges of the old
 list and sets every non-empty slot of the new one to switch at its instant,
 or at once if that has passed. Each switching sets the phase to the level
@@ -346,9 +365,10 @@ next list starts at j0. The dense sets stand at two pulse numbers in turn,
 so that a jump of the phase angle between their passes falls on a change
 of pulse number. The run counts no list of the second kind.
 
-The timer takes a list whole, so it needs samples at least 48 cycles apart
-and F of at least 752 units, the time from instant 0 to the last word.
-Below that, an edge of the old list can come due before the new list is in,
+The timer takes a list whole, so it needs samples at least 52 cycles apart
+and F of at least 816 units, the time from instant 0 to the last word
+(51 cycles, the last word being out 52 cycles after the strobe). The
+reset value of F, 820 units, covers it with 4 units to spare. Below that, an edge of the old list can come due before the new list is in,
 and the new list holds it again. The timer follows the run up to the
 corners, which keep to both, and the corners compare the words alone.
 
