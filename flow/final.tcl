@@ -3,6 +3,44 @@
 source [file join [file dirname [file normalize [info script]]] stage.tcl]
 load_stage $out/6_route.odb
 read_sdc_after_tree
+
+# ECO diodes
+# A net that sign-off's antenna check breaks and the router's passes gets
+# extra diodes at its gates, from the level's list in flow/eco, placed by
+# the gate and routed here.
+set eco_list [file join $flow_dir eco ${level}_diodes.tcl]
+if {[file exists $eco_list]} {
+    source $eco_list
+    set block [ord::get_db_block]
+    set diode [[ord::get_db] findMaster $::setup(antenna_diode)]
+    remove_fillers
+    global_route -start_incremental
+    foreach {name count} $eco_diodes {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "final: ECO net $name is not in the design"
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
+            set box [[$iterm getInst] getBBox]
+            for {set index 0} {$index < $count} {incr index} {
+                set cell [odb::dbInst_create $block $diode eco_diode_${name}_$index]
+                $cell setLocation [$box xMin] [$box yMin]
+                $cell setPlacementStatus PLACED
+                [$cell findITerm DIODE] connect $net
+            }
+            puts "final: $count diodes on $name at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental
+    filler_placement [concat [lreverse $::setup(decap)] [lreverse $::setup(fill)]]
+    global_connect
+    lassign [split $flow(signal_layers) -] bottom top
+    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+        -output_drc $reports/final_eco_drc.rpt -verbose 1
+}
 set summary $reports/final_summary.txt
 file delete $summary
 

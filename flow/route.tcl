@@ -204,9 +204,10 @@ if {$flow(clock_plan)} {
 # extracted although the estimate passed it. Hold cells that the estimates
 # asked for can also leave a path short of setup once extracted (the
 # readback into read_data, -0.095 ns). Each round extracts the slow corner,
-# at which limits and setup are judged, repairs limits and, where setup
-# misses, timing on those parasitics, routes the changed nets and repeats the
-# antenna repair. The stage ends at the first extracted check that finds
+# at which limits and setup are judged, repairs limits to a smaller margin
+# than the estimates need and, where setup misses or the limit repair has
+# taken it under the margin, timing on those parasitics, routes the changed
+# nets and repeats the antenna repair. The stage ends at the first extracted check that finds
 # nothing to repair, so a check follows the last step that adds load. Hold
 # at the fast corner is read on the final database.
 for {set round 1} {$round <= $flow(routed_limit_rounds)} {incr round} {
@@ -227,8 +228,11 @@ for {set round 1} {$round <= $flow(routed_limit_rounds)} {incr round} {
     remove_fillers
     global_route -start_incremental
     size_up_clock_drivers
+    set margin $flow(slew_margin_pct)
+    set flow(slew_margin_pct) $flow(slew_margin_pct,routed)
     repair_limits
-    if {$short} {
+    set flow(slew_margin_pct) $margin
+    if {$short || [sta::worst_slack -max] < $flow(setup_margin,routed)} {
         repair_timing -setup -setup_margin $flow(setup_margin,routed)
     }
     detailed_placement

@@ -281,6 +281,12 @@ set flow(flat_max_skew_ns) [expr {2 * $flow(cts_max_skew_ns)}]
 # along the long wires of the strip and the observer bus, which cost up to
 # 1.2 ns of setup, and left as many pins over the limit after routing.
 set flow(slew_margin_pct) 15
+# On the extracted routes only the difference from sign-off's extraction
+# is kept in hand. With 15% there the top's first round buffered 114 nets
+# whose slews were within the limit, with chains of buf_2 and buf_4 that
+# cost one path 2.1 ns and setup 0.54 ns, with no setup repair after it
+# (build I12).
+set flow(slew_margin_pct,routed) 5
 # Hold on the observer data is repaired on the global routes too, because
 # the balance there moves the input register's clock after the tree stage
 # (0.8 to 1.0 ns later in a trial, against 0.35 ns for the mean that the

@@ -117,6 +117,8 @@ set flow(input_delay_ports) {}
 # Slew is repaired to 85% of its limit. The routed lane's scan_en pins
 # read 0.87 ns at the slow corner, 16% over the 0.75 ns limit.
 set flow(slew_margin_pct) 15
+# on the extracted routes, as at the top
+set flow(slew_margin_pct,routed) 5
 set flow(hold_kept_ports,grt) {}
 # The lane meets its limits after hold and antenna repair as it is.
 set flow(late_repair) 0
