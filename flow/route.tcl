@@ -230,7 +230,7 @@ for {set round 1} {$round <= $flow(routed_limit_rounds)} {incr round} {
     size_up_clock_drivers
     set margin $flow(slew_margin_pct)
     set flow(slew_margin_pct) $flow(slew_margin_pct,routed)
-    repair_limits
+    repair_limits $flow(cap_margin_pct,routed)
     set flow(slew_margin_pct) $margin
     if {$short || [sta::worst_slack -max] < $flow(setup_margin,routed)} {
         repair_timing -setup -setup_margin $flow(setup_margin,routed)

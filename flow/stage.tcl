@@ -150,12 +150,12 @@ proc release_nets {nets} {
 
 # Limits on the global routes. scan_en is freed here too, because the routes
 # can take its slew over the limit while the case analysis hides it.
-proc repair_limits {} {
+proc repair_limits {{cap_margin 0}} {
     global flow
     foreach port $flow(case_ports) {
         unset_case_analysis [get_ports $port]
     }
-    repair_design -slew_margin $flow(slew_margin_pct)
+    repair_design -slew_margin $flow(slew_margin_pct) -cap_margin $cap_margin
     foreach port $flow(case_ports) {
         set_case_analysis 0 [get_ports $port]
     }

@@ -287,6 +287,10 @@ set flow(slew_margin_pct) 15
 # cost one path 2.1 ns and setup 0.54 ns, with no setup repair after it
 # (build I12).
 set flow(slew_margin_pct,routed) 5
+# Sign-off read the load of an SRAM's dout0[20] at 28.84 fF against its
+# 27.56 fF limit where the flow's extraction read 27.0 (run S-T16), so the
+# rounds on the extracted routes keep 10% of each capacitance limit in hand.
+set flow(cap_margin_pct,routed) 10
 # Hold on the observer data is repaired on the global routes too, because
 # the balance there moves the input register's clock after the tree stage
 # (0.8 to 1.0 ns later in a trial, against 0.35 ns for the mean that the

@@ -119,6 +119,7 @@ set flow(input_delay_ports) {}
 set flow(slew_margin_pct) 15
 # on the extracted routes, as at the top
 set flow(slew_margin_pct,routed) 5
+set flow(cap_margin_pct,routed) 10
 set flow(hold_kept_ports,grt) {}
 # The lane meets its limits after hold and antenna repair as it is.
 set flow(late_repair) 0
