@@ -379,3 +379,22 @@ that shows the result (``runs/closure.rst``).
        -0.205 ns (trial T11, then build I9). Trial T10, which moved every
        repeater over 50 um out, left 20 endpoints over and was not kept.
      - build I8, trial T10, trial T11, build I9, ``make check-correlation``
+   * - K13
+     - After the carry-over the lane synthesized at 402,332 um2 in an
+       outline sized for 323,281, and the settings' 62% was missed at
+       every level: the lane at 71.2% placed, all levels at 63.6% placed
+       and 65.01% routed (build I9). The lane was over the limit before any
+       repair.
+     - medium
+     - Edge selection runs the three phases through one datapath in turn
+       (commit c8d9cdd), so three multipliers serve where nine did; the
+       latency goes from 42 to 46 cycles and the shortest spacing from 30
+       to 34. The lane synthesizes at 294,810 um2 and fills 54.1% placed;
+       all levels fill 58.7% placed and 60.19% routed (builds I13 and I14). Lane
+       input cells now stand at their pins (antenna at the top, build
+       I10), one lane net gets two diodes by ECO (sign-off run L13), and
+       the extracted-route repair keeps a 5% slew margin with setup repair
+       after it (build I12), and 10% of each capacitance limit (run S-T16). The top's correlation misses again, from the
+       clock balance on the extracted routes (row stays open).
+     - builds I10 to I14, runs L14 and S-T17, ``make checks``,
+       ``runs/utilization.rst``

@@ -151,7 +151,9 @@ block reads:
 
 The top's values stand in ``flow/settings/karun_mp3c.tcl`` under the same
 keys, with the hold margins (``hold_margin_ns``, ``hold_setup_margin_ns``)
-and the slew margin (``slew_margin_pct``) beside them. ``make
+and the slew margins (``slew_margin_pct`` for the estimates and
+``slew_margin_pct,routed`` for the extracted routes, where only the
+difference from sign-off's extraction is kept in hand) beside them. ``make
 check-correlation`` measures the losses and the global-route against
 extracted slack. Builds I2 to I5 gave:
 
@@ -275,7 +277,8 @@ Stages
      - ``3_pdn.odb`` and ``.def``
    * - placement
      - ``build/NAME/4_place.odb``
-     - port buffers, global placement, scan stitching, repair, legalization
+     - port buffers, global placement, a block's input cells moved to their
+       pins, scan stitching, repair, legalization
      - ``4_place.odb`` and ``.def``, ``reports/4_place_*``
    * - clock tree
      - ``build/NAME/5_cts.odb``
@@ -287,7 +290,8 @@ Stages
      - ``6_route.odb`` and ``.def``, ``reports/6_grt_*``, ``6_route_*``
    * - final
      - ``build/NAME/final.odb``
-     - router check, extraction at each corner, final timing
+     - ECO diodes of ``flow/eco/NAME_diodes.tcl``, router check, extraction
+       at each corner, final timing
      - ``final.odb`` and ``.def``, ``final_CORNER.spef``, ``reports/final_*``
    * - GDS
      - ``build/NAME/final.gds``
@@ -366,6 +370,10 @@ folder of your own, and make creates it otherwise. Give every layout run
 6. ``make equiv-NAME`` compares the final netlist with the RTL, and
    ``signoff run signoff/NAME.toml`` judges the block. Its last line is the
    verdict, and ``build/signoff/NAME/report.json`` holds every check.
+   The router's antenna check and sign-off's can disagree: sign-off takes
+   the gate area of some pins (``B_N`` of ``nor2b_1``) 4.45 times smaller.
+   A net that only sign-off fails goes into ``flow/eco/NAME_diodes.tcl``
+   with its reason, and the final stage puts extra diodes at its gates.
 
 A trial of this guide
 ~~~~~~~~~~~~~~~~~~~~~

@@ -9,7 +9,8 @@ needs are built by ``make handoff`` and described in :doc:`handoff`. This
 page says what the block expects of the chip and what the chip can rely on.
 Figures come from the run records named with them, or from the hand-off
 of the layout of commit ca35d66, built with ``FLOW_THREADS=4``, whose final
-timing repeats run T6.
+timing repeats run T6. The scan chain lengths are those of build I13
+(commit 2a6df0e), after phase-serial edge selection.
 
 Pins
 ----
@@ -167,11 +168,11 @@ The chain lengths below are those of the build named above.
    * - 1 to 3
      - ``clk``
      - ``scan_in[3:1]`` to ``scan_out[3:1]``
-     - 1,337, 1,337 and 1,338
+     - 1,339 each
    * - 4 to 7
      - ``clk``
      - ``scan_in[7:4]`` to ``scan_out[7:4]``, through lanes 0 to 3
-     - 3,364 each
+     - 2,869 each
 
 ``scan_mode`` must be 1 during test, which bypasses the reset synchronizers,
 and ``scan_en`` shifts. Both are 0 in function and are held so by case

@@ -146,7 +146,8 @@ the bytes written. A read-only register ignores writes and answers OKAY.
      - ``FREEZE``
      - RW
      - 820
-     - 15:0 freeze window F in instant units
+     - 15:0 freeze window F in instant units, at least 16 (45 +
+       ``EDGE_SLOTS``), see the specification's Carry-over of sent edges
    * - 0x0010
      - ``SOLVER``
      - RW

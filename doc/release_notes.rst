@@ -1,6 +1,132 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 brings utilization within the flow settings' 62% at every
+level (review row K13). After the carry-over the lane synthesized at
+402,332 um2 in an outline sized for 323,281, and the lane filled 71.2% of
+its core at placement, all levels 63.6% of the top's core at placement and
+65.01% after routing. Edge selection now runs the three phases through one
+datapath in turn, two cycles each (specification, section Phase-serial
+edge selection), so three multipliers serve where nine did and the lane
+synthesizes at 294,810 um2. This costs four cycles: the latency goes from
+42 to 46 cycles, and the shortest strobe spacing from 30 to 34, so an
+observer must keep strobes at least 34 cycles apart. The testbench's
+timing cases follow the specification.
+
+Three flow changes came with the new layout. Lane placement moves each
+input's first cell to its pin and keeps the pin's net from later repairs,
+which cleared three antenna misses at lane pins in the top. The final stage
+adds diodes by ECO to the nets listed in ``flow/eco`` (one lane net that
+sign-off's antenna check failed and the router's passed). Repair on the
+extracted routes keeps a 5% slew margin and repairs setup after it, where
+a 15% margin had cost the top 0.54 ns of setup, and keeps 10% of each
+capacitance limit, since sign-off read one SRAM output 6.8% above the
+flow's extraction (run S-T16 failed electrical on it).
+
+Build I14 (commit ccd56c4) redid both levels at ``FLOW_THREADS=8``; the
+lane's layout is I13's byte for byte. The release bars pass on it: the
+lane in run L14 (on I13), the top in run S-T17.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+     - Run
+   * - Sign-off, release bars
+     - SIGNOFF PASS at both levels
+     - lane SIGNOFF PASS, 28 checks; top SIGNOFF PASS, 31 checks
+     - L14, S-T17
+   * - Core clock, top
+     - 9.766 ns at ss
+     - setup +0.869 ns, hold +0.041 ns
+     - S-T17
+   * - Core clock, lane
+     - 9.766 ns at ss
+     - setup +1.03 ns, hold +0.127 ns
+     - L14
+   * - Latency, sample period
+     - 50 cycles, 64 cycles
+     - 46, 64
+     - S-T17 (bench)
+   * - Utilization, placed
+     - 62%
+     - lane 54.1%, top with all levels 58.7%
+     - I14
+   * - Utilization after routing, all levels
+     - 62%
+     - 60.19%
+     - I14
+   * - Static IR drop
+     - 2% top, 1% lane
+     - top 0.356%, lane 0.012%
+     - S-T17, L14
+   * - Power, workload
+     -
+     - 177.54 mW (SRAMs and lanes estimated)
+     - S-T17
+   * - Global route against extraction, 200 worst endpoints
+     - 290 ps
+     - lane 0.195 ns, none over; top 0.441 ns, 37 over
+     - I14
+   * - Slack lost by stage, 200 worst endpoints
+     - settings' margins
+     - within them at both levels
+     - I14
+   * - Clock spread of ``clk`` across the levels
+     - 0.300 ns
+     - 0.272 ns at ss, 0.154 ns at ff
+     - I14
+   * - Mutants caught
+     - 85% all, 70% control
+     - lane 28 of 30 and 17 of 20; top 27 of 30, 18 of 20
+     - L14, S-T17
+
+Open item of release 1.3, in ``signoff/pending`` with its figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Reason
+   * - Global route against extraction at the top
+     - 0.441 ns, 37 of 200 endpoints over 290 ps, all reading better
+       after extraction
+     - the route stage's clock balance on the extracted routes moves 294
+       of 471 leaves by up to 0.2 ns after the global-route tables are
+       taken (run D1); without the leaf balance 20 stay over (trial T13)
+
+Known weaknesses of release 1.3:
+
+- The flat spread of ``clk`` is 0.272 ns at ss, 28 ps inside its bound.
+- A pin within the 10% capacitance margin is repaired on the extracted
+  routes only when a round runs for another reason (a pin over a limit or
+  setup), as it did on I14.
+- Two new mutant survivors lie in edge selection, and neither shows at the
+  ports at six slots: the inverted entry test of a phase's ``none`` flag at
+  the top, and a stuck load enable of slot 1's below-range flag in the
+  lane (verification document, section Mutants).
+- Sign-off's antenna check and the router's disagree on some gate pins, so
+  a net that only sign-off fails is fixed by a listed ECO, not by the
+  router's repair.
+- With the latency at 46 cycles, the reset value of F (820 units) covers
+  the time from instant 0 to a whole list only up to six slots; each slot
+  more adds 16 units, so at 12 slots F must be set to at least 912 for the
+  PWM timer to take every list whole (at 42 cycles the reset value covered
+  up to ten). The testbench at 7 and 9 slots, run once outside the
+  repository's flow, matched the model word for word in every run on the
+  new RTL; its failures there were the review case R9, which is written
+  for six slots and fails on the old RTL too, and timer and directed
+  carry cases at F = 820, which pass at 9 slots once F is 900.
+
+Record the lane's figures before the top's and never run both levels'
+sign-off at once.
+
 Release 1.2
 -----------
 

@@ -275,6 +275,12 @@ non-empty edge of the new list at its instant, or at once if that instant
 has passed. So an edge that the solver delayed past the next sample must be
 in the next list, and an edge that the timer froze must not be.
 
+The last word of a list is out 45 + ``EDGE_SLOTS`` cycles after instant 0,
+so F should be at least 16 times that (816 units at six slots, 912 at 12).
+With a smaller F an edge of the old list above F can come due before the
+new list is in, and the timer switches it late. The reset value of 820
+covers up to six slots.
+
 Each lane therefore keeps, per phase, the list it sent last: the start edge
 b (the edge number of its first slot, modulo 4n) and every slot's final
 position and empty flag. The next sample of the lane carries over from it

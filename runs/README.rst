@@ -6,12 +6,12 @@ slow corner. Placement runs use ideal clocks, routed runs the flow's figures
 after extraction, and sign-off runs the sign-off command's. Layouts repeat
 exactly at one thread count. T5 to S-T2 were built with ``FLOW_THREADS=6``
 and T7 with 4, at which T6's inputs gave T6's figures again. I1 and its
-trials were built with 8, as CI builds, and the trials I1-a to I1-d with 4. C3 to C5 rerun only the top's route and final stages on I1's database before routing, at 8 threads but C4 at 6. I1-f reruns the top from its tree stage at 6, and I2 was built with 8. O1 to O6 rerun I2's top at 8 threads in a work tree of their own, O1 from placement, O2 to O4 from the global-route stage and O5 and O6 the route stage on O4's database after hold repair, and I3 was built with 8. T1 to T3 rerun I3's top from its tree stage at 8 threads in work trees of their own, and I4 was built with 8. T4 reruns I4's top from its tree stage, T5 and T6 from T4's route stage, T7 from T4's global-route stage and T8 and T9 from T7's route stage, all at 8 threads in work trees of their own, and I5 and I6 were built with 8. I7 was built with 8 from an empty build folder. I8, after the lead limit, was built with 8 with every stage redone, and T10 reran it from synthesis at 8 with a step that moved repeaters back between their driver and loads. I8r rebuilt I8 on a replaced machine from an empty build folder at 8, T11 reran both levels from synthesis at 8 with the long-net and repeater steps, and I9 was built with 8 with every stage redone.
+trials were built with 8, as CI builds, and the trials I1-a to I1-d with 4. C3 to C5 rerun only the top's route and final stages on I1's database before routing, at 8 threads but C4 at 6. I1-f reruns the top from its tree stage at 6, and I2 was built with 8. O1 to O6 rerun I2's top at 8 threads in a work tree of their own, O1 from placement, O2 to O4 from the global-route stage and O5 and O6 the route stage on O4's database after hold repair, and I3 was built with 8. T1 to T3 rerun I3's top from its tree stage at 8 threads in work trees of their own, and I4 was built with 8. T4 reruns I4's top from its tree stage, T5 and T6 from T4's route stage, T7 from T4's global-route stage and T8 and T9 from T7's route stage, all at 8 threads in work trees of their own, and I5 and I6 were built with 8. I7 was built with 8 from an empty build folder. I8, after the lead limit, was built with 8 with every stage redone, and T10 reran it from synthesis at 8 with a step that moved repeaters back between their driver and loads. I8r rebuilt I8 on a replaced machine from an empty build folder at 8, T11 reran both levels from synthesis at 8 with the long-net and repeater steps, and I9 was built with 8 with every stage redone. I10 to I14, on the phase-serial RTL, were built with 8 from an empty build folder on, each redoing the stages that its changes reached, and D1, T12 and T13 rerun I12's top from its route stage at 8 threads in work trees of their own.
 Records:
 :doc:`synthesis-sizing`, :doc:`placement-timing`, :doc:`routing-first-pass`,
 :doc:`top-closure`, :doc:`signoff-lane`, :doc:`signoff-top`,
 :doc:`correlation`, :doc:`clock-tree`, :doc:`top-antenna-slew`,
-:doc:`carry-over`, :doc:`closure`, :doc:`power`.
+:doc:`carry-over`, :doc:`closure`, :doc:`power`, :doc:`utilization`.
 
 .. list-table::
    :header-rows: 1
@@ -807,3 +807,133 @@ Records:
      - 0
      - 0
      - SIGNOFF PASS, 31 checks with record, release bars; 189.31 mW; IR 0.361%; clock slew at tt 136.09 ps; port skew 0.089 ns at ss (0.126 ns at tt); mutants 28 of 30, 17 of 20
+   * - I10
+     - c8d9cdd
+     - lane and top
+     - GDS
+     - lane +0.783, top +0.256
+     - 0
+     - lane +0.157, top +0.065
+     - 0
+     - 0
+     - phase-serial edge selection; lane 373,628 um2 (57.8%); top: 3 antenna misses at lane input pins (met3 ratios 590 to 608 against 400)
+   * - I11
+     - c8d9cdd with a first form of 0c6fa75
+     - lane
+     - GDS
+     - +0.933
+     - 0
+     - +0.159
+     - 0
+     - 0
+     - port buffers moved to their pins (347), but repair rebuffered 31 pin nets with a new first cell 250 um in; top not finished
+   * - I12
+     - 0c6fa75
+     - lane and top
+     - GDS
+     - lane +0.871, top +0.112
+     - 0
+     - lane +0.129, top +0.066
+     - 0
+     - 0
+     - lane inputs' first cells at their pins (363 moved), largest met3 stub 90 um2; top antenna 0; top correlation 2.132 ns, 37 over; first extracted-route round cost 0.54 ns of setup
+   * - D1
+     - 0c6fa75 (I12's database)
+     - top
+     - route stage with endpoint tables inside it
+     - +0.112
+     - 0
+     - -
+     - 0
+     - 0
+     - diagnostic: after detailed routing 1 endpoint over 290 ps (mean -0.067 ns), after the clock balance 40 (mean -0.168 ns)
+   * - T12
+     - 2a6df0e's route stage on I12's database
+     - top
+     - GDS
+     - +0.652
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 5% slew margin on the extracted routes with setup repair after it; correlation 0.439 ns, 36 over
+   * - T13
+     - T12 without the route stage's leaf balance
+     - top
+     - GDS
+     - +0.759
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - correlation 0.371 ns, 20 over, mean -0.176 ns; not kept
+   * - I13
+     - 2a6df0e
+     - lane and top
+     - GDS
+     - lane +0.871, top +0.652
+     - 0
+     - lane +0.129, top +0.062
+     - 0
+     - 0
+     - lane ECO of two diodes on _21624_; top as T12; utilization 54.1% lane placed, 58.7% top placed, 60.19% flat; clock spread 0.271 ns ss; correlation top 0.439 ns, 36 over (pending)
+   * - L13
+     - 0c6fa75 (layout of I12)
+     - lane
+     - sign-off, --release
+     - +1.03
+     - 0
+     - +0.127
+     - 0
+     - 0
+     - SIGNOFF FAIL, antenna only: _21624_ on met4 at 2982 against 2952
+   * - L14
+     - 2a6df0e (layout of I13)
+     - lane
+     - sign-off, --release
+     - +1.03
+     - 0
+     - +0.127
+     - 0
+     - 0
+     - SIGNOFF PASS, 28 checks, release bars; 362,440 um2; 9.31 mW; mutants 28 of 30, 17 of 20
+   * - S-T15
+     - 2a6df0e (layout of I13)
+     - top
+     - sign-off, --only with --record
+     - +0.869
+     - 0
+     - +0.041
+     - 0
+     - not run
+     - record renewed after L14: 410,190 um2 of cells, 177.54 mW
+   * - S-T16
+     - 2a6df0e (layout of I13)
+     - top
+     - sign-off, --release
+     - +0.869
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - SIGNOFF FAIL, 30 passed, electrical only: u_tables.u_sram0.u_macro/dout0[20] 28.84 fF against 27.56 (the flow read 27.0)
+   * - I14
+     - ccd56c4
+     - lane and top
+     - GDS
+     - lane +0.871, top +0.653
+     - 0
+     - lane +0.129, top +0.062
+     - 0
+     - 0
+     - 10% capacitance margin on the extracted routes; lane DEF and GDS as I13's; flat 60.19%, spread 0.272 ns ss; correlation top 0.441 ns, 37 over (pending)
+   * - S-T17
+     - ccd56c4 (layout of I14)
+     - top
+     - sign-off, --release
+     - +0.869
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - SIGNOFF PASS, 31 checks with record, release bars; 177.54 mW; IR 0.356%; mutants 27 of 30, 18 of 20

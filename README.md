@@ -7,7 +7,7 @@ optimized pulse pattern from twelve 512x32 SRAMs, blends them, turns the
 coming edges of each phase into switching instants, and lets one solver lane
 per winding system shift its edges over 12 projected-gradient iterations so
 that the flux error of its system is cancelled. Four lanes, hardened once and
-placed four times, send their edges to the PWM timer in time order, 42 core
+placed four times, send their edges to the PWM timer in time order, 46 core
 cycles after the sample strobe.
 
 ![Routed top level: SRAMs in the west, lanes in the east column](runs/layout.png)
@@ -23,47 +23,51 @@ floorplan in [doc/floorplan.rst](doc/floorplan.rst), the constraints in
 
 ## Status
 
-**Release 1.2: signed off at both levels with the release bars, and both
-flow checks of the requirements holding at both levels; utilization over
-the flow settings' 62% stays open.** Release 1.2 changes the top's flow
-only (review row K12): signal nets over 800 um keep to met3 and met4, since
-the global router had put spans of the observer bus across the array on
-met1 that the detailed router laid on met3, and a repeater that setup
-repair leaves over 200 um outside the box of its driver and loads moves
-back into it. On build I9 (commit 3e6975d, every stage redone at 8
-threads, the lane's final DEF byte for byte as I8's) the top's global-route
-slack lies within 0.279 ns of extracted slack on its 200 worst endpoints
-(none over 290 ps), every stage stays within its margin at both levels,
-and the spread of `clk` across the levels is 0.231 ns at ss against
-0.300 ns. The lane (`mp3c_lane`, run L12) and the top (`karun_mp3c`, run
-S-T14) pass `signoff run --release` on I9, and the block's hand-off passes
-its views check at all three corners. The project's own checks that miss
-are listed in `signoff/pending` with their figures: placed and routed
-utilization stay over the settings' 62% (63.6% placed and 65.01% routed at
-the top, 71.2% placed in the lane), from the carry-over's area within the
-outline frozen before it. Release 1.1 (tag `v1.1`) and release 1.0 (tag
-`v1.0`) stand as they were. The release notes,
-[doc/release_notes.rst](doc/release_notes.rst), list the open items with
-the known weaknesses and how to rebuild; the closure is recorded in
-[runs/closure.rst](runs/closure.rst).
+**Release 1.3: signed off at both levels with the release bars, and
+utilization within the flow settings' 62% at every level; the top's
+global-route against extracted slack misses its bound and stays open.**
+Release 1.3 runs edge selection's three phases through one datapath in
+turn (review row K13, commit c8d9cdd), so the lane synthesizes at
+294,810 um2 instead of 402,332. The latency goes from 42 to 46 cycles and
+the shortest strobe spacing from 30 to 34. On build I14 (commit ccd56c4)
+the lane fills 54.1% of its core at placement, all levels with the SRAMs
+fill 58.7% of the top's core at placement and 60.19% after routing, and
+the spread of `clk` across the levels is 0.272 ns at ss against 0.300 ns.
+Lane inputs now have their first cell at the pin, which cleared three
+antenna misses at lane pins in the top, one lane net gets two diodes by
+ECO for sign-off's antenna check, and repair on the extracted routes keeps
+a 5% slew margin and a 10% capacitance margin with setup repair after
+them. The lane (`mp3c_lane`, run
+L14, whose layout I14 repeats byte for byte) and the top (`karun_mp3c`,
+run S-T17) pass `signoff run --release` on I14. The project's own check
+that misses is listed in `signoff/pending` with its figures: on the top's 200 worst endpoints, 37 read 0.29 to
+0.44 ns better after extraction than on the global routes, because the
+route stage's clock balance on the extracted routes moves the leaves after
+the global-route tables are taken (runs/utilization.rst). Releases 1.2,
+1.1 and 1.0 (tags `v1.2`, `v1.1`, `v1.0`) stand as they were. The release
+notes, [doc/release_notes.rst](doc/release_notes.rst), list the open item
+with the known weaknesses and how to rebuild; the change and its closure
+are recorded in [runs/utilization.rst](runs/utilization.rst).
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 28 checks | bc2f4a1, L12 (layout of I9, the lane's as I8's) |
-| Core clock, lane | 9.766 ns at ss | setup +0.909 ns, hold +0.143 ns | bc2f4a1, L12 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 31 checks | 1a4f99d, S-T14 (layout of I9) |
-| Core clock, top | 9.766 ns at ss | setup +0.546 ns, hold +0.049 ns | 1a4f99d, S-T14 |
-| Sample period | 64 cycles | 64 | 1a4f99d, S-T14 (bench) |
-| Latency, strobe to first edge | 50 cycles | 42 | 1a4f99d, S-T14 (bench) |
-| Die area | 9,038,670 um2 | 9,038,670 um2 | 1a4f99d, S-T14 |
-| Cells, all levels | about 90,000 | 229,624 synthesized (4 x 51,399 + 24,028) | bc2f4a1, L12 and S-T13 |
-| Starting utilization | 55% | 55.0% at the floorplan, before the carry-over; 63.6% placed now | 24760db, P3; 3e6975d, I9 |
-| Static IR drop | 2% top, 1% lane | top 0.361%, lane 0.012% | 1a4f99d, S-T14; bc2f4a1, L12 |
-| Power, workload | | 189.31 mW (SRAMs and lanes estimated) | 1a4f99d, S-T14 |
-| GR against extracted slack | 290 ps on 200 endpoints | lane 0.191 ns; top 0.279 ns; none over | 3e6975d, I9 |
-| Stage losses on 200 endpoints | settings' margins | within them at both levels (top: -0.205 ns placement to tree against 1.35, 0.450 ns tree to global route against 0.65) | 3e6975d, I9 |
-| Clock spread of clk, all levels | 0.300 ns | 0.231 ns at ss, 0.153 ns at ff | 3e6975d, I9 |
-| Mutants caught | 85% all, 70% control | lane 27 of 30, 15 of 20; top 28 of 30, 17 of 20 | bc2f4a1, L12; 1a4f99d, S-T14 |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 28 checks | 2a6df0e, L14 (the lane's layout of I13 and I14) |
+| Core clock, lane | 9.766 ns at ss | setup +1.03 ns, hold +0.127 ns | 2a6df0e, L14 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 31 checks | ccd56c4, S-T17 (layout of I14) |
+| Core clock, top | 9.766 ns at ss | setup +0.869 ns, hold +0.041 ns | ccd56c4, S-T17 |
+| Sample period | 64 cycles | 64 | ccd56c4, S-T17 (bench) |
+| Latency, strobe to first edge | 50 cycles | 46 | ccd56c4, S-T17 (bench) |
+| Die area | 9,038,670 um2 | 9,038,670 um2 | ccd56c4, S-T17 |
+| Cells, all levels | about 90,000 | 176,336 synthesized (4 x 37,952 + 24,528) | 2a6df0e, L14 and S-T15 |
+| Starting utilization | 55% | 55.0% at the floorplan, before the carry-over; 58.7% placed now | 24760db, P3; ccd56c4, I14 |
+| Placed utilization, lane and top | 62% | lane 54.1%, top (all levels and SRAMs) 58.7% | ccd56c4, I14 |
+| Flat utilization after routing | 62% | 60.19% | ccd56c4, I14 |
+| Static IR drop | 2% top, 1% lane | top 0.356%, lane 0.012% | ccd56c4, S-T17; 2a6df0e, L14 |
+| Power, workload | | 177.54 mW (SRAMs and lanes estimated) | ccd56c4, S-T17 |
+| GR against extracted slack | 290 ps on 200 endpoints | lane 0.195 ns, none over; top 0.441 ns, 37 over (pending) | ccd56c4, I14 |
+| Stage losses on 200 endpoints | settings' margins | within them at both levels (top: 1.184 ns placement to tree against 1.35, 0.252 ns tree to global route against 0.65) | ccd56c4, I14 |
+| Clock spread of clk, all levels | 0.300 ns | 0.272 ns at ss, 0.154 ns at ff | ccd56c4, I14 |
+| Mutants caught | 85% all, 70% control | lane 28 of 30, 17 of 20; top 27 of 30, 18 of 20 | 2a6df0e, L14; ccd56c4, S-T17 |
 
 ## Hand-off
 
@@ -93,7 +97,8 @@ The test command, which CI runs, is
 
 It runs the sign-off command's lock, design and bench checks at both levels.
 `make gds` builds both levels from synthesis to GDS, in 16 to 19 minutes at
-`FLOW_THREADS=8` in builds I8r, T11 and I9 (times vary between machines),
+`FLOW_THREADS=8` in builds I8r, T11 and I9, and 14 to 20 minutes in I10 to
+I14 (times vary between machines),
 `make ci` runs what CI runs, `make checks` runs the project's own checks
 (scan shift, unknowns after reset, flat timing, flat utilization, clock
 spread, correlation), and `make signoff` rebuilds every level and runs the
