@@ -116,9 +116,9 @@ the layout credits the clock path that a port's register shares with the
 reference register and the model can't. Sign-off gives no such credit
 either. A port timed on one side only fails too.
 
-On build I9 (commit ddeb9ab, with the top's long nets held to met3 and
-met4) the check passes at all three corners, and ``make handoff`` wrote the
-hand-off's 24 files with their manifest:
+On build I14 (commit 55582c9, release 1.3 with phase-serial edge
+selection) the check passes at all three corners on 902 port checks each,
+and ``make handoff`` wrote the hand-off's 24 files with their manifest:
 
 .. list-table::
    :header-rows: 1
@@ -128,21 +128,24 @@ hand-off's 24 files with their manifest:
      - Allowed (ns)
      - Verdict
    * - slow
-     - -0.458 to +0.000
-     - -0.576 to +0.005
+     - -0.452 to +0.000
+     - -0.556 to +0.005
      - pass
    * - typ
-     - -0.316 to +0.000
-     - -0.318 to +0.005
+     - -0.275 to +0.000
+     - -0.308 to +0.005
      - pass
    * - fast
-     - -0.146 to +0.000
-     - -0.212 to +0.005
+     - -0.187 to +0.000
+     - -0.206 to +0.005
      - pass
 
+On I9 (commit ddeb9ab) it read -0.458 against -0.576 at slow, -0.316
+against -0.318 at typ and -0.146 against -0.212 at fast.
+
 The allowance follows the reference register's spread, which each new
-placement of the top changes, so the margins are the layout's: 3 ps at the
-typical corner on I9, and 0.032 ns at the slow corner on I8 (commit
+placement of the top changes, so the margins are the layout's: 19 ps at the
+fast corner on I14, 3 ps at the typical corner on I9, and 0.032 ns at the slow corner on I8 (commit
 126586a: -0.539 against -0.571 slow, -0.266 against -0.315 typ, -0.175
 against -0.210 fast), while I7 missed by 0.029 ns. The table-point error of
 ``s_axi_rvalid`` described below is still in the model. The abstract check

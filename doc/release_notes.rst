@@ -124,7 +124,10 @@ Known weaknesses of release 1.3:
   for six slots and fails on the old RTL too, and timer and directed
   carry cases at F = 820, which pass at 9 slots once F is 900.
 
-Record the lane's figures before the top's and never run both levels'
+The hand-off's views check passes on I14 at all three corners, the least
+margin being 19 ps at the fast corner (34 ps at typ, where I9 had 3 ps),
+and ``make handoff`` writes all 24 files with the manifest (commit
+55582c9). Record the lane's figures before the top's and never run both levels'
 sign-off at once.
 
 Release 1.2

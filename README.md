@@ -74,9 +74,9 @@ are recorded in [runs/utilization.rst](runs/utilization.rst).
 `make handoff` builds the block's hand-off for the chip top (GDS, netlists,
 abstract, Liberty per corner, SPEF, chip-level constraints and a manifest)
 into `build/karun_mp3c/handoff`, described in
-[doc/handoff.rst](doc/handoff.rst). On I9 its views check passes at all
-three corners and it writes all 24 files with the manifest (commit
-ddeb9ab). The flow's hand-off for the chip's next
+[doc/handoff.rst](doc/handoff.rst). On I14 its views check passes at all
+three corners (the least margin 19 ps, at the fast corner) and it writes
+all 24 files with the manifest (commit 55582c9). The flow's hand-off for the chip's next
 blocks (set-up lists, RC and margin tables, correlation report and a
 bring-up guide) is [doc/flow_handoff.rst](doc/flow_handoff.rst).
 
