@@ -220,3 +220,11 @@ open in ``signoff/pending``. A fix would balance the clock on the global
 routes to what extraction will read (every leaf about 0.135 ns earlier, with
 little spread) before the tables are taken, so that the route stage's
 balance has little left to move.
+
+Continuous integration
+----------------------
+
+CI (``.ci/run``) on a clean clone of commit 55582c9 with an empty home
+folder passed in 25 minutes on this machine, with the hand-off running
+beside it for part of the time, and rebuilt both final DEFs byte for byte
+as I14's. Later commits change documents only.
