@@ -24,43 +24,11 @@ estimate_parasitics -global_routing
 # latency reads 0.16 ns late against extraction on average, with a spread of
 # 0.065 ns (sd) between units (trial O2), so the units are balanced here
 # first, ahead of the slack tables and repairs, and the route stage corrects
-# what detailed routing moves. A delay cell is taken at the tree stage's
-# estimate of it.
+# what detailed routing moves (see balance_on_global_routes; the route stage
+# balances once more on its own global routes before its table).
 if {$flow(clock_plan)} {
-    set unit_sinks [plan_units $reports/5_cts_taps.tsv]
-    set table [open $reports/6_grt_clock_balance.tsv w]
-    puts $table "round\tunit\tlatency_ns\ttarget_ns\tresized\tcells"
-    set target ""
-    for {set round 1} {$round <= $flow(clock_balance_rounds)} {incr round} {
-        global_route -start_incremental
-        set changes [balance_round $unit_sinks target $table $round \
-            $flow(cts_delay_step_ns) $flow(cts_delay_step_coarse_ns) grt]
-        mark_clock_nets
-        detailed_placement
-        check_placement -verbose
-        global_route -end_incremental -congestion_report_file $reports/6_grt_congestion.rpt
-        estimate_parasitics -global_routing
-        if {!$changes} break
-    }
-    close $table
-
-    # The leaves follow the units (see balance_leaves), still ahead of the
-    # tables and repairs.
-    set table [open $reports/6_grt_leaf_balance.tsv w]
-    puts $table "round\tleaf\tlatency_ns\taim_ns\tresized\tcells\tlatency_after_ns"
-    set aim ""
-    for {set round 1} {$round <= $flow(leaf_balance_rounds)} {incr round} {
-        global_route -start_incremental
-        set changes [balance_leaves aim $table $round $flow(route_delay_step_ns) \
-            $flow(leaf_balance_quantile,grt) $flow(leaf_balance_tolerance_ns,grt) grt]
-        mark_clock_nets
-        detailed_placement
-        check_placement -verbose
-        global_route -end_incremental -congestion_report_file $reports/6_grt_congestion.rpt
-        estimate_parasitics -global_routing
-        if {!$changes} break
-    }
-    close $table
+    balance_on_global_routes [plan_units $reports/5_cts_taps.tsv] grt \
+        $reports/6_grt_clock_balance.tsv $reports/6_grt_leaf_balance.tsv
 }
 
 # slack on the first global routes, for the slack lost since the tree

@@ -99,11 +99,29 @@ if {$flow(late_repair)} {
 }
 check_placement -verbose
 
+# The route stage's global routes are made anew on the repaired netlist, and
+# they read the clock differently from the global-route stage's: on build
+# I14's netlist (trial T14) the leaves 0.044 ns earlier on average (sd
+# 0.048 ns), and the observer registers' leaves at the far end of the trunk
+# 0.18 ns earlier.
+# Where the route stage brings the clock back to the picture of its table
+# (route_balance_to_grt), the units and leaves are therefore balanced again
+# on these routes first, so that the picture is a balanced one.
+if {$flow(clock_plan) && $flow(route_balance_to_grt)} {
+    estimate_parasitics -global_routing
+    balance_on_global_routes [plan_units $reports/5_cts_taps.tsv] grt_table \
+        $reports/6_grt_table_clock_balance.tsv $reports/6_grt_table_leaf_balance.tsv
+}
+
 # The worst endpoints are taken on the netlist that goes to the detailed
 # router, which is the one that extraction sees. The table before repair
 # stands beside it.
 estimate_parasitics -global_routing
 write_endpoint_slacks $reports/6_grt_repaired_endpoints.tsv
+if {$flow(clock_plan)} {
+    # the clock that this table is timed with (see write_clock_picture)
+    write_clock_picture $reports/6_grt_clock_picture.tsv [plan_units $reports/5_cts_taps.tsv]
+}
 set place [read_slacks $reports/4_place_endpoints.tsv]
 set cts [read_slacks $reports/5_cts_endpoints.tsv]
 set grt [read_slacks $reports/6_grt_endpoints.tsv]
@@ -169,6 +187,16 @@ if {$flow(clock_plan)} {
     puts $leaf_table "round\tleaf\tlatency_ns\taim_ns\tresized\tcells\tlatency_after_ns"
     set target ""
     set aim ""
+    # The units and leaves go back to the global-route stage's picture where
+    # the settings ask for it (see write_clock_picture), else to one aim.
+    set unit_picture {}
+    set leaf_picture {}
+    if {$flow(route_balance_to_grt)} {
+        set unit_picture [read_clock_picture $reports/6_grt_clock_picture.tsv unit]
+        set leaf_picture [read_clock_picture $reports/6_grt_clock_picture.tsv leaf]
+    }
+    set unit_offset ""
+    set leaf_offset ""
     for {set round 1} {$round <= $flow(clock_balance_rounds)} {incr round} {
         extract_slow
         remove_fillers
@@ -180,9 +208,10 @@ if {$flow(clock_plan)} {
         set changes [size_up_clock_drivers]
         incr changes [balance_round $unit_sinks target $table $round \
             $flow(route_delay_step_ns) $flow(route_delay_step_coarse_ns) route \
-            $flow(route_balance_aim)]
+            $flow(route_balance_aim) $unit_picture unit_offset]
         incr changes [balance_leaves aim $leaf_table $round $flow(route_delay_step_ns) \
-            $flow(leaf_balance_quantile,route) $flow(leaf_balance_tolerance_ns,route) route]
+            $flow(leaf_balance_quantile,route) $flow(leaf_balance_tolerance_ns,route) route \
+            $leaf_picture leaf_offset]
         mark_clock_nets
         detailed_placement
         check_placement -verbose

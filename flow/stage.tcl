@@ -556,7 +556,7 @@ proc plan_units {path} {
 
 # One round on the parasitics that the caller has loaded, inside the caller's
 # incremental route. Returns the number of units resized or delayed.
-proc balance_round {unit_sinks target_name table round step coarse_step stage {aim 1.0}} {
+proc balance_round {unit_sinks target_name table round step coarse_step stage {aim 1.0} {picture {}} {offset_name ""}} {
     global flow
     upvar 1 $target_name target
     set block [ord::get_db_block]
@@ -565,23 +565,34 @@ proc balance_round {unit_sinks target_name table round step coarse_step stage {a
         set sorted [lsort -real [dict values $latencies]]
         set target [lindex $sorted [expr {round($aim * ([llength $sorted] - 1))}]]
     }
+    if {[dict size $picture]} {
+        upvar 1 $offset_name offset
+        if {$offset eq ""} {
+            set offset [picture_offset $latencies $picture]
+            puts [format "%s: clk units read %.3f ns against the global-route picture (median)" $stage $offset]
+        }
+    }
     set low [tcl::mathfunc::min {*}[dict values $latencies]]
     set high [tcl::mathfunc::max {*}[dict values $latencies]]
     set edits {}
     set resized 0
     dict for {unit latency} $latencies {
-        set cells [delay_cells [expr {$target - $latency}] $step $coarse_step]
-        set miss [expr {abs($target - $latency - [cells_delay $cells $step $coarse_step])}]
+        set unit_target $target
+        if {[dict size $picture] && [dict exists $picture $unit]} {
+            set unit_target [expr {[dict get $picture $unit] + $offset}]
+        }
+        set cells [delay_cells [expr {$unit_target - $latency}] $step $coarse_step]
+        set miss [expr {abs($unit_target - $latency - [cells_delay $cells $step $coarse_step])}]
         set smaller [smaller_size $unit]
         set size ""
-        if {$target - $latency > 0 && $miss > $step / 4 && $smaller ne ""} {
+        if {$unit_target - $latency > 0 && $miss > $step / 4 && $smaller ne ""} {
             set inst [get_cells [file dirname $unit]]
             set master [get_property $inst ref_name]
             replace_cell $inst [lindex [get_lib_cells */$smaller] 0]
             set slower [unit_latency [dict get $unit_sinks $unit]]
-            set slower_cells [delay_cells [expr {$target - $slower}] $step $coarse_step]
-            set slower_miss [expr {abs($target - $slower - [cells_delay $slower_cells $step $coarse_step])}]
-            if {$slower_miss < $miss && $slower <= $target + $step / 4
+            set slower_cells [delay_cells [expr {$unit_target - $slower}] $step $coarse_step]
+            set slower_miss [expr {abs($unit_target - $slower - [cells_delay $slower_cells $step $coarse_step])}]
+            if {$slower_miss < $miss && $slower <= $unit_target + $step / 4
                     && [output_slew $unit] <= $flow(clock_slew_ns)} {
                 set cells $slower_cells
                 set size $smaller
@@ -590,7 +601,7 @@ proc balance_round {unit_sinks target_name table round step coarse_step stage {a
                 replace_cell $inst [lindex [get_lib_cells */$master] 0]
             }
         }
-        puts $table [format "%d\t%s\t%.3f\t%.3f\t%s\t%d" $round $unit $latency $target $size [llength $cells]]
+        puts $table [format "%d\t%s\t%.3f\t%.3f\t%s\t%d" $round $unit $latency $unit_target $size [llength $cells]]
         if {[llength $cells]} {
             dict set edits $unit $cells
         }
@@ -775,7 +786,7 @@ proc best_leaf_size {inst aim} {
     size_for_aim $inst $aim $inst
 }
 
-proc balance_leaves {aim_name table round step quantile tolerance stage} {
+proc balance_leaves {aim_name table round step quantile tolerance stage {picture {}} {offset_name ""}} {
     global flow
     upvar 1 $aim_name aim
     set leaves {}
@@ -798,22 +809,37 @@ proc balance_leaves {aim_name table round step quantile tolerance stage} {
             }
         }
     }
+    if {[dict size $picture]} {
+        upvar 1 $offset_name offset
+        if {$offset eq ""} {
+            set named {}
+            dict for {inst latency} $leaves {
+                dict set named [$inst getName] $latency
+            }
+            set offset [picture_offset $named $picture]
+            puts [format "%s: clk leaves read %.3f ns against the global-route picture (median)" $stage $offset]
+        }
+    }
     set low [lindex $sorted 0]
     set high [lindex $sorted end]
     set changed 0
     set delayed_cells 0
     dict for {inst latency} $leaves {
-        if {abs($aim - $latency) <= $tolerance
+        set leaf_aim $aim
+        if {[dict size $picture] && [dict exists $picture [$inst getName]]} {
+            set leaf_aim [expr {[dict get $picture [$inst getName]] + $offset}]
+        }
+        if {abs($leaf_aim - $latency) <= $tolerance
                 && ([dict get $slews $inst] <= $flow(clock_slew_ns) || [lane_leaf $inst])} continue
         set name [$inst getName]
         set master [[$inst getMaster] getName]
-        lassign [best_leaf_size $inst $aim] best best_master
+        lassign [best_leaf_size $inst $leaf_aim] best best_master
         set cells {}
-        if {$aim - $best > 2 * $tolerance} {
-            set count [expr {max(1, int(round(($aim - $latency) / $step)))}]
+        if {$leaf_aim - $best > 2 * $tolerance} {
+            set count [expr {max(1, int(round(($leaf_aim - $latency) / $step)))}]
             set names [delay_pin $name/A [lrepeat $count $flow(cts_delay_cell)] clock_${stage}_leaf]
-            lassign [best_leaf_size $inst $aim] delayed delayed_master
-            if {abs($aim - $delayed) < abs($aim - $best)} {
+            lassign [best_leaf_size $inst $leaf_aim] delayed delayed_master
+            if {abs($leaf_aim - $delayed) < abs($leaf_aim - $best)} {
                 set best $delayed
                 set best_master $delayed_master
                 set cells $names
@@ -825,27 +851,27 @@ proc balance_leaves {aim_name table round step quantile tolerance stage} {
         # the cell where that comes nearer the aim.
         set removed 0
         set driver [leaf_driver $inst]
-        if {$best - $aim > $tolerance && $driver ne "NULL" && [string match clock_*_leaf* [$driver getName]]
+        if {$best - $leaf_aim > $tolerance && $driver ne "NULL" && [string match clock_*_leaf* [$driver getName]]
                 && [llength [clock_loads [[$driver findITerm X] getNet]]] == 1} {
             if {[[$inst getMaster] getName] ne $best_master} {
                 replace_cell [get_cells $name] [lindex [get_lib_cells */$best_master] 0]
             }
             set driver_master [[$driver getMaster] getName]
             remove_delay_cells [list [$driver getName]]
-            lassign [best_leaf_size $inst $aim] shorter shorter_master
-            if {abs($aim - $shorter) < abs($aim - $best)} {
+            lassign [best_leaf_size $inst $leaf_aim] shorter shorter_master
+            if {abs($leaf_aim - $shorter) < abs($leaf_aim - $best)} {
                 set best $shorter
                 set best_master $shorter_master
                 set removed 1
             } else {
                 delay_pin $name/A [list $driver_master] clock_${stage}_leaf
-                lassign [best_leaf_size $inst $aim] best best_master
+                lassign [best_leaf_size $inst $leaf_aim] best best_master
             }
         }
         if {[[$inst getMaster] getName] ne $best_master} {
             replace_cell [get_cells $name] [lindex [get_lib_cells */$best_master] 0]
         }
-        puts $table [format "%d\t%s\t%.3f\t%.3f\t%s\t%d\t%.3f" $round $name $latency $aim \
+        puts $table [format "%d\t%s\t%.3f\t%.3f\t%s\t%d\t%.3f" $round $name $latency $leaf_aim \
             [expr {$best_master eq $master ? "" : $best_master}] [expr {[llength $cells] - $removed}] $best]
         if {$best_master ne $master || [llength $cells] || $removed} {
             incr changed
@@ -855,6 +881,108 @@ proc balance_leaves {aim_name table round step quantile tolerance stage} {
     puts [format "%s: clk leaves %.3f to %.3f ns against %.3f, %d changed, %d delay cells in round %d" \
         $stage $low $high $aim $changed $delayed_cells $round]
     return $changed
+}
+
+# Balance of the plan's units, then of the leaves (see balance_leaves), on
+# the global routes that the caller has made and estimated, each round
+# inside an incremental route. A delay cell is taken at the tree stage's
+# estimate of it. Cells are named after the stage given.
+proc balance_on_global_routes {unit_sinks stage unit_path leaf_path} {
+    global flow reports
+    set table [open $unit_path w]
+    puts $table "round\tunit\tlatency_ns\ttarget_ns\tresized\tcells"
+    set target ""
+    for {set round 1} {$round <= $flow(clock_balance_rounds)} {incr round} {
+        global_route -start_incremental
+        set changes [balance_round $unit_sinks target $table $round \
+            $flow(cts_delay_step_ns) $flow(cts_delay_step_coarse_ns) $stage]
+        mark_clock_nets
+        detailed_placement
+        check_placement -verbose
+        global_route -end_incremental -congestion_report_file $reports/6_grt_congestion.rpt
+        estimate_parasitics -global_routing
+        if {!$changes} break
+    }
+    close $table
+
+    set table [open $leaf_path w]
+    puts $table "round\tleaf\tlatency_ns\taim_ns\tresized\tcells\tlatency_after_ns"
+    set aim ""
+    for {set round 1} {$round <= $flow(leaf_balance_rounds)} {incr round} {
+        global_route -start_incremental
+        set changes [balance_leaves aim $table $round $flow(route_delay_step_ns) \
+            $flow(leaf_balance_quantile,grt) $flow(leaf_balance_tolerance_ns,grt) $stage]
+        mark_clock_nets
+        detailed_placement
+        check_placement -verbose
+        global_route -end_incremental -congestion_report_file $reports/6_grt_congestion.rpt
+        estimate_parasitics -global_routing
+        if {!$changes} break
+    }
+    close $table
+}
+
+# The clock as the global-route tables see it. The route stage takes its
+# table of the worst endpoints on the global routes with each unit and leaf
+# where the balance put them on the estimate, and extraction reads each one
+# earlier by a different amount (build I14: the leaves 0.135 ns on average,
+# sd 0.039 ns; the observer registers' leaves at the far end of the trunk
+# 0.32 ns). Aimed again at one quantile of the extracted leaves, the route
+# stage's balance reordered them after the table was taken, and the
+# observer inputs' slack moved by 0.33 ns against their reference register
+# at the mean arrival. Where the settings ask for it, the route stage
+# therefore brings each unit and leaf back to this picture, shifted by the
+# median that extraction reads for all of them. The table holds each plan
+# unit's and each leaf's latency on the estimate.
+proc write_clock_picture {path unit_sinks} {
+    set channel [open $path w]
+    puts $channel "kind\tname\tlatency_ns"
+    dict for {unit sinks} $unit_sinks {
+        puts $channel [format "unit\t%s\t%.4f" $unit [unit_latency $sinks]]
+    }
+    foreach inst [clk_leaves] {
+        set latency [leaf_latency $inst]
+        if {[llength $latency]} {
+            puts $channel [format "leaf\t%s\t%.4f" [$inst getName] [lindex $latency 0]]
+        }
+    }
+    close $channel
+}
+
+proc read_clock_picture {path kind} {
+    if {![file exists $path]} {
+        error "stage: the global-route stage's clock picture $path is missing"
+    }
+    set picture {}
+    set channel [open $path]
+    gets $channel
+    while {[gets $channel line] >= 0} {
+        lassign [split $line \t] row_kind name latency
+        if {$row_kind eq $kind} {
+            dict set picture $name $latency
+        }
+    }
+    close $channel
+    if {![dict size $picture]} {
+        error "stage: no $kind in the clock picture $path"
+    }
+    return $picture
+}
+
+# Median of latency less picture over the names found in both. Fewer than
+# half of the picture's names found on the routes stops the stage.
+proc picture_offset {latencies picture} {
+    set gaps {}
+    dict for {name latency} $latencies {
+        if {[dict exists $picture $name]} {
+            lappend gaps [expr {$latency - [dict get $picture $name]}]
+        }
+    }
+    if {2 * [llength $gaps] < [dict size $picture]} {
+        error "stage: [llength $gaps] of [dict size $picture] clocks of the global-route picture found on the routes"
+    }
+    set gaps [lsort -real $gaps]
+    lindex $gaps [expr {[llength $gaps] / 2}]
 }
 
 # Half perimeter in um of the box of a net's pins and ports.

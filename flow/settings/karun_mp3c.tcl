@@ -240,6 +240,17 @@ set flow(route_delay_step_ns) 0.175
 # the worst gap was 0.143 ns (trial O5), for a flat spread of clk of 0.447 ns
 # at ss where the latest as aim gave 0.385 ns (trial O3).
 set flow(route_balance_aim) 0.75
+# With this set, the route stage balances the units and leaves once more on
+# its own global routes before it takes its table of the worst endpoints
+# there, and on the extracted routes brings each one back to where that
+# table saw it, shifted by the median that extraction reads for all
+# (write_clock_picture in flow/stage.tcl), instead of to the aim above.
+# Aimed at one quantile, it moved 294 of 471 leaves after the table was
+# taken, and 37 of the top's 200 worst endpoints ended more than 290 ps from
+# their global-route slack, 36 of them observer inputs timed against the mean
+# register arrival (build I14). Trial T17 left one over (0.560 ns), with the
+# flat spread of clk at 0.265 ns.
+set flow(route_balance_to_grt) 1
 set flow(route_delay_step_coarse_ns) 0.41
 # The leaves of clk (buffers that drive registers, SRAM clock pins or a
 # lane) are balanced after the units at both route stages: delay cells where
