@@ -398,3 +398,25 @@ that shows the result (``runs/closure.rst``).
        clock balance on the extracted routes (row stays open).
      - builds I10 to I14, runs L14 and S-T17, ``make checks``,
        ``runs/utilization.rst``
+   * - K14
+     - On build I14, 37 of the top's 200 worst endpoints read 0.29 to
+       0.44 ns better extracted than on the global routes, 36 of them
+       observer inputs, whose budget counts from the register at the mean
+       clock arrival. The route stage's global routes read the observer
+       leaves 0.19 ns below the median leaf, and its balance on the
+       extracted routes then aimed every leaf at one quantile again after
+       its table was taken (294 of 471 leaves changed).
+     - medium
+     - Fixed in the flow (commit 168be1b). The route stage balances the
+       units and leaves once more on its own global routes before its
+       table, writes the clock that the table sees, and on the extracted
+       routes brings each unit and leaf back to it, shifted by the median
+       that extraction reads for all. On build I15 one endpoint stays over
+       (``u_interp.normalized[2]``, 0.560 ns, a data path whose nets the
+       global router lays on met1 where the detailed router uses met3);
+       the rest lie within 0.246 ns (p99), and the flat spread of ``clk``
+       is 0.265 ns. Holding shorter nets to met3 and met4, or taking met1's
+       capacity from the global router, moved other endpoints further
+       (trials T15, T16, T18, T19). The row stays open for that endpoint.
+     - trials T14 to T19, build I15, ``make checks``,
+       ``runs/correlation.rst``

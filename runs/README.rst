@@ -6,7 +6,7 @@ slow corner. Placement runs use ideal clocks, routed runs the flow's figures
 after extraction, and sign-off runs the sign-off command's. Layouts repeat
 exactly at one thread count. T5 to S-T2 were built with ``FLOW_THREADS=6``
 and T7 with 4, at which T6's inputs gave T6's figures again. I1 and its
-trials were built with 8, as CI builds, and the trials I1-a to I1-d with 4. C3 to C5 rerun only the top's route and final stages on I1's database before routing, at 8 threads but C4 at 6. I1-f reruns the top from its tree stage at 6, and I2 was built with 8. O1 to O6 rerun I2's top at 8 threads in a work tree of their own, O1 from placement, O2 to O4 from the global-route stage and O5 and O6 the route stage on O4's database after hold repair, and I3 was built with 8. T1 to T3 rerun I3's top from its tree stage at 8 threads in work trees of their own, and I4 was built with 8. T4 reruns I4's top from its tree stage, T5 and T6 from T4's route stage, T7 from T4's global-route stage and T8 and T9 from T7's route stage, all at 8 threads in work trees of their own, and I5 and I6 were built with 8. I7 was built with 8 from an empty build folder. I8, after the lead limit, was built with 8 with every stage redone, and T10 reran it from synthesis at 8 with a step that moved repeaters back between their driver and loads. I8r rebuilt I8 on a replaced machine from an empty build folder at 8, T11 reran both levels from synthesis at 8 with the long-net and repeater steps, and I9 was built with 8 with every stage redone. I10 to I14, on the phase-serial RTL, were built with 8 from an empty build folder on, each redoing the stages that its changes reached, and D1, T12 and T13 rerun I12's top from its route stage at 8 threads in work trees of their own.
+trials were built with 8, as CI builds, and the trials I1-a to I1-d with 4. C3 to C5 rerun only the top's route and final stages on I1's database before routing, at 8 threads but C4 at 6. I1-f reruns the top from its tree stage at 6, and I2 was built with 8. O1 to O6 rerun I2's top at 8 threads in a work tree of their own, O1 from placement, O2 to O4 from the global-route stage and O5 and O6 the route stage on O4's database after hold repair, and I3 was built with 8. T1 to T3 rerun I3's top from its tree stage at 8 threads in work trees of their own, and I4 was built with 8. T4 reruns I4's top from its tree stage, T5 and T6 from T4's route stage, T7 from T4's global-route stage and T8 and T9 from T7's route stage, all at 8 threads in work trees of their own, and I5 and I6 were built with 8. I7 was built with 8 from an empty build folder. I8, after the lead limit, was built with 8 with every stage redone, and T10 reran it from synthesis at 8 with a step that moved repeaters back between their driver and loads. I8r rebuilt I8 on a replaced machine from an empty build folder at 8, T11 reran both levels from synthesis at 8 with the long-net and repeater steps, and I9 was built with 8 with every stage redone. I10 to I14, on the phase-serial RTL, were built with 8 from an empty build folder on, each redoing the stages that its changes reached, and D1, T12 and T13 rerun I12's top from its route stage at 8 threads in work trees of their own. T14, T16, T18 and T19 rerun I14's top from its global-route stage, and T17 its route stage on T14's database, at 8 threads (T16 and T19 at 7) in work trees of their own; T15 was stopped in its route stage.
 Records:
 :doc:`synthesis-sizing`, :doc:`placement-timing`, :doc:`routing-first-pass`,
 :doc:`top-closure`, :doc:`signoff-lane`, :doc:`signoff-top`,
@@ -937,3 +937,93 @@ Records:
      - 0
      - 0
      - SIGNOFF PASS, 31 checks with record, release bars; 177.54 mW; IR 0.356%; mutants 27 of 30, 18 of 20
+   * - T14
+     - ccd56c4 with the route stage bringing the clock back to its table's picture (no balance before the table)
+     - top
+     - GDS
+     - +0.724
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - correlation 0.508 ns, 1 over; the picture itself had the observer leaves 0.19 ns below the median, which the route stage kept (leaves 5.540 to 5.959 ns); not kept
+   * - T15
+     - T14 with long_net_um 400
+     - top
+     - route stage, stopped
+     - +0.133 (first extracted round)
+     - -
+     - -
+     - 0
+     - -
+     - 3,427 nets held to met3-met4; detailed routing 230 to 274 s a pass; stopped
+   * - T16
+     - T14 with long_net_um 550
+     - top
+     - GDS
+     - +0.825
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - correlation 3.741 ns, 2 over (u_interp.row_angles[207], next_angles[207] behind a chain of six slew buffers); 2 antenna misses; not kept
+   * - T17
+     - 168be1b's route stage on T14's database after hold repair
+     - top
+     - GDS
+     - +0.723
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - balance on the route stage's own global routes before its table, then back to its picture; correlation 0.560 ns, 1 over (u_interp.normalized[2]); flat spread 0.265 ns ss, 0.153 ns ff
+   * - T18
+     - T17 with met1's global-route adjustment 0.60
+     - top
+     - GDS
+     - +0.409
+     - 0
+     - +0.093
+     - 0
+     - 0
+     - correlation 0.482 ns, 1 over, and 1.401 ns lost from placement to tree against 1.350; not kept
+   * - T19
+     - T17 with met1's global-route adjustment 0.55
+     - top
+     - GDS
+     - +0.331
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - correlation 0.402 ns, 44 over; not kept
+   * - I15
+     - 168be1b
+     - lane and top
+     - GDS
+     - lane +0.871, top +0.723
+     - 0
+     - lane +0.129, top +0.053
+     - 0
+     - 0
+     - the route stage balances the clock before its table and brings it back to that table's picture; top as T17 and lane as I14 byte for byte; correlation top 0.560 ns, 1 over (pending); spread 0.265 ns ss, 0.153 ns ff; flat 60.20%
+   * - L15
+     - 168be1b (layout of I15, the lane's as I13's)
+     - lane
+     - sign-off, --release
+     - +1.03
+     - 0
+     - +0.127
+     - 0
+     - 0
+     - SIGNOFF PASS, 28 checks, release bars; 362,440 um2; 9.31 mW; IR 0.012%; mutants 28 of 30, 17 of 20
+   * - S-T18
+     - 168be1b (layout of I15)
+     - top
+     - sign-off, --only with --record
+     - +0.903
+     - 0
+     - +0.023
+     - 0
+     - not run
+     - record renewed after L15: 411,420 um2 of cells, 178.01 mW (a first record run before L15 in the new build folder counted no lane power, 140.79 mW, and was not kept)

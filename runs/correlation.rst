@@ -809,3 +809,118 @@ Six trials between the two builds (T4 to T9) missed the bound by one to
 16 endpoints with other global-route results or other routed aims, so the
 gap stands about 0.07 ns from the bound on I5 and is sensitive to the
 global-route result.
+
+The clock picture of the table (build I15)
+------------------------------------------
+
+Through build I14 the top missed the bound again (0.441 ns, 37 over), and
+36 of the 37 were observer inputs (``u_obs_in.sample[*]``). Their input
+budget counts from the register at the mean clock arrival, so their slack
+follows the difference between their own clock and that mean. Three things
+moved that difference after the route stage had taken its table on the
+global routes:
+
+- The route stage makes its global routes anew on the repaired netlist,
+  and they read the clock differently from the global-route stage's, where
+  the balance was done: the leaves 0.044 ns earlier on average (sd
+  0.048 ns), the observer registers' leaves at the far west end of the
+  trunk 0.18 ns earlier (trial T14, I14's netlist). The table was thus
+  timed with the observer leaves 0.19 ns below the median leaf.
+- Extraction reads every leaf earlier than the estimate, by 0.135 ns on
+  average (sd 0.039 ns), and the branch of the observer registers by
+  0.28 ns at its unit, because the trunk's long met3 nets read 5% to 15%
+  heavier on the estimate than once extracted (``clock_plan_2719955``:
+  0.208 pF against 0.181 pF over about 1,040 um).
+- The balance on the extracted routes then aimed every leaf at one
+  quantile again. In I14 it put a routed delay cell on the observers' unit
+  and on their leaves, and their capture clock came out 0.13 ns later than
+  in the table while the mean register came out 0.18 ns earlier.
+
+Since commit 168be1b the route stage balances the units and leaves once
+more on its own global routes before it takes the table (delay cells
+``clock_grt_table_*``), writes the latency of every unit and leaf that the
+table saw (``reports/6_grt_clock_picture.tsv``), and on the extracted routes
+brings each one back to that picture, shifted by the median that extraction
+reads for all (``route_balance_to_grt`` in the top's settings). Uniform
+shifts cancel in every register-to-register path and in every port budget,
+which follows the mean arrival. The balance before the table delays 28
+units and puts 309 delay cells on leaves (the units read 5.732 to 5.969 ns
+and the leaves 5.778 to 6.119 ns on the route stage's global routes, which
+the global-route stage had balanced to 5.829 to 6.036 ns on its own), all
+of it ahead of the table. On I15 the route stage reads the units
+0.130 ns and the leaves 0.101 ns earlier than the picture, delays 3 units
+(15 in I14) and changes 178 leaves in its first round (294).
+
+Trials on I14's netlist, all at 8 threads (T16 and T19 at 7):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Top gap, worst / over
+     - Setup, hold (ns)
+     - Flat spread at ss
+   * - I14
+     - as it was
+     - 0.441 / 37
+     - +0.653, +0.062
+     - 0.272 ns
+   * - T14
+     - back to the table's picture, no balance before the table
+     - 0.508 / 1
+     - +0.724, +0.066
+     - not measured; leaves 5.540 to 5.959 ns
+   * - T15
+     - T14, nets over 400 um held to met3-met4 (3,427 nets)
+     - stopped: +0.133 ns on the first extracted routes
+     - -
+     - -
+   * - T16
+     - T14, nets over 550 um held to met3-met4
+     - 3.741 / 2
+     - +0.825, +0.065
+     - not measured; 2 antenna misses
+   * - T17
+     - T14 with the balance before the table (168be1b)
+     - 0.560 / 1
+     - +0.723, +0.053
+     - 0.265 ns
+   * - T18
+     - T17, met1 global-route adjustment 0.60
+     - 0.482 / 1
+     - +0.409, +0.093
+     - not measured; placement to tree lost 1.401 ns against 1.35
+   * - T19
+     - T17, met1 global-route adjustment 0.55
+     - 0.402 / 44
+     - +0.331, +0.085
+     - not measured
+
+Build I15 (commit 168be1b, from an empty build folder at 8 threads) gave
+T17's top byte for byte and I14's lane byte for byte. ``make checks`` on
+I15:
+
+::
+
+    mp3c_lane: 258 endpoints, the 200 worst after the repair at global route and after extraction
+      global route against extraction          0.067   0.130   0.176   0.195   0.290     0  u_solver.position_q[142]$_DFFE_PP_/D
+    karun_mp3c: 222 endpoints, the 200 worst after the repair at global route and after extraction
+      global route against extraction          0.083   0.173   0.246   0.560   0.290     1  u_interp.normalized[2]$_DFF_P_/D
+      lost from placement to clock tree       -0.243   0.704   1.021   1.184   1.350     0  u_obs_in.sample[157]$_DFFE_PP_/D
+      lost from clock tree to global route    -0.016   0.151   0.255   0.281   0.650     0  u_interp.beta_low[1][9]$_DFF_P_/D
+    clk+ctl_clk     spread 0.265 ns, bound 0.300 ns  ok     (slow)
+    clk+ctl_clk     spread 0.153 ns, bound 0.300 ns  ok     (fast)
+    all cells and SRAMs 60.20% against the 62% limit
+
+The one endpoint left over, ``u_interp.normalized[2]`` (0.969 ns in the
+table, 1.529 ns extracted), is a data path, launched by
+``u_obs_in.sample[172]`` at the west edge and carried across the array by a
+chain of repeaters. The global router lays long horizontal spans of two of
+its nets on met1 (``net3393``: 469 um of its 532 um span; ``net17344``:
+276 um), where the detailed router uses met3: their estimated resistance is
+587 and 557 ohms against 196 and 181 extracted, and the chain's other nets
+read 9% to 27% heavy. Holding shorter nets to met3 and met4 (T15, T16) or
+taking met1's capacity away from the global router (T18, T19) moved other
+endpoints further and was not kept. The row stays in ``signoff/pending``
+with these figures.
