@@ -924,3 +924,10 @@ read 9% to 27% heavy. Holding shorter nets to met3 and met4 (T15, T16) or
 taking met1's capacity away from the global router (T18, T19) moved other
 endpoints further and was not kept. The row stays in ``signoff/pending``
 with these figures.
+
+.. image:: congestion_i15.png
+
+I15, overflow of the route stage's last global route over the SRAMs and
+lanes (``make congestion-map``: 3 gcells over their adjusted capacity by 3
+tracks, beside the lanes' west pins; 7 by 7 on I14, ``congestion_i14.png``
+in :doc:`utilization`). The detailed route ends with no violation.
