@@ -248,9 +248,11 @@ set flow(route_balance_aim) 0.75
 # Aimed at one quantile, it moved 294 of 471 leaves after the table was
 # taken, and 37 of the top's 200 worst endpoints ended more than 290 ps from
 # their global-route slack, 36 of them observer inputs timed against the mean
-# register arrival (build I14). Trial T17 left one over (0.560 ns), with the
-# flat spread of clk at 0.265 ns.
-set flow(route_balance_to_grt) 1
+# register arrival (build I14). Trial T17 and build I15 left one over
+# (0.560 ns), with the flat spread of clk at 0.265 ns, but sign-off found one
+# met3 hole under its minimum area (m3.7) in I15's top (run S-T19), so it
+# stays off, and the top builds as I14, until that layout passes.
+set flow(route_balance_to_grt) 0
 set flow(route_delay_step_coarse_ns) 0.41
 # The leaves of clk (buffers that drive registers, SRAM clock pins or a
 # lane) are balanced after the units at both route stages: delay cells where
