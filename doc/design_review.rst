@@ -407,7 +407,8 @@ that shows the result (``runs/closure.rst``).
        extracted routes then aimed every leaf at one quantile again after
        its table was taken (294 of 471 leaves changed).
      - medium
-     - Fixed in the flow (commit 168be1b). The route stage balances the
+     - Written in the flow (commit 168be1b), and off in the settings since
+       commit 6c5d1e1 (``route_balance_to_grt``). The route stage balances the
        units and leaves once more on its own global routes before its
        table, writes the clock that the table sees, and on the extracted
        routes brings each unit and leaf back to it, shifted by the median
@@ -417,6 +418,9 @@ that shows the result (``runs/closure.rst``).
        the rest lie within 0.246 ns (p99), and the flat spread of ``clk``
        is 0.265 ns. Holding shorter nets to met3 and met4, or taking met1's
        capacity from the global router, moved other endpoints further
-       (trials T15, T16, T18, T19). The row stays open for that endpoint.
-     - trials T14 to T19, build I15, ``make checks``,
+       (trials T15, T16, T18, T19). Sign-off of I15's top failed drc on
+       one met3 hole under 0.2 um2 (m3.7, run S-T19), so the setting stays
+       off and the top builds as I14 until a layout with it passes. The row
+       stays open.
+     - trials T14 to T19, build I15, runs L15, S-T18 and S-T19, ``make checks``,
        ``runs/correlation.rst``

@@ -1027,3 +1027,13 @@ Records:
      - 0
      - not run
      - record renewed after L15: 411,420 um2 of cells, 178.01 mW (a first record run before L15 in the new build folder counted no lane power, 140.79 mW, and was not kept)
+   * - S-T19
+     - 168be1b (layout of I15)
+     - top
+     - sign-off, --release
+     - +0.903
+     - 0
+     - +0.023
+     - 0
+     - 1
+     - SIGNOFF FAIL, 30 passed, drc only: one m3.7 (met3 hole under 0.2 um2) at (2605.91, 2031.99), beside lane 3's west edge; the setting that made I15 is off since 6c5d1e1 and the settings build I14 again; runs/signoff.csv keeps the record of I14's layout (S-T15), restored after S-T18

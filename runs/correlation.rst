@@ -922,8 +922,19 @@ its nets on met1 (``net3393``: 469 um of its 532 um span; ``net17344``:
 587 and 557 ohms against 196 and 181 extracted, and the chain's other nets
 read 9% to 27% heavy. Holding shorter nets to met3 and met4 (T15, T16) or
 taking met1's capacity away from the global router (T18, T19) moved other
-endpoints further and was not kept. The row stays in ``signoff/pending``
-with these figures.
+endpoints further and was not kept.
+
+Sign-off of I15: the lane passes with the release bars (run L15, its
+layout I13's), and the top's record run S-T18 gives setup +0.903 ns, hold
++0.023 ns and 178.01 mW. The top's release run S-T19 passes 30 checks and
+fails drc on one item: a met3 hole under the 0.2 um2 of rule m3.7 at
+(2605.91, 2031.99), beside lane 3's west edge. The route stage's return to
+its table's clock picture is therefore off in the top's settings since
+commit 6c5d1e1, and the settings build I14 again, whose top signed off in
+run S-T17; ``runs/signoff.csv`` keeps I14's record. The correlation row in
+``signoff/pending`` holds I14's figures, with I15's beside them. Turning
+the setting on again needs the hole cleared (an ECO on the routed top, or
+a layout that has none) and a new release run.
 
 .. image:: congestion_i15.png
 
