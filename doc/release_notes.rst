@@ -1,6 +1,20 @@
 Release notes
 =============
 
+After release 1.3
+-----------------
+
+The route stage can balance the top's clock once more on its own global
+routes before its table of the worst endpoints, write the clock that the
+table sees, and bring each unit and leaf back to it on the extracted
+routes (commit 168be1b, ``route_balance_to_grt`` in the top's settings).
+Build I15 with it on: the top's correlation gap 0.560 ns with 1 of 200
+endpoints over (I14: 0.441 ns, 37 over), flat spread 0.265 ns at ss, setup
++0.723 ns and hold +0.053 ns in the flow; the lane, unchanged, passes the
+release bars again (run L15). The top's release run S-T19 fails drc on one
+met3 hole under 0.2 um2 (m3.7), so the setting is off (commit 6c5d1e1),
+the settings build I14, and release 1.3 stands (runs/correlation.rst).
+
 Release 1.3
 -----------
 

@@ -836,7 +836,7 @@ global routes:
   and on their leaves, and their capture clock came out 0.13 ns later than
   in the table while the mean register came out 0.18 ns earlier.
 
-Since commit 168be1b the route stage balances the units and leaves once
+Since commit 168be1b, with ``route_balance_to_grt`` on in the top's settings, the route stage balances the units and leaves once
 more on its own global routes before it takes the table (delay cells
 ``clock_grt_table_*``), writes the latency of every unit and leaf that the
 table saw (``reports/6_grt_clock_picture.tsv``), and on the extracted routes

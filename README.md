@@ -43,7 +43,16 @@ run S-T17) pass `signoff run --release` on I14. The project's own check
 that misses is listed in `signoff/pending` with its figures: on the top's 200 worst endpoints, 37 read 0.29 to
 0.44 ns better after extraction than on the global routes, because the
 route stage's clock balance on the extracted routes moves the leaves after
-the global-route tables are taken (runs/utilization.rst). Releases 1.2,
+the global-route tables are taken (runs/utilization.rst). Since release 1.3 the route stage can balance the clock once
+more on its own global routes before its table of the worst endpoints and
+bring it back to that table's picture on the extracted routes (commit
+168be1b, setting `route_balance_to_grt`). Build I15 with it on left one
+endpoint of the 200 over the bound (0.560 ns, a data path that the global
+router lays on met1) and the spread at 0.265 ns; the lane passed again
+(run L15), but the top's release run S-T19 failed drc on one met3 hole
+(m3.7), so the setting is off (commit 6c5d1e1) and the settings build I14,
+to which the table below refers ([runs/correlation.rst](runs/correlation.rst)).
+Releases 1.2,
 1.1 and 1.0 (tags `v1.2`, `v1.1`, `v1.0`) stand as they were. The release
 notes, [doc/release_notes.rst](doc/release_notes.rst), list the open item
 with the known weaknesses and how to rebuild; the change and its closure
