@@ -928,13 +928,17 @@ Sign-off of I15: the lane passes with the release bars (run L15, its
 layout I13's), and the top's record run S-T18 gives setup +0.903 ns, hold
 +0.023 ns and 178.01 mW. The top's release run S-T19 passes 30 checks and
 fails drc on one item: a met3 hole under the 0.2 um2 of rule m3.7 at
-(2605.91, 2031.99), beside lane 3's west edge. The route stage's return to
+(2605.91, 2031.99), beside lane 3's west edge. Read from I15's final DEF,
+the hole lies inside a ring that one net, ``net32804``, closes round itself
+on met3 (verticals at x = 2605.600 and 2606.215 um from y = 2031.685 um,
+joined along that y and near y = 2032.30 um), a detour of the detailed
+router into lane 3's pin. The route stage's return to
 its table's clock picture is therefore off in the top's settings since
 commit 6c5d1e1, and the settings build I14 again, whose top signed off in
 run S-T17; ``runs/signoff.csv`` keeps I14's record. The correlation row in
 ``signoff/pending`` holds I14's figures, with I15's beside them. Turning
-the setting on again needs the hole cleared (an ECO on the routed top, or
-a layout that has none) and a new release run.
+the setting on again needs the hole cleared (rerouting ``net32804`` by ECO
+on the routed top, or a layout that has none) and a new release run.
 
 .. image:: congestion_i15.png
 
