@@ -946,3 +946,8 @@ I15, overflow of the route stage's last global route over the SRAMs and
 lanes (``make congestion-map``: 3 gcells over their adjusted capacity by 3
 tracks, beside the lanes' west pins; 7 by 7 on I14, ``congestion_i14.png``
 in :doc:`utilization`). The detailed route ends with no violation.
+
+CI (``.ci/run``) on a clean clone of commit 6c5d1e1 with an empty home
+folder passed in 25 minutes and rebuilt both final DEFs byte for byte as
+I14's, so the settings with ``route_balance_to_grt`` off build the
+signed-off layout. Later commits change documents only.
