@@ -57,7 +57,7 @@ KIT_FILES := $(wildcard \
 	$(KIT)/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
 	$(KIT)/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib)
 SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
-SETUP_FILES := $(addprefix $(SETUP_DIR)/,setup.tcl rc_max.tcl rc_nom.tcl rc_min.tcl cells.tsv rc.tsv $(SRAM).lef $(SRAM).lib)
+SETUP_FILES := $(addprefix $(SETUP_DIR)/,setup.tcl rc_max.tcl rc_nom.tcl rc_min.tcl cells.tsv rc.tsv tech.lef $(SRAM).lef $(SRAM).lib)
 
 # A stamp is rewritten only when the content of its inputs changes, so that a
 # stage reruns for new content and not for a new date.

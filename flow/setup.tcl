@@ -452,6 +452,25 @@ if {$limits == 0} { fail "no 0.04 ns transition limit found in the SRAM Liberty"
 if {[regexp {max_transition\s*:\s*0\.0[0-9]} $sram_lib_text]} { fail "a tight transition limit is left in the SRAM Liberty" }
 write_text $out/$sram.lib $sram_lib_text
 
+# run-time technology LEF. The kit's gives met1 and met2 a minimum hole area
+# (MINENCLOSEDAREA) but none to met3 and met4, whose rules m3.7 and m4.7 in the
+# kit's sign-off deck ask for 0.2 um2. Without it the detailed router may close
+# a wire into a small ring round itself (a met3 hole of under 0.2 um2 failed
+# drc on one top layout); with it the router's own rule checks see such a hole.
+set tech_lef_text [read_text $tech_lef]
+foreach layer {met3 met4} {
+    set start [string first "\nLAYER $layer\n" $tech_lef_text]
+    set end [string first "\nEND $layer\n" $tech_lef_text $start]
+    if {$start < 0 || $end < 0} { fail "no layer $layer in $tech_lef" }
+    set body [string range $tech_lef_text $start $end]
+    if {[string first MINENCLOSEDAREA $body] >= 0} { fail "$layer already has a minimum hole area in $tech_lef" }
+    set count [regsub {(\n\s*AREA [0-9.]+ ;[^\n]*)} $body "\\1\n  MINENCLOSEDAREA 0.2 ;" body]
+    if {$count != 1} { fail "no AREA line for $layer in $tech_lef" }
+    set tech_lef_text [string replace $tech_lef_text $start $end $body]
+}
+write_text $out/tech.lef $tech_lef_text
+set tech_lef $out/tech.lef
+
 # Tcl for the stages
 set lines {}
 lappend lines "# Written by flow/setup.tcl from $kit"
