@@ -250,9 +250,10 @@ set flow(route_balance_aim) 0.75
 # their global-route slack, 36 of them observer inputs timed against the mean
 # register arrival (build I14). Trial T17 and build I15 left one over
 # (0.560 ns), with the flat spread of clk at 0.265 ns, but sign-off found one
-# met3 hole under its minimum area (m3.7) in I15's top (run S-T19), so it
-# stays off, and the top builds as I14, until that layout passes.
-set flow(route_balance_to_grt) 0
+# met3 hole under its minimum area (m3.7) in I15's top (run S-T19). The kit's
+# technology LEF gives met3 and met4 no minimum hole area; the run-time copy
+# that flow/setup.tcl writes does, so the detailed router now sees such a hole.
+set flow(route_balance_to_grt) 1
 set flow(route_delay_step_coarse_ns) 0.41
 # The leaves of clk (buffers that drive registers, SRAM clock pins or a
 # lane) are balanced after the units at both route stages: delay cells where
