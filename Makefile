@@ -144,7 +144,7 @@ $(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/6_route.stamp
 	$$(call layout,$(1),$(ROUTE_SCRIPT),6_route)
 
 # final database, parasitics of each corner and the checks
-$(BUILD)/$(1)/final.stamp: $(FINAL_SCRIPT) $(wildcard flow/eco/$(1)_diodes.tcl) $(STAGE_FILES) $(FLOW_FILES) constraints/$(1).func.sdc $(SETUP_FILES) $(BUILD)/$(1)/6_route.odb $(VIEWS_$(1)) FORCE
+$(BUILD)/$(1)/final.stamp: $(FINAL_SCRIPT) $(wildcard flow/eco/$(1)_*.tcl) $(STAGE_FILES) $(FLOW_FILES) constraints/$(1).func.sdc $(SETUP_FILES) $(BUILD)/$(1)/6_route.odb $(VIEWS_$(1)) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/final.odb $(foreach corner,$(LANE_VIEW_CORNERS),$(BUILD)/$(1)/final_$(corner).spef) &: $(BUILD)/$(1)/final.stamp
 	@rm -f $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def

@@ -41,6 +41,60 @@ if {[file exists $eco_list]} {
     detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
         -output_drc $reports/final_eco_drc.rpt -verbose 1
 }
+# ECO resizing
+# A driver whose slew sign-off's extraction reads over the limit where the
+# flow's own reads it within its margin is sized up, from the level's list in
+# flow/eco. Only the resized cells may move in legalisation, and only the
+# nets on their pins are routed again.
+set eco_list [file join $flow_dir eco ${level}_resize.tcl]
+if {[file exists $eco_list]} {
+    source $eco_list
+    set block [ord::get_db_block]
+    set resized {}
+    foreach {name master} $eco_resize {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "final: ECO cell $name is not in the design"
+        }
+        if {[[ord::get_db] findMaster $master] eq "NULL"} {
+            error "final: ECO master $master is not in the library"
+        }
+        puts "final: $name from [[$inst getMaster] getName] to $master"
+        lappend resized $inst
+    }
+    remove_fillers
+    global_route -start_incremental
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $resized $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    foreach {name master} $eco_resize {
+        replace_cell [get_cells $name] [get_lib_cells */$master]
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    foreach inst $resized {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    global_route -end_incremental
+    filler_placement [concat [lreverse $::setup(decap)] [lreverse $::setup(fill)]]
+    global_connect
+    lassign [split $flow(signal_layers) -] bottom top
+    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+        -output_drc $reports/final_eco_resize_drc.rpt -verbose 1
+}
+
 set summary $reports/final_summary.txt
 file delete $summary
 
