@@ -407,8 +407,8 @@ that shows the result (``runs/closure.rst``).
        extracted routes then aimed every leaf at one quantile again after
        its table was taken (294 of 471 leaves changed).
      - medium
-     - Written in the flow (commit 168be1b), and off in the settings since
-       commit 6c5d1e1 (``route_balance_to_grt``). The route stage balances the
+     - Written in the flow (commit 168be1b), on in the settings since
+       commit 97cc438 (``route_balance_to_grt``). The route stage balances the
        units and leaves once more on its own global routes before its
        table, writes the clock that the table sees, and on the extracted
        routes brings each unit and leaf back to it, shifted by the median
@@ -419,8 +419,16 @@ that shows the result (``runs/closure.rst``).
        is 0.265 ns. Holding shorter nets to met3 and met4, or taking met1's
        capacity from the global router, moved other endpoints further
        (trials T15, T16, T18, T19). Sign-off of I15's top failed drc on
-       one met3 hole under 0.2 um2 (m3.7, run S-T19), so the setting stays
-       off and the top builds as I14 until a layout with it passes. The row
-       stays open.
-     - trials T14 to T19, build I15, runs L15, S-T18 and S-T19, ``make checks``,
-       ``runs/correlation.rst``
+       one met3 hole under 0.2 um2 (m3.7, run S-T19): the kit's
+       technology LEF gives met3 no minimum hole area, and the run-time
+       copy now does (commit a1c9619). On build I16 drc passes (run S-T21),
+       and one net read 0.004 ns over the slew limit, which the final
+       stage's ECO list sizes up (commit 8453489). Build I17 passes the
+       release bars at both levels (runs L16, S-T23), with 14 endpoints
+       over: 13 observer registers by at most 0.024 ns, moved by the
+       residue of the extracted-route balance against the reference
+       register, and ``normalized[2]`` at 0.562 ns. Holding nets over
+       250 um to met3 and met4 in the route stage left 432 antenna
+       violations (trial T20). The row stays open.
+     - trials T14 to T20, builds I15 to I17, runs L15, L16 and S-T18 to
+       S-T23, ``make checks``, ``runs/correlation.rst``

@@ -15,6 +15,21 @@ release bars again (run L15). The top's release run S-T19 fails drc on one
 met3 hole under 0.2 um2 (m3.7), so the setting is off (commit 6c5d1e1),
 the settings build I14, and release 1.3 stands (runs/correlation.rst).
 
+The kit's technology LEF gives met3 and met4 no minimum hole area, though
+the kit's sign-off deck asks for 0.2 um2 (m3.7, m4.7); the run-time copy
+that the set-up writes now adds it, so the detailed router sees such a
+hole (commit a1c9619), and ``route_balance_to_grt`` is on again (commit
+97cc438). On build I16 the top's release run S-T21 passes drc and fails
+electrical on one net, read at 0.754 ns of slew at ss by sign-off's
+extraction (8.7% more wire capacitance than the flow's) against 0.75. The
+final stage now sizes cells up from a list in ``flow/eco`` by ECO on the
+routed database (commit 8453489); build I17 sizes that net's driver up.
+On I17 the lane passes the release bars (run L16, its layout I13's) and
+the top too (run S-T23): setup +0.901 ns, hold +0.027 ns, 178.04 mW.
+The top's correlation gap is 0.562 ns with 14 of 200 endpoints over (I14:
+0.441 ns, 37 over), the flat spread of ``clk`` 0.281 ns at ss, and flat
+utilization 60.20%. The hold slack at sign-off is 0.014 ns below I14's.
+
 Release 1.3
 -----------
 

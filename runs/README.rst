@@ -6,7 +6,7 @@ slow corner. Placement runs use ideal clocks, routed runs the flow's figures
 after extraction, and sign-off runs the sign-off command's. Layouts repeat
 exactly at one thread count. T5 to S-T2 were built with ``FLOW_THREADS=6``
 and T7 with 4, at which T6's inputs gave T6's figures again. I1 and its
-trials were built with 8, as CI builds, and the trials I1-a to I1-d with 4. C3 to C5 rerun only the top's route and final stages on I1's database before routing, at 8 threads but C4 at 6. I1-f reruns the top from its tree stage at 6, and I2 was built with 8. O1 to O6 rerun I2's top at 8 threads in a work tree of their own, O1 from placement, O2 to O4 from the global-route stage and O5 and O6 the route stage on O4's database after hold repair, and I3 was built with 8. T1 to T3 rerun I3's top from its tree stage at 8 threads in work trees of their own, and I4 was built with 8. T4 reruns I4's top from its tree stage, T5 and T6 from T4's route stage, T7 from T4's global-route stage and T8 and T9 from T7's route stage, all at 8 threads in work trees of their own, and I5 and I6 were built with 8. I7 was built with 8 from an empty build folder. I8, after the lead limit, was built with 8 with every stage redone, and T10 reran it from synthesis at 8 with a step that moved repeaters back between their driver and loads. I8r rebuilt I8 on a replaced machine from an empty build folder at 8, T11 reran both levels from synthesis at 8 with the long-net and repeater steps, and I9 was built with 8 with every stage redone. I10 to I14, on the phase-serial RTL, were built with 8 from an empty build folder on, each redoing the stages that its changes reached, and D1, T12 and T13 rerun I12's top from its route stage at 8 threads in work trees of their own. T14, T16, T18 and T19 rerun I14's top from its global-route stage, and T17 its route stage on T14's database, at 8 threads (T16 and T19 at 7) in work trees of their own; T15 was stopped in its route stage.
+trials were built with 8, as CI builds, and the trials I1-a to I1-d with 4. C3 to C5 rerun only the top's route and final stages on I1's database before routing, at 8 threads but C4 at 6. I1-f reruns the top from its tree stage at 6, and I2 was built with 8. O1 to O6 rerun I2's top at 8 threads in a work tree of their own, O1 from placement, O2 to O4 from the global-route stage and O5 and O6 the route stage on O4's database after hold repair, and I3 was built with 8. T1 to T3 rerun I3's top from its tree stage at 8 threads in work trees of their own, and I4 was built with 8. T4 reruns I4's top from its tree stage, T5 and T6 from T4's route stage, T7 from T4's global-route stage and T8 and T9 from T7's route stage, all at 8 threads in work trees of their own, and I5 and I6 were built with 8. I7 was built with 8 from an empty build folder. I8, after the lead limit, was built with 8 with every stage redone, and T10 reran it from synthesis at 8 with a step that moved repeaters back between their driver and loads. I8r rebuilt I8 on a replaced machine from an empty build folder at 8, T11 reran both levels from synthesis at 8 with the long-net and repeater steps, and I9 was built with 8 with every stage redone. I10 to I14, on the phase-serial RTL, were built with 8 from an empty build folder on, each redoing the stages that its changes reached, and D1, T12 and T13 rerun I12's top from its route stage at 8 threads in work trees of their own. T14, T16, T18 and T19 rerun I14's top from its global-route stage, and T17 its route stage on T14's database, at 8 threads (T16 and T19 at 7) in work trees of their own; T15 was stopped in its route stage. I16 was built with 8 from an empty build folder, I17 with 8 in I16's folder, redoing the stages that its changes reached, and T20 reran I16's top from its route stage at 6 threads in a work tree of its own and was stopped there.
 Records:
 :doc:`synthesis-sizing`, :doc:`placement-timing`, :doc:`routing-first-pass`,
 :doc:`top-closure`, :doc:`signoff-lane`, :doc:`signoff-top`,
@@ -1037,3 +1037,83 @@ Records:
      - 0
      - 1
      - SIGNOFF FAIL, 30 passed, drc only: one m3.7 (met3 hole under 0.2 um2) at (2605.91, 2031.99), beside lane 3's west edge; the setting that made I15 is off since 6c5d1e1 and the settings build I14 again; runs/signoff.csv keeps the record of I14's layout (S-T15), restored after S-T18
+   * - I16
+     - 97cc438
+     - lane and top
+     - GDS
+     - lane +0.871, top +0.725
+     - 0
+     - lane +0.129, top +0.038
+     - 0
+     - 0
+     - the run-time technology LEF gives met3 and met4 a minimum hole area (a1c9619) and the route stage returns to its table's clock picture (route_balance_to_grt on); lane as I14 byte for byte, top global-route table as I15's; correlation top 0.565 ns, 14 over (pending); spread 0.281 ns ss, 0.152 ns ff
+   * - L16
+     - 97cc438 (layout of I16, the lane's as I13's)
+     - lane
+     - sign-off, --release
+     - +1.03
+     - 0
+     - +0.127
+     - 0
+     - 0
+     - SIGNOFF PASS, 28 checks, release bars; 9.31 mW; as L15
+   * - S-T20
+     - 97cc438 (layout of I16)
+     - top
+     - sign-off, --only with --record
+     - +0.902
+     - 0
+     - +0.027
+     - 0
+     - not run
+     - 411,365 um2 of cells, 178.04 mW; not kept as the record (S-T22 replaces it)
+   * - S-T21
+     - 97cc438 (layout of I16)
+     - top
+     - sign-off, --release
+     - +0.902
+     - 0
+     - +0.027
+     - 0
+     - 0
+     - SIGNOFF FAIL, 30 passed, electrical only: net37712 (load_slew50275/X to rebuffer3422/A) at 0.754 ns of slew at ss against 0.75, with 0.1715 pF of wire where the flow's extraction reads 0.1578 pF and 0.700 ns; drc passes, so the m3.7 hole of S-T19 is gone
+   * - T20
+     - I16 with 5,749 nets over 250 um held to met3-met4 in the route stage only
+     - top
+     - detailed route, stopped
+     - -
+     - -
+     - -
+     - 5,106, then 1,340, then 0
+     - 432 antenna violations after the first detailed route
+     - aimed at the met1 spans of u_interp.normalized[2]'s nets; stopped in its antenna rounds, not kept
+   * - I17
+     - 8453489
+     - lane and top
+     - GDS
+     - lane +0.871, top +0.726
+     - 0
+     - lane +0.129, top +0.038
+     - 0
+     - 0
+     - I16 with load_slew50275 sized up to buf_6 by the final stage's ECO list (only that cell free to move, 11.26 um2); lane as I14 byte for byte; correlation top 0.562 ns, 14 over (pending); spread 0.281 ns ss, 0.152 ns ff; flat 60.20%
+   * - S-T22
+     - 8453489 (layout of I17)
+     - top
+     - sign-off, --only with --record
+     - +0.901
+     - 0
+     - +0.027
+     - 0
+     - not run
+     - record: 411,368 um2 of cells, 178.04 mW, wire 4.830 m; runs/signoff.csv
+   * - S-T23
+     - 8453489 (layout of I17)
+     - top
+     - sign-off, --release
+     - +0.901
+     - 0
+     - +0.027
+     - 0
+     - 0
+     - SIGNOFF PASS, 31 checks, release bars; IR 0.357%; mutants 27 of 30, 18 of 20; runs/signoff-top.rst

@@ -951,3 +951,79 @@ CI (``.ci/run``) on a clean clone of commit 6c5d1e1 with an empty home
 folder passed in 25 minutes and rebuilt both final DEFs byte for byte as
 I14's, so the settings with ``route_balance_to_grt`` off build the
 signed-off layout. Later commits change documents only.
+
+The met3 hole, and build I17
+----------------------------
+
+The kit's technology LEF gives met1 and met2 a minimum hole area
+(``MINENCLOSEDAREA 0.14``) but none to met3 and met4, whose rules m3.7 and
+m4.7 in the kit's sign-off deck ask for 0.2 um2, so the detailed router
+could close ``net32804`` into a ring round itself without seeing a
+violation. The run-time technology LEF that ``flow/setup.tcl`` writes now
+adds the rule to met3 and met4 (commit a1c9619), and the route stage's
+return to its table's clock picture is on again (commit 97cc438).
+
+Build I16 (commit 97cc438, from an empty build folder at 8 threads) gave
+the lane's final DEF of I14 byte for byte and the top's global-route table
+of I15 value for value. Sign-off: the lane passes with the release bars
+(run L16). The top's release run S-T21 passes drc, so the hole is gone, and
+lvs, and fails electrical on one net: ``net37712`` (``load_slew50275/X`` to
+``rebuffer3422/A``, about 620 um) at 0.754 ns of slew at ss against 0.75.
+Sign-off's extraction reads 0.1715 pF of wire on it where the flow's reads
+0.1578 pF (8.7% more), and the flow's 0.700 ns is within the 5% that its
+repair on the extracted routes keeps in hand. The final stage now sizes
+cells up from a list in ``flow/eco`` by ECO on the routed database, with
+only those cells free to move and only their nets routed again (commit
+8453489); the top's list holds ``load_slew50275``, buf_4 to buf_6. Build
+I17 (that commit, at 8 threads in I16's folder) moved that one cell
+(11.26 um2), routed with no router violation, and gave flow setup
++0.726 ns and hold +0.038 ns. Its record run S-T22 gives setup +0.901 ns,
+hold +0.027 ns and 178.04 mW.
+
+``make checks`` on I17 passes every check but correlation:
+
+::
+
+    karun_mp3c: 235 endpoints, the 200 worst after the repair at global route and after extraction
+      global route against extraction          0.131   0.244   0.314   0.562   0.290    14  u_interp.normalized[2]$_DFF_P_/D
+      lost from placement to clock tree       -0.318   0.696   1.021   1.184   1.350     0  u_obs_in.sample[157]$_DFFE_PP_/D
+      lost from clock tree to global route    -0.006   0.157   0.263   0.281   0.650     0  u_interp.beta_low[1][9]$_DFF_P_/D
+    clk+ctl_clk     spread 0.281 ns, bound 0.300 ns  ok     (slow)
+    clk+ctl_clk     spread 0.152 ns, bound 0.300 ns  ok     (fast)
+    all cells and SRAMs 60.20% against the 62% limit
+
+The lane is unchanged (0.195 ns, none over). Of the top's 14 endpoints
+over the bound, 13 are observer registers (``shadow_residual_limit``,
+``shadow_flux_scale``) over by 0.001 to 0.024 ns, and one is
+``u_interp.normalized[2]`` (0.969 ns in the table, 1.531 ns extracted), as
+on I15. The global-route table is I15's value for value; extracted, every
+observer endpoint reads 0.061 to 0.078 ns more slack than on I15 and every
+other endpoint within 0.010 ns. The observer inputs' budget counts from
+the register at the mean clock arrival (``u_interp.row_angles[179]`` on
+I16), so their slack follows that register's clock against the observer
+leaves. The balance on the extracted routes reaches its aims within
+-0.074 to +0.082 ns on I16 (46 of 419 leaves more than 0.05 ns off) and
+within -0.082 to +0.084 ns on I15 (47 of 425), and that residue moves the
+reference against the observer leaves from layout to layout. Traced on
+I16's final netlist (``shadow_residual_limit[21]``, global routes made
+anew against the flow's extraction), the estimate reads the load-enable
+chain from ``obs_valid`` (inv_16 stages) 10% heavy and the data path
+0.145 ns slow, and the reference register's clock 0.081 ns late against
+0.034 ns for the capture register's.
+
+For ``normalized[2]``, the global router lays two nets of the chain wholly
+on met1, ``net17344`` (span 282 um, 297 um of met1 guides) and ``net3394``
+(267 um, 310 um), and the detailed router lays them on met3 (266 and
+264 um extracted on I16). It does not do so as a rule: of the 2,963 top
+nets with over 200 um of met1 guides on I15, 855 ended with under 30% of
+that length on met1 after detailed routing, and 1,177 with 70% or more.
+Trial T20 held the 5,749 nets whose pins span more than 250 um to met3 and
+met4 in the route stage only, on I16's database. Its global route cleared
+an overflow of 5,106, but the first detailed route left 432 antenna
+violations, and it was stopped in its antenna rounds.
+
+.. image:: congestion_i17.png
+
+I17, overflow of the route stage's last global route (``make
+congestion-map``: 4 gcells over their adjusted capacity by 4 tracks). The
+detailed route ends with no violation.

@@ -57,3 +57,37 @@ clock skew 556 ps, port skew 234 ps, clock slew 101 ps, 73.2% utilization
 with the lanes counted at their outline, the SRAMs at 155.3 mW of the 177.2
 mW (4 mW each by the limits, an estimate). The flow's own extraction read
 -0.023 ns on the observer path where sign-off read +0.086 ns.
+
+Runs S-T21 and S-T23 (builds I16 and I17)
+-----------------------------------------
+
+S-T21, ``signoff run signoff/karun_mp3c.toml --release`` on I16 (commit
+97cc438), failed on one net only; drc, whose m3.7 hole had failed S-T19 on
+I15, passed:
+
+::
+
+    FAIL  electrical   17 of 19 items passed, 192 s
+            fail slew/func/ss_100C_1v60: 2 pins over; worst rebuffer3422/A 0.7541 ns (at most 0.75), load_slew50275/X 0.7519 ns (at most 0.75)
+    PASS  lvs          11 of 11 items passed, 1292 s
+    PASS  drc          3 of 3 items passed, 2349 s
+    SIGNOFF FAIL karun_mp3c (not signed off): 30 passed; failed: electrical; not applicable: frozen, rebuilt, faults
+
+S-T23, the same command on I17 (commit 8453489, that net's driver sized up
+by the final stage's ECO list):
+
+::
+
+    PASS  electrical   19 of 19 items passed, 310 s
+    PASS  slack        36 of 36 items passed, 320 s
+    PASS  mutants      2 of 2 items passed, 636 s
+    PASS  ir           2 of 2 items passed, 871 s
+    PASS  lvs          11 of 11 items passed, 1877 s
+    PASS  drc          3 of 3 items passed, 3238 s
+    SIGNOFF PASS karun_mp3c: 31 passed; not applicable: frozen, rebuilt, faults
+
+Its report says release: true. Figures: setup +0.901 ns, hold +0.027 ns,
+178.04 mW, static IR drop 0.357% (vccd1), clock latency 5.71 ns, clock
+skew 0.296 ns, port skew of ``clk`` 0.128 ns, mutants 90% of all and of
+the control port's. The record of the same layout is run S-T22
+(``runs/signoff.csv``).

@@ -1,19 +1,19 @@
 name,figure,value
 karun_mp3c,bench_latency_cycles,46
 karun_mp3c,bench_sample_cycles,64
-karun_mp3c,cell_area_um2,410186
+karun_mp3c,cell_area_um2,411368
 karun_mp3c,core_area_um2,8.9083e+06
 karun_mp3c,die_area_um2,9.03867e+06
 karun_mp3c,excepted_endpoints,8
 karun_mp3c,exceptions,6
-karun_mp3c,hold_slack_ns,0.040813
+karun_mp3c,hold_slack_ns,0.027089
 karun_mp3c,max_delays_ns,5
 karun_mp3c,period_ns,9.76562
-karun_mp3c,power_mw,177.539
-karun_mp3c,setup_slack_ns,0.868837
+karun_mp3c,power_mw,178.038
+karun_mp3c,setup_slack_ns,0.901228
 karun_mp3c,synth_cells,24528
 karun_mp3c,timed_endpoints,22554
-karun_mp3c,wire_length_um,4.8286e+06
+karun_mp3c,wire_length_um,4.83003e+06
 mp3c_lane,bench_latency_cycles,46
 mp3c_lane,bench_sample_cycles,64
 mp3c_lane,cell_area_um2,362435
