@@ -33,6 +33,12 @@ the kit's files changes, and every later stage depends on its outputs.
        route estimates, one file for each RC corner
    * - ``rc.tsv``
      - the same figures as a table, with how each was derived
+   * - ``tech.lef``
+     - the kit's technology LEF with a minimum hole area
+       (``MINENCLOSEDAREA 0.2``) on met3 and met4, which the kit's LEF lacks
+       and the kit's sign-off deck checks (m3.7, m4.7), so that the detailed
+       router does not close a wire round a small hole; ``::setup(tech_lef)``
+       names it
    * - ``sky130_sram_2kbyte_1rw1r_32x512_8.lef``
      - the SRAM's LEF with ``ANTENNAGATEAREA 0.06`` on each input pin, which
        the kit's LEF lacks, so that antenna repair sees the SRAM's gates
