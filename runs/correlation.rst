@@ -1027,3 +1027,43 @@ violations, and it was stopped in its antenna rounds.
 I17, overflow of the route stage's last global route (``make
 congestion-map``: 4 gcells over their adjusted capacity by 4 tracks). The
 detailed route ends with no violation.
+
+Sign-off's extraction against the flow's, on I17's top at ss (total
+capacitance of each net, sign-off's over the flow's, 49,403 nets matched):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets
+     - Count
+     - p50
+     - p90
+     - p99
+     - Largest
+   * - 0.01 pF and more
+     - 14,910
+     - 0.974
+     - 1.054
+     - 1.142
+     - 1.336
+   * - 0.05 pF and more
+     - 7,103
+     - 0.989
+     - 1.057
+     - 1.132
+     - 1.275
+   * - 0.1 pF and more
+     - 2,734
+     - 0.974
+     - 1.039
+     - 1.112
+     - 1.220
+
+The 5% slew margin of the repair on the extracted routes covers about nine
+nets in ten; one in a hundred reads 11 to 14% heavier at sign-off, as
+``net37712`` did (8.7%). The margin is unchanged, and a net that lands over
+the limit at sign-off is sized up by the ECO list.
+
+CI (``.ci/run``) on a clean clone of commit 430ad5d with an empty home
+folder passed in 28 minutes and rebuilt I17's final DEFs byte for byte
+(lane ``b1bdf109``, top ``22b2395c``).
