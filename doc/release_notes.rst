@@ -29,6 +29,21 @@ the top too (run S-T23): setup +0.901 ns, hold +0.027 ns, 178.04 mW.
 The top's correlation gap is 0.562 ns with 14 of 200 endpoints over (I14:
 0.441 ns, 37 over), the flat spread of ``clk`` 0.281 ns at ss, and flat
 utilization 60.20%. The hold slack at sign-off is 0.014 ns below I14's.
+CI on a clean clone of commit 430ad5d rebuilt I17's final DEFs byte for
+byte, and ``make handoff`` on I17 passes its views check at all three
+corners and writes the 24 files with the manifest.
+
+Known weaknesses after release 1.3, beside those of release 1.3:
+
+- The flat spread of ``clk`` is 0.281 ns at ss on I17, 19 ps inside its
+  bound.
+- Sign-off's extraction reads one net in a hundred 11 to 14% heavier than
+  the flow's, beyond the 5% slew margin of the repair on the extracted
+  routes; a net that lands over a limit at sign-off needs an entry in the
+  ECO list.
+- Which observer endpoints land just over the correlation bound follows
+  the residue of the extracted-route clock balance (none on I15, 13 on I16
+  and I17, by at most 0.024 ns).
 
 Release 1.3
 -----------
