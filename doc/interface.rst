@@ -186,9 +186,12 @@ the bytes written. A read-only register ignores writes and answers OKAY.
      -
      - SRAM t = (address - 0x8000) / 2048, word (address / 4) mod 512
 
-Unused register bits read 0. Any other address answers SLVERR, and a read
-of it returns 0. ``SAMPLES``, ``DROPS`` and ``RESIDUALs`` are core-domain
-counters and clear on a core reset. The other registers are in the control
+Unused register bits read 0. Any other address answers SLVERR with the
+timing of a register access, and a read of it returns 0. ``SAMPLES``,
+``DROPS`` and ``RESIDUALs`` are core-domain counters and clear on a core
+reset. A strobe counts in ``SAMPLES`` or ``DROPS`` at its edge 2, and a
+sample in ``RESIDUALs`` at its edge 46. A read returns a counter as it
+stands after the core edge that follows the edge that takes the read. The other registers are in the control
 domain and keep their values over a core reset. The tables are not reset.
 
 AXI4-Lite transfers
@@ -202,6 +205,8 @@ high, it raises ``s_axi_awready`` and ``s_axi_wready`` together for one
 cycle, the next one, and takes the write at the end of it. A read is taken
 the same way, with ``s_axi_arready`` raised in the cycle after the slave sees
 ``s_axi_arvalid``. The valids must stay high until taken, as AXI requires.
+A write is seen only when ``s_axi_awvalid`` and ``s_axi_wvalid`` are both
+high, so a read offered meanwhile is taken first.
 The slave also looks at the valids in the cycle in which a response is
 taken, so back-to-back transfers lose no cycle.
 
@@ -273,8 +278,9 @@ Resets
        domain is out of reset is seen in that cycle and taken in the next,
        as every transfer is.
 
-A reset pin that falls is seen by its domain at the second edge of its
-clock after it falls, and released at the second edge after it rises.
+A reset pin's change reaches its synchronizer's output at the second edge
+of its clock, and the registers take their reset values from the next edge
+on. The AXI ready and valid outputs are low from the second edge.
 
 Lane ports
 ----------

@@ -85,8 +85,8 @@ Edge word
 
 ``pwmN_edge[32:0]`` is {instant[23:0], phase[1:0], level[1:0], slot[4:0]}.
 Phase is 0, 1 or 2 for a, b and c. Level is the level after the edge: 00 for
-0, 01 for +1 and 11 for -1. A slot that holds no edge has level 10 and
-instant 0xFFFFFF. Slot is the lane's slot number.
+0, 01 for +1 and 11 for -1. A slot that holds no edge has its own phase,
+level 10 and instant 0xFFFFFF. Slot is the lane's slot number.
 
 Tables
 ------
@@ -295,8 +295,8 @@ when all of these hold:
   range -2n to 2n - 1. It is negative when the old list started after j0
   because the timer had already taken the edges before it.
 
-Let D be 16 times the number of core cycles from the old sample's strobe to
-the new one's, counted up to 2^20 - 1, so that D is the old instant 0 on the
+Let D = 16 min(k, 2^20 - 1), where k is the number of core cycles from the
+old sample's strobe to the new one's, so that D is the old instant 0 on the
 new scale (1024 at the normal spacing). The old list's first c slots are the
 ones that the timer switched or froze: c counts the old list's non-empty
 slots whose position p satisfies p - D < F, which are its first slots
@@ -310,7 +310,8 @@ j0 + o + i when o + i < T_x, and is empty (cut) otherwise. The bound edge is
 j0 + min(o + n_x, T_x), the first edge after the list's last slot. A slot's
 initial position is the old position of old slot c + i, less D, when
 carry-over holds, the slot is not cut, c + i < n_x and that old slot was
-non-empty. Such a slot is carried. Every other non-empty slot starts at its
+non-empty. Such a slot is carried. A slot whose edge overflows is empty,
+even where it would be carried. Every other non-empty slot starts at its
 nominal instant, or at 0 if that is negative.
 
 The lead limit keeps every list's start within reach of the next one. The
@@ -723,7 +724,8 @@ Each domain's reset passes a two-stage synchronizer of that domain, which
 asserts and releases it at that domain's clock edges, and the domain is in
 reset while the synchronizer output is asserted. Registers use the
 synchronized reset as a synchronous reset. In scan mode the synchronizer is
-bypassed, so the reset pin acts at the next edge.
+bypassed, so the reset pin clears the registers at the next edge, and
+``ctl_rst_n`` holds the AXI ready and valid outputs low at once.
 
 A core reset alone empties the input register, the pipeline and the lanes,
 drops the channel valids after the current word and ignores strobes until it
