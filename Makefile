@@ -222,9 +222,15 @@ ci-mutants: test
 
 ci: test ci-mutants gds early check-floorplan check-power-sources equiv ci-gate
 
+# Sign-off is the command's verdict at every level and the project's own checks.
+# Every part runs even after one fails, so that one run shows every miss.
 signoff: gds views
-	signoff run signoff/$(LANE).toml
-	signoff run signoff/$(TOP).toml
+	status=0; \
+	signoff run signoff/$(LANE).toml || status=1; \
+	signoff run signoff/$(TOP).toml || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: not signed off, see the failures above"; fi; \
+	exit $$status
 
 # cell area of each level by stage and by what added it
 LEDGER_STAGES := 2_floorplan 4_place 5_cts 6_grt 6_hold 6_route final
@@ -244,10 +250,14 @@ area-ledger: gds
 	done
 
 # the release bars at both levels, the lane first since the top's levels
-# check reads the lane's run
+# check reads the lane's run, then the project's own checks
 release: gds views
-	signoff run signoff/$(LANE).toml --release
-	signoff run signoff/$(TOP).toml --release
+	status=0; \
+	signoff run signoff/$(LANE).toml --release || status=1; \
+	signoff run signoff/$(TOP).toml --release || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "make release: not signed off, see the failures above"; fi; \
+	exit $$status
 
 clean:
 	rm -rf $(SETUP_DIR) $(foreach level,$(LEVELS),$(BUILD)/$(level))
