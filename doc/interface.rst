@@ -212,8 +212,20 @@ taken, so back-to-back transfers lose no cycle.
 
 A register write takes effect at the edge that takes it, and ``bvalid``
 rises at that edge. A register read answers at the next edge. A table
-access is handed to the core domain, which issues it on the SRAM's port 0,
-and the response rises when it is done.
+access is handed to the core domain at the ``ctl_clk`` edge that takes it,
+the edge at which ``s_axi_awready`` and ``s_axi_wready`` are high with both
+write valids (``s_axi_arready`` with ``s_axi_arvalid`` for a read). The core
+domain issues it on the SRAM's port 0, and the response rises when it is
+done.
+
+For a table address the ready outputs stay low while the core domain is in
+reset. The slave sees a table transfer only at a ``ctl_clk`` edge that ends a
+core cycle spent out of reset, and takes it at the next ``ctl_clk`` edge as
+usual. A table transfer offered during a core reset is therefore seen in the
+first control cycle that ends with the core domain out of reset and taken in
+the next. A core reset that begins between these two edges holds the access
+as the Resets section gives. Register transfers are served as usual during a
+core reset.
 
 Where requests meet
 -------------------
@@ -226,6 +238,9 @@ Where requests meet
    * - A write and a read offered in the same idle cycle
      - The write is taken first and the read in the cycle after its response
        is taken, so the read sees the written value.
+   * - A table write offered during a core reset and a register read
+     - The read is taken first, and the write once the core domain is out of
+       reset.
    * - A register write and a sample
      - A sample uses the new value when the write was taken at an edge of
        ``ctl_clk`` before the sample's edge 1, and the old one otherwise. A
@@ -262,21 +277,34 @@ Resets
        channel valids fall after the current word, so no partial sample
        follows and no word leaves cut short. Strobes are ignored. The counters
        clear. Control registers and tables keep their contents. A table
-       access in progress waits and completes after the reset ends, so a
-       table write is never lost or corrupted.
+       access handed to the core domain waits, and port 0 issues it at the
+       first core edge after the reset, so a table write is never lost or
+       corrupted. The ready outputs stay low for a table address.
    * - ``ctl_rst_n`` alone, in mid-traffic
      - Within two control edges the control domain is in reset. The AXI
        ready and valid outputs are low, and a transfer in progress is
-       abandoned without response. A table write already handed to the core
-       domain completes in the SRAM. The registers return to their reset
-       values. Samples in flight finish with their shadow copy, and later
-       strobes are ignored until ``enable`` is set again.
+       abandoned without response. A table access already handed to the core
+       domain still reaches port 0, and a table write completes in the SRAM.
+       The slave takes no new transfer until port 0 has issued the access.
+       The registers return to their reset values. Samples in
+       flight finish with their shadow copy, and later strobes are ignored
+       until ``enable`` is set again.
+   * - Both, overlapping in either order
+     - Each domain behaves as under its own reset. A table write handed to
+       the core domain completes after the core reset ends, and the slave
+       takes no new transfer before that.
+   * - Power-up, with both resets asserted
+     - Neither reset clears the hand-over to the core domain, so after
+       power-up it may hold an access to an unknown word. Port 0 may issue it
+       once the core reset ends, always before the slave takes its first
+       transfer, so it writes no word later.
    * - First cycle after a reset ends
      - After ``rst_n`` rises, a strobe in the first cycle in which the core
-       domain is out of reset is accepted when enabled. After ``ctl_rst_n``
-       rises, a transfer offered in the first cycle in which the control
-       domain is out of reset is seen in that cycle and taken in the next,
-       as every transfer is.
+       domain is out of reset is accepted when enabled, and a table transfer
+       waiting for the core domain is taken as AXI4-Lite transfers gives.
+       After ``ctl_rst_n`` rises, a transfer offered in the first cycle in
+       which the control domain is out of reset is seen in that cycle and
+       taken in the next, as every transfer is.
 
 A reset pin's change reaches its synchronizer's output at the second edge
 of its clock, and the registers take their reset values from the next edge

@@ -282,28 +282,35 @@ new list is in, and the timer switches it late. The reset value of 820
 covers up to six slots.
 
 Each lane therefore keeps, per phase, the list it sent last: the start edge
-b (the edge number of its first slot, modulo 4n) and every slot's final
-position and empty flag. The next sample of the lane carries over from it
-when all of these hold:
+b and every slot's final position and empty flag. Edge numbers count on
+from turn to turn, so that edge j of turn u is edge j + 4nu. Between two
+samples of a lane the phase angle is taken to have moved the short way
+round, by less than half a turn (a move of exactly half a turn counts as
+a move back), and the lane counts a turn whenever alpha_x passes 0 that
+way. At the normal spacing the highest speed moves the angle by 8 units.
+The next sample of the lane carries over from the kept list when all of
+these hold:
 
 * both samples were accepted since the last core reset, neither lane was
   stopped, and both have the same pulse number and the same n for the
   phase;
 * d, the number of edges that the phase angle has passed since the old
-  list's start, lies between -T_x and n_x, where T_x = min(2n_x, 2n) is
-  the phase's lead limit (below). It is j0 - b taken modulo 4n into the
-  range -2n to 2n - 1. It is negative when the old list started after j0
-  because the timer had already taken the edges before it.
+  list's start, lies between -(T_x + n) and n_x, where T_x = min(2n_x, 2n)
+  is the phase's lead limit (below). It is j0 - b, with j0 numbered in the
+  turn that the lane has counted. It is negative when the old list started
+  after j0, because the timer had already taken the edges before it, or
+  because a new modulation index moved edges of the current quarter wave
+  back past the phase angle.
 
 Let D = 16 min(k, 2^20 - 1), where k is the number of core cycles from the
 old sample's strobe to the new one's, so that D is the old instant 0 on the
-new scale (1024 at the normal spacing). The old list's first c slots are the
-ones that the timer switched or froze: c counts the old list's non-empty
-slots whose position p satisfies p - D < F, which are its first slots
-because positions are in order. The new list then starts at edge j0 + o
-with o = c - d (between -n_x and n_x + T_x), so its first slot takes the
-first edge that the timer has neither switched nor frozen. Without
-carry-over, o = 0.
+new scale (1024 at the normal spacing). The old list's first c slots are
+the ones that the timer switched or froze: c counts the old list's
+non-empty slots whose position p satisfies p - D < F, which are its first
+slots because every list leaves with its positions in slot order (Solver).
+The new list then starts at edge j0 + o with o = c - d (at least -n_x), so
+its first slot takes the first edge that the timer has neither switched nor
+frozen. Without carry-over, o = 0.
 
 A list holds no edge at or past j0 + T_x. Slot i of the phase takes edge
 j0 + o + i when o + i < T_x, and is empty (cut) otherwise. The bound edge is
@@ -312,24 +319,36 @@ initial position is the old position of old slot c + i, less D, when
 carry-over holds, the slot is not cut, c + i < n_x and that old slot was
 non-empty. Such a slot is carried. A slot whose edge overflows is empty,
 even where it would be carried. Every other non-empty slot starts at its
-nominal instant, or at 0 if that is negative.
+nominal instant, or at 0 if that is negative. Last, from the phase's last
+slot to its first, a carried slot's initial position is lowered to the
+initial position of the phase's next non-empty slot, or to H_x where no
+non-empty slot follows, whenever that is lower. Every phase then starts in
+slot order with no position above H_x.
 
-The lead limit keeps every list's start within reach of the next one. The
-timer takes only edges that a list sent, so the next list starts at most at
-j0 + T_x of the old sample, and the phase angle does not go back, so the
-next sample finds d at least -T_x and carries over. Without it, a freeze
-window above the sample period, or a solver that pulls edges below F + D
-for two samples running, lets the timer take whole lists ahead of an angle
-that passes none of their edges; the third list starts 2n_x edges on, a
-fourth sample would find d = -2n_x, start again at j0 and switch the
-taken edges a second time. T_x is at most 2n because d is known only
-modulo 4n: with a single entry, 2n_x edges ahead of the angle would be a
-whole turn. A cut edge waits for a later list, which sends it once the
-angle has passed edges before it. Where n is at least n_x, the cut leaves
-every list that starts at most n_x edges after j0 as it was, since such a
-list reaches edge j0 + 2n_x - 1 at most.
-A carried slot's initial position is at least F, so it is movable, and the
-freeze window bounds it from below like any other.
+A carried slot keeps its old position less D, at least F, unless it is
+lowered, and a slot lowered below F is frozen like any other. Lowering
+cancels a pulse that the new nominal instants have closed. For example, an
+edge carried at 1476 whose next edge has a nominal instant of 278, inside
+the freeze window, is lowered to 278, both edges leave at 278 in slot
+order, and the phase holds the level after the second.
+
+The lead limit keeps every list's start within reach of the next. The timer
+takes only edges that a list sent, so the first edge that it has not taken
+lies at most T_x edges after the j0 of an earlier sample. With a table that
+keeps the rules, every edge of quarter wave q lies between q 2^14 and
+(q + 1) 2^14, so j0 lies between nq and nq + n, where q is the number of
+whole quarter turns of the phase angle. A phase angle that moves forward
+therefore finds d at least -(T_x + n) and carries over, whatever the
+modulation index does. An angle that jumps back further starts again at
+j0. Without the lead limit, a freeze window above the sample period, or a
+solver that pulls edges below F + D for two samples running, lets the timer
+take whole lists ahead of an angle that passes none of their edges, each
+list 2n_x edges further on. T_x
+is at most 2n, half a turn of edges, so that a list never reaches the
+edges of the next turn. A cut edge waits for a later list, which sends it
+once the angle has passed edges before it. Where n is at least n_x, the cut
+leaves every list that starts at most n_x edges after j0 as it was, since
+such a list reaches edge j0 + 2n_x - 1 at most.
 
 With o below 0 the first slots take edges at or before the phase angle, and
 their delta and nominal instant are negative (edge numbers below 0 fall in
@@ -430,19 +449,11 @@ never vanishes entirely, because floor((p_i - nom_i) / 2^w) is -1 for any
 slot moved earlier. A stopped lane has no edges, and its D_x is 3 e_x. The lane runs exactly
 12 iterations.
 
-When a phase's initial positions are in order and none lies above H_x,
-neighbours can meet but never cross, and no movable slot enters the freeze
-window. A carried slot can start past the next slot or past H_x, because
-its old position was bounded by the old sample's nominal instants, and the
-phase angle can move further or less than the spacing implies. Then a
-slot's hi_i can lie below its lo_i, and the min above makes hi_i win. If
-both slots of a crossed pair are movable and their other bounds allow, they
-meet at their midpoint in the first iteration and keep their order from
-then on. If the lower slot is frozen, or its own hi lies below the
-midpoint, the pair can stay crossed to the end, and the upper slot is
-pulled down by midpoint steps, into the freeze window if need be. The words
-still leave in order of final position (Reorder). For example, a carried
-slot at 1476 whose next slot is frozen at 0 moves to 738, 369 and so on.
+Every phase starts in slot order with no position above H_x (Carry-over),
+so neighbours can meet but never cross and no movable slot enters the
+freeze window: slot i's upper bound and slot i+1's lower bound are the same
+midpoint, or F above it. Every phase's final positions are therefore in
+slot order, and the words of a phase leave in edge order (Reorder).
 
 After the last iteration the lane computes D_x once more from the final
 positions. The sample's residual is over the limit when the magnitude of D_x exceeds
@@ -492,7 +503,9 @@ Edge n is the n-th rising edge of ``clk`` after the cycle in which
      - lane input register
    * - 10, 12, 14
      - ``mp3c_edge_sel``
-     - entry counts and places, c from the solver's position registers
+     - entry counts and places, c from the solver's position registers, the
+       old start b moved by the turn that the phase angle passed, b + c,
+       b + n_x and b - T_x - n
    * - 11, 13, 15
      - ``mp3c_edge_sel``
      - carry-over test, d and o = c - d, the cut slots and the bound edge's
@@ -513,10 +526,11 @@ Edge n is the n-th rising edge of ``clk`` after the cycle in which
      - flux error, which then waits in its output register
    * - 18
      - ``mp3c_solver``
-     - capture: beta part of the abc error, configuration, carry-over flags
+     - capture: beta part of the abc error, configuration, carry-over flags,
+       old slot c + i less D into the midpoint registers
    * - 19
      - ``mp3c_solver``
-     - load: initial positions, carried slots from old slot c + i less D,
+     - load: initial positions, carried slots lowered into slot order,
        set-up pass of the trees over the nominal instants, tree constants
    * - 20 to 43
      - ``mp3c_solver``
@@ -552,18 +566,35 @@ slots and the bound edge from j0 + o are looked up, so edge selection
 multiplies n_x + 1 edges per phase, as it would without carry-over. The
 second stage works out the quarter turns and places of the edges j0 - n_x
 to j0 + 2n_x, which hold every slot that is not cut and the bound for every
-o from -n_x to n_x + T_x, and the third stage picks n_x of them by a one-hot
-o and the bound by a one-hot place of its own, min(o + n_x, T_x), which the
-second stage works out with the cut flags. Edge selection keeps the output
-registers of phases a, b and c until the next sample's edges 14, 16 and 18,
-so the solver and the reorder read the nominal instants, steps, levels and
-bounds there, and the solver keeps no copy. At the shortest spacing the old
-sample's reorder reads them last at its edge 46, which is the new sample's
-edge 12, before the first of them is written again. The load cycle starts
-each carried slot from old slot c + i less D, the old list still being in
-the position registers. Each lane keeps its start edges b, n, the pulse
-number and the stopped flag in the edge selection, and counts the strobe
-spacing between its own ``start`` pulses.
+o from -n_x on. An o of 2n_a or more cuts every slot and puts the bound at
+T_x, so it is taken as 2n_a. The third stage picks n_x of the edges by a
+one-hot o and the bound by a one-hot place of its own, min(o + n_x, T_x),
+which the second stage works out with the cut flags. Edge selection keeps
+the output registers of phases a, b and c until the next sample's edges 14,
+16 and 18, so the solver and the reorder read the nominal instants, steps,
+levels and bounds there, and the solver keeps no copy. At the shortest
+spacing the old sample's reorder reads them last at its edge 46, which is
+the new sample's edge 12, before the first of them is written again.
+
+The solver's capture cycle takes D off the old list, down to 0, while it is
+still in the position registers, and copies old slot c + i of each phase
+into the midpoint registers of slot i, which cycle A first writes after the
+load cycle. The load cycle lowers the carried slots with one compare for
+each pair of a phase's starts and its bound, and writes the position
+registers through the same input as before, so the iterations' path keeps
+its length.
+
+Each lane keeps in the edge selection the pulse number, the stopped flag and
+the angle of its last sample, and for each phase n and the start edge b,
+counted from the start of the last sample's turn. The first stage compares
+each phase angle with the move since the last sample, which tells whether
+alpha_x passed 0 forwards or backwards, and moves b by 4n. Then d is exact
+and needs no reduction modulo 4n. The first stage also forms b + c, b + n_x
+and b - T_x - n, with T_x and n from the kept n, and the second stage only
+compares j0 with the last two and takes j0 from b + c. A new start lies
+between -n_x and 5n + n_x + T_x edges from the start of its turn (98 at most
+for 16 slots), so b is kept in 8 bits. Each lane counts the strobe spacing
+between its own ``start`` pulses.
 
 Solver cycle budgets
 ~~~~~~~~~~~~~~~~~~~~
@@ -574,8 +605,9 @@ each slot's base and bounds. The pair comes from a set-up pass in the load
 cycle, in which the same trees take the nominal terms instead of the
 positions while the constant and the pair are held at 0. Each nominal term
 is the negated position term of its slot plus a fixed offset, which the
-constant 3 e_x + 2^31 takes back. Cycle B adds, clips and selects. The load
-cycle reads the old list and starts the new one.
+constant 3 e_x + 2^31 takes back. Cycle B adds, clips and selects. The
+capture cycle moves the old list into the midpoint registers, and the load
+cycle starts the new list from there.
 At the slow corner the period leaves about 7.8 ns of logic after
 clock-to-output (0.9 ns), scan-flop setup, 290 ps of uncertainty and the 5%
 derate.
@@ -591,16 +623,21 @@ derate.
        D_x, four levels at 1.2 ns at six slots
      - 5.4
    * - A
-     - midpoint adder, 24 bits, with the freeze compare beside it, and a mux
-     - 4.3
+     - midpoint adder, 24 bits, with the freeze compare beside it, and two
+       muxes
+     - 4.6
    * - B
      - sign select, one carry-save level, 32-bit adder, clip compare beside
        it, mux
      - 6.8
+   * - capture
+     - 25-bit subtract of D, clamp at 0, n_x-way mux by c, midpoint
+       register mux
+     - 3.2
    * - load
-     - 25-bit subtract of D, n_x-way mux by c, clamp at 0, carried select,
-       position mux
-     - 4.5
+     - carried select, 24-bit compare of each pair of a phase's starts and
+       bound, pick of the least, position mux
+     - 4.4
    * - load
      - nominal terms, the same tree as cycle A
      - 5.4
@@ -609,8 +646,9 @@ derate.
        carry-save level and a 32-bit adder
      - 7.2
    * - edge selection, stage 1
-     - 25-bit sum F + D, 25-bit compare, count of n_x flags
-     - 4.0
+     - 25-bit sum F + D, 25-bit compare, count of n_x flags, 9-bit sum
+       b + c
+     - 5.1
 
 D_x leaves cycle A in carry-save form, and cycle B adds it to base_i
 scaled by 2^k, so the floor in g_i costs no second adder.
@@ -647,6 +685,10 @@ slots gave:
      - 50,206
      - 3,487
      - 382,811
+   * - phase-serial, turns counted and carried slots lowered
+     - 38,722
+     - 2,887
+     - 301,807
 
 The first carry-over worked out 3n_x + 1 edges per phase up to the delta,
 multiplied 2n_x + 1 of them (15 instead of 9 at six slots) and let the load
@@ -660,6 +702,15 @@ frozen with the RTL (0.647 mm2), which holds the first synthesis's area at
 50%, so the lane's outline had to be checked again at placement. Before
 phase-serial edge selection (below) the placed lane filled 71.2% of that
 core.
+
+The last row counts edges across turns and lowers carried slots into slot
+order on the phase-serial lane (c8d9cdd, 37,952 cells, 2,869 registers and
+294,810 um2), for 2.0% more cells and 2.4% more area, about as much as
+synthesis moves by from one text to the next. It has 18 registers more:
+edge selection keeps the last angle, an 8-bit start per phase, a copy of
+the phase in its first stage and b + c, b + n_x and b - T_x - n after it,
+and no longer keeps o, and the solver no longer keeps F + D. After layout
+its cells take 387,977 um2 against 373,292 um2 (3.9% more).
 
 Phase-serial edge selection
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -730,14 +781,25 @@ bypassed, so the reset pin clears the registers at the next edge, and
 A core reset alone empties the input register, the pipeline and the lanes,
 drops the channel valids after the current word and ignores strobes until it
 ends. The counters ``SAMPLES``, ``DROPS`` and ``RESIDUALn`` clear. The
-control registers and the tables keep their contents, and table requests
-from the control port wait until the core reset ends.
+control registers and the tables keep their contents. A table access that
+the control port has handed to the core domain waits, and port 0 issues it at
+the first core edge after the reset. The control port sees no table
+transfer while the core domain is in reset, so its ready outputs stay low
+for a table address.
 
 A control reset alone returns the control registers to their reset values
 and holds the AXI ready signals low. Samples in flight finish with their
 shadow copy. The next accepted strobe would copy the reset values, in which
 ``enable`` is 0, so strobes are ignored until software enables the block
 again.
+
+The hand-over of a table access to the core domain is cleared by neither
+reset, so a table write that the control port has taken always reaches the
+SRAM, also when both resets overlap, and the control port takes no new
+transfer until port 0 has issued it. After power-up the hand-over may hold an
+access to an unknown word, which port 0 may issue once the core reset ends,
+before the control port takes its first transfer. :doc:`interface` gives the
+outcome of each reset at the ports.
 
 Scan and clock gating
 ---------------------

@@ -26,7 +26,14 @@ over from. Runs that ask the model about a sample before it is sent ask a
 copy of it: the residual limit of D1 and the directed carry-over cases with
 the lane state that their strobe will meet, and the freeze windows of the
 review run with none, because those cases put the phase angle a third of a
-turn apart and never carry over.
+turn on from one to the next, which carries no slot over. Where a case is
+left out, the next one lies a third of a turn back, and a phase whose d is
+then at least -(T_x + n), which is -12 with the rows' eight entries, carries
+over with every slot cut. In the run list's ``test=review,order``, 4 of the
+288 window cases are left out, and one case carries over in phases a and c
+of lane 0 (d = -8 and -10), so it loses the slot it aims at. The case after
+it carries over in the same phases with no slot to carry. The words of both
+are compared with the model as everywhere.
 
 Runs
 ----
@@ -60,6 +67,13 @@ Runs
        D1 and S4 (phase a frozen while b and c correct, ``RESIDUALn``), S2
        (pulse number 16 from shared entries), equal instants leaving in slot
        order, register and input extremes
+   * - ``test=order``, after ``review``
+     - carried slots that start above the next slot of their phase or above
+       its bound, and changes of modulation index that put edges which the
+       timer has taken ahead of the phase angle again, with one, two, five
+       and six entries and across the turn of the phase angle, jumps of the
+       phase angle back to d = -(T_x + n) and one edge further, all through
+       the PWM timer (see Order of a phase's edges, below)
    * - ``test=tables``, both ``ctl_clk`` phases
      - R3: table writes whose SRAM write lands before, around and after the
        reads of a sample, for row m and for row m+1, with readback; register
@@ -73,6 +87,22 @@ Runs
      - R2: control reset alone with a response pending, with a table write
        on its way to the core and with a read pending, while samples are in
        flight, and a transfer in the first cycle after it
+   * - ``test=reset_tables``, after ``ctl_reset``, both phases
+     - table writes taken at edge W to SRAM 11 word 288, which no sample
+       reads, and read back: a control reset from cycle W + 1 for 8 cycles
+       with a strobe whose edge 1 lies at W - 2 to W + 4, and one after
+       each ``ctl_clk`` edge from the take to the response, with and
+       without a strobe at W + 2; a core reset 0 to 2 cycles after the
+       take and a control reset 6 to 13 cycles after that for 4 to 9
+       cycles, released in either order (288 cases, 24 more with the
+       strobe); a register read after the control reset, which must wait
+       while the core reset holds the write. Table writes and reads offered
+       in a core reset of 420 cycles, from 9 cycles before the end of a
+       reset to 2 after it and from 7 cycles before its start to 4 after
+       it, which must not be taken inside it, and register accesses in a
+       core reset, which are served as usual, also beside a table write
+       that waits. ``+reset_tables=control``, ``both`` or ``core`` runs one
+       part alone
    * - ``test=registers,early``
      - register map, reset values, SLVERR, read-only registers, byte
        strobes, both channels offered at once, first and last word of every
@@ -175,8 +205,8 @@ starts. Every row that a run reads is now loaded first.
 PWM timer
 ---------
 
-The carry-over run follows every edge word to the phase outputs through a
-model of the PWM timer (``tb/mp3c_tb_timer.sv``), built as the
+The carry-over and order runs follow every edge word to the phase outputs
+through a model of the PWM timer (``tb/mp3c_tb_timer.sv``), built as the
 specification's section Carry-over of sent edges describes the timer. Per
 lane and phase it keeps the edges it has been given. At a sample's instant 0
 (the core edge after the strobe cycle) it freezes the waiting edges that lie
@@ -189,20 +219,30 @@ that the word gives.
 The testbench works out the pattern itself from its own copy of the tables:
 the blended angles and the codes of row m, the running levels, and for each
 sample the first edge j0 of each phase, with edges counted across turns from
-a phase angle that moves forward between samples. The timer then holds the
-block to these rules:
+a phase angle that moves the short way between samples, as the lanes count
+them. A list carries over when the old one had the same pulse number and
+entry count and d = j0 - b lies between -(T_x + n) and n_x. The timer then
+holds the block to these rules:
 
 * A list that carries over starts at the first edge that the timer has
   neither switched nor frozen, and slot i holds the edge after that by i.
-  Its start lies between j0 - n_x and j0 + T_x, no list sends an edge at or
-  past j0 + T_x, and every word's level is the level after that edge in the
-  pattern. A list that skips an edge shows
-  here, because neighbouring edges of a phase never go to the same level.
+  Its start lies between j0 - n_x and j0 + n_x + T_x + n, no list sends an
+  edge at or past j0 + T_x, and every word's level is the level after that edge in the
+  pattern. A list that skips an edge shows here, because neighbouring edges
+  of a phase never go to the same level.
 * Every edge that the old list held and the timer did not freeze is in the
   new list, at or above F on the new scale. An edge that the solver sent
-  late must not come back frozen at its nominal instant.
+  late must not come back frozen at its nominal instant. The one exception
+  is a carried edge lowered to the next edge of its list, or to the bound
+  H_x after the last, which may lie below F and must then leave at that
+  instant. An old edge at or past the new j0 + T_x is cut and waits for a
+  later list. That happens where the phase angle moved back, and the timer
+  only counts such edges.
 * Each phase switches its edges in order, each exactly once. With the word
-  levels above, the phase's sequence of levels is the pattern's.
+  levels above, the phase's sequence of levels is the pattern's. Edges that
+  are due at the same time, such as every late edge of a list when it
+  arrives, switch in the order in which their words left the lane, so a
+  phase whose words leave out of edge order shows here.
 
 Example, from the first directed case: sample k sends the rising edge of
 nominal 900 at 2500, sample k+1 comes 1024 units later and must list it in
@@ -360,8 +400,8 @@ counts none either.
 What the timer leaves out, because the specification gives no carry-over
 there, is counted and printed at the end of the run: lists on a new pulse
 number, of a stopped lane or after a core reset, and lists whose d lies
-outside -T_x to n_x. The old list's waiting edges are then dropped, and the
-next list starts at j0. The dense sets stand at two pulse numbers in turn,
+outside -(T_x + n) to n_x. The old list's waiting edges are then dropped, and the next list
+starts at j0. The dense sets stand at two pulse numbers in turn,
 so that a jump of the phase angle between their passes falls on a change
 of pulse number. The run counts no list of the second kind.
 
@@ -373,22 +413,124 @@ and the new list holds it again. The timer follows the run up to the
 corners, which keep to both, and the corners compare the words alone.
 
 The order rules of the solver (neighbours never cross, a phase's words in
-slot order) are checked in every run, except for a phase whose initial
-positions are out of order or lie above its bound H_x, where the
-specification allows a crossed pair (Solver section). Carry-over starts a
-slot at its old position less D, and where the phase angle moves by more or
-less than the spacing implies, that can lie past the next slot's nominal
-instant or past the bound. The random and reset runs, which jump the angle
-from sample to sample, give a few such starts (1 to 39 phases in a run), and
-``test=carry`` gives 70 of its 7,212 lists (601 samples of twelve phases),
-from the rounding of the angle to whole units and from its jumps. Each run
-prints how many phases it left out. The review run's cases on one pulse
-number follow each other only where their angles match, so it leaves none
-out.
+slot order) are checked in every run for every phase. The model is held to
+them as well: a phase whose initial positions are out of slot order or above
+H_x, or whose neighbours cross in any iteration, fails the run as a fault of
+the model. Carried slots would start out of order where the phase angle
+moves by more or less than the spacing implies, or where the modulation
+index moves the nominal instants, and the lowering of carried slots
+(specification, Carry-over) puts them back in order. ``test=carry`` and the
+runs that jump the angle from sample to sample meet such starts, and
+``test=order`` builds them on purpose.
 
-The specification lets such a pair stay crossed, and lets its upper slot be
-pulled into the freeze window. A temporary print in the runs ``carry``,
-``core_reset`` and ``random`` (three seeds) at commit fff1e10 counted 171
-phases left out: 121 were in order from the first iteration on, 22 met
-later, 28 ended with a pair still crossed, and 14 with a movable slot below
-F. Their words matched the model in every case.
+Order of a phase's edges
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``test=order`` plays twelve directed cases in lane 0, each after a sample with
+the lane stopped, so that its first list starts afresh. The estimates are 0,
+so the flux reference of the table gives the error, and the registers hold
+their reset values (F = 820, step shift 4, penalty shift 8, ``FLUX_SCALE``
+256, limit 2048) but for the step shift of 2 and F = 8000 where noted. Modulation index
+32 blends rows 1 and 2 at f = 0, so row 2 is loaded as a copy of row 1. Every
+case checks the words against the model and every edge through the timer,
+and each checks the figures below. The first three cases load the words
+given with them into rows 0 and 1 of pulse number 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Table and samples (64 cycles apart)
+     - Must show
+   * - index step
+     - phase a with entries 0 to 2 stepping +1, -1 and +1 (SRAM 0 words
+       0x15B713E2 and 0x11411039, SRAM 1 0x0000211A and 0x0000131F, SRAM 8
+       0x33333040), amplitude 87,414 and phase 24,384, speed 60,204, angles
+       4997, 5004 and 5011 at modulation index 0, 31 and 31
+     - sample 2 carries edge 1, sent by sample 1 at 166,612, and lowers it
+       to edge 2's nominal 278, slot 0 (level 0) leaves no later than slot 1
+       (level +1), both switch once in that order and the phase holds +1
+   * - slow edge (step shift 2)
+     - phase a with entries 0 and 1 stepping +1 and -1 (SRAM 0 words
+       0x1F421E49 and 0x156112D3, SRAM 8 0x33333340), amplitude 129,861 and
+       phase 56,378, speed 101, angle 7645 at index 0, 31 and 31
+     - sample 2's slot 1 holds a passed edge at 0 and its slot 0 (level
+       +1) leaves at 0 before it, and sample 3 starts after both, with the
+       phase at level 0
+   * - taken back
+     - phase a with six entries from 4884 two units apart, 21 units on in
+       row 1, stepping +1 and -1 in turn (SRAM 0 to 2 words 0x13161314,
+       0x131A1318, 0x131E131C and 0x132B1329, 0x132F132D, 0x13331331, SRAM 8
+       0x33404040), amplitude 202 and phase 29,242, speed 64,301, twelve
+       samples from angle 4843 and 7 units on each, index 0 up to sample 7
+       and 31 after it
+     - sample 9 finds d = -5, below -T_a = -4, and starts at j0 + 5 with
+       both slots cut, and each of edges 0 to 5 switches once
+   * - above the bound
+     - phase a with entries 5100, 5200 and 5300 in row 0 and 5015, 5016 and
+       5017 in row 1, amplitude 100,000 and phase 60,536, speed 65,535,
+       angles 5000, 5008 and 5016 at index 0, 32 and 32
+     - both slots of sample 2, carried from about 18,000, start at the
+       bound 1151 and leave in slot order
+   * - above a movable slot
+     - phase a with entries 5003, 5040, 5300 and 5310 in row 0 and 5003,
+       5017, 5018 and 5019 in row 1, amplitude 20,000 and phase 27,768,
+       samples as above
+     - slot 0, carried from about 27,600, starts at slot 1's nominal
+       instant 1279 and leaves first, where slot 1's upper bound, H_a =
+       1407, lies below the pair's midpoint
+   * - frozen at 0 after a jump (step shift 2)
+     - phase c with entries 5000 and 5150, met in its third quarter,
+       amplitude 90,000 and phase 60,184, speed 101, angle 15,823 and then
+       16,280 twice
+     - sample 2 finds d = 2, its slot 1 holds a passed edge at 0, and slot
+       0 (level -1), carried from about 8.4 million, leaves at 0 before it
+   * - single entry
+     - phase b with one entry at 16,382 (T_b = 2) and no error, speed
+       65,535, the phase angle at 16,379, 16,387 and 16,395
+     - sample 2 finds d = 2 and carries over from j0 with both slots on the
+       next pair of edges, half a turn on
+   * - two entries
+     - phase c with entries 16,381 and 16,383, samples as above from
+       16,380
+     - sample 2 finds d = 4, above n_c, and starts afresh at j0
+   * - shared entries
+     - five shared entries from 4884 two units apart, 21 units on in row 1,
+       and the samples of taken back on phase c
+     - sample 9 finds d = -5 and starts at j0 + 5 with both slots cut
+   * - across the turn
+     - phase a with entries from 2 to 12 two units apart, 20 units on in
+       row 1, speed 49,152, eleven samples from angle 65,515 and 6 units on
+       each, index 0 up to sample 6 and 31 after it
+     - every sample carries over across the turn between samples 4 and 5,
+       and sample 8 finds d = -5 and starts at j0 + 5 with both slots cut
+   * - jump back to the reach (F = 8000)
+     - phase a with entries 16,370 and 16,380 and no error, speed 65,535,
+       four samples at angle 16,360 and two at 49,150
+     - the lists run ahead to j0 + T_a = j0 + 4 from sample 3 on, and
+       samples 5 and 6 find d = -(T_a + n) = -6 and carry over at j0 + 6
+       with both slots cut
+   * - jump back beyond the reach (F = 8000)
+     - the same with the last two samples at 49,145
+     - sample 5 finds d = -7 and starts afresh at j0 with both slots at
+       their nominal instants (383 and 1407), and sample 6 carries over at
+       j0 + 2
+
+On the RTL before the lowering and the exact d, each case fails. In the
+index step, slow edge, above the bound, above a movable slot and frozen at
+0 cases a phase's words leave out of edge order, so the order check, the
+timer and the word comparison fail, and in the index step case the timer
+also reports that edge 1 comes back at 318 inside the freeze window. The
+taken back, shared and turn cases start the list at j0 again and send taken
+edges a second time, which the timer reports as edges at or past j0 + T_x
+with the wrong levels. The earlier rule took d modulo 4n into -2n to
+2n - 1, so d = 2 with one entry read as -2 and d = 4 with two entries as
+-4, and sample 2 came out with both slots cut. The same reduction read
+d = -6 as 2 and d = -7 as 1 in the jump cases, so sample 5 carried over
+from edges before the phase angle and sent slot 0 at 0, where the first
+case must cut both slots and the second must start at j0.
+
+``+order=NAME`` runs one case alone, with NAME one of ``step``, ``slow``,
+``back``, ``bound``, ``neighbour``, ``jump``, ``single``, ``two``,
+``shared``, ``turn``, ``reach`` and ``beyond``. The run fails if no list
+carries over with d below -T_x or none starts past j0 + T_x.

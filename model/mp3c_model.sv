@@ -50,6 +50,8 @@ package mp3c_model_pkg;
     logic [3:0]  carry_pulse [4];
     int          carry_entries [4][3];
     longint      carry_start [4][3];
+    longint      carry_alpha [4][3];
+    longint      carry_turn [4][3];
     longint      carry_position [4][EDGE_SLOTS];
     bit          carry_empty [4][EDGE_SLOTS];
 
@@ -161,6 +163,8 @@ package mp3c_model_pkg;
         for (int x = 0; x < 3; x++) begin
           carry_entries[s][x] = 0;
           carry_start[s][x] = 0;
+          carry_alpha[s][x] = 0;
+          carry_turn[s][x] = 0;
         end
         for (int i = 0; i < EDGE_SLOTS; i++) begin
           carry_position[s][i] = 0;
@@ -340,6 +344,8 @@ package mp3c_model_pkg;
         longint taken;
         longint offset;
         longint lead;
+        longint moved;
+        longint first_edge_counted;
         int entries_before;
         int first;
         int slots;
@@ -347,6 +353,16 @@ package mp3c_model_pkg;
         alpha = wrap_angle(theta - phase_offset(x));
         first = phase_first(x);
         slots = phase_slots(x);
+
+        // turns of the phase angle, which moves the short way between samples
+        if (carry_valid[s]) begin
+          moved = longint'($signed(16'(alpha - carry_alpha[s][x])));
+          if (carry_alpha[s][x] + moved >= TURN) carry_turn[s][x]++;
+          if (carry_alpha[s][x] + moved < 0) carry_turn[s][x]--;
+        end else begin
+          carry_turn[s][x] = 0;
+        end
+        carry_alpha[s][x] = alpha;
 
         served = 0;
         sum = 0;
@@ -390,12 +406,13 @@ package mp3c_model_pkg;
         lead = 2 * longint'(slots);
         if (lead > 2 * longint'(served)) lead = 2 * longint'(served);
 
-        // carry-over from the last list of this phase, d signed in -2n to 2n - 1
-        passed = floor_mod(first_edge - carry_start[s][x], turn_edges);
-        if (passed >= 2 * longint'(served)) passed -= turn_edges;
+        // carry-over from the last list of this phase, edges numbered across the counted turns
+        // and d from -(T_x + n) to n_x
+        first_edge_counted = turn_edges * carry_turn[s][x] + first_edge;
+        passed = first_edge_counted - carry_start[s][x];
         taken = 0;
-        if (carry_valid[s] && !carry_stopped[s] && carry_pulse[s] == pulse
-            && entries_before == served && passed >= -lead && passed <= longint'(slots)) begin
+        if (carry_valid[s] && !carry_stopped[s] && carry_pulse[s] == pulse && entries_before == served
+            && passed >= -(lead + longint'(served)) && passed <= longint'(slots)) begin
           carry_holds[s][x] = 1'b1;
           for (int i = first; i < first + slots; i++)
             if (!carry_empty[s][i] && carry_position[s][i] - carry_spacing < freeze) taken++;
@@ -404,7 +421,7 @@ package mp3c_model_pkg;
         carry_passed[s][x] = carry_holds[s][x] ? passed : 0;
         carry_taken[s][x] = taken;
         carry_offset[s][x] = offset;
-        carry_start[s][x] = floor_mod(first_edge + offset, turn_edges);
+        carry_start[s][x] = first_edge_counted + offset;
 
         // slots, then the bound edge
         // Only a row that breaks the table rules can put edge j0 or a later one
@@ -424,15 +441,13 @@ package mp3c_model_pkg;
           if (i == slots) begin
             if (t < INSTANT_LIMIT) bound[s][x] = t;
           end else if (t < INSTANT_LIMIT) begin
-            start = t;
+            // a passed edge that the old list did not hold leaves at once
+            start = (t < 0) ? 0 : t;
             if (carry_holds[s][x] && taken + i < slots && !carry_empty[s][first + int'(taken) + i]) begin
               carried[s][first + i] = 1'b1;
               start = carry_position[s][first + int'(taken) + i] - carry_spacing;
             end
-            // a passed edge that the old list did not hold leaves at once
-            if (start < 0) start = 0;
             empty[s][first + i] = 1'b0;
-            frozen[s][first + i] = (start < freeze);
             instant[s][first + i] = t;
             initial_position[s][first + i] = start;
             step[s][first + i] = edge_step;
@@ -440,6 +455,22 @@ package mp3c_model_pkg;
             nominal[s][first + i] = t;
           end
         end
+
+        // carried slots lowered to the next non-empty slot, or to H_x, last slot first
+        for (int i = first + slots - 1; i >= first; i--) begin
+          longint ceiling;
+          if (!carried[s][i]) continue;
+          ceiling = bound[s][x];
+          for (int k = i + 1; k < first + slots; k++)
+            if (!empty[s][k]) begin
+              ceiling = initial_position[s][k];
+              break;
+            end
+          if (initial_position[s][i] > ceiling) initial_position[s][i] = ceiling;
+        end
+
+        for (int i = first; i < first + slots; i++)
+          frozen[s][i] = !empty[s][i] && initial_position[s][i] < freeze;
       end
     endfunction
 

@@ -70,6 +70,7 @@ module karun_mp3c
   logic [3:0][15:0]                  residuals;
 
   logic                              table_request;
+  logic                              table_pending;
   logic                              table_write;
   logic [3:0]                        table_select;
   logic [8:0]                        table_address;
@@ -122,6 +123,7 @@ module karun_mp3c
   mp3c_ctl u_ctl (
     .clk               (ctl_clk),
     .rst_n             (ctl_rst_sync_n),
+    .core_rst_n        (core_rst_sync_n),
     .s_axi_awaddr      (s_axi_awaddr),
     .s_axi_awvalid     (s_axi_awvalid),
     .s_axi_awready     (s_axi_awready),
@@ -149,6 +151,7 @@ module karun_mp3c
     .drops             (drops),
     .residuals         (residuals),
     .table_request     (table_request),
+    .table_pending     (table_pending),
     .table_write       (table_write),
     .table_select      (table_select),
     .table_address     (table_address),
@@ -201,6 +204,7 @@ module karun_mp3c
     .amplitude_word    (amplitude_word),
     .phase_word        (phase_word),
     .table_request     (table_request),
+    .table_pending     (table_pending),
     .table_write       (table_write),
     .table_select      (table_select),
     .table_address     (table_address),

@@ -3,13 +3,16 @@
 // The slave serves one transfer at a time. It sees the valid signals in an
 // idle cycle, or in the cycle in which a response is taken, and raises the
 // matching ready in the next cycle, so no port output depends on a port input
-// within a cycle. Register accesses are answered here. Table accesses are held
-// as a request level for the core domain, which answers with an acknowledge.
+// within a cycle. Register accesses are answered here. A table access is handed
+// to the core domain at the edge that takes it and stays pending until the core
+// acknowledges it, over resets of either domain, and the slave takes nothing new
+// while one is pending.
 module mp3c_ctl
   import mp3c_pkg::*;
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             core_rst_n,
 
   input  logic [15:0]      s_axi_awaddr,
   input  logic             s_axi_awvalid,
@@ -40,6 +43,7 @@ module mp3c_ctl
   input  logic [3:0][15:0] residuals,
 
   output logic             table_request,
+  output logic             table_pending,
   output logic             table_write,
   output logic [3:0]       table_select,
   output logic [8:0]       table_address,
@@ -56,8 +60,7 @@ module mp3c_ctl
     WRITE_TAKE,
     READ_TAKE,
     READ_LOOKUP,
-    TABLE_WAIT,
-    TABLE_BUSY,
+    TABLE_ACCESS,
     WRITE_RESPONSE,
     READ_RESPONSE
   } state_t;
@@ -67,7 +70,11 @@ module mp3c_ctl
   logic        free;
   logic        write_taken;
   logic        read_taken;
+  logic        table_taken;
+  logic        core_running;
+  logic        core_released;
   logic [15:2] address;
+  logic        pending;
   logic        request;
   logic        error;
   logic [31:0] read_data;
@@ -87,17 +94,22 @@ module mp3c_ctl
   endfunction
 
   // transfer sequencing
-  assign free = (state == IDLE)
-              || (state == WRITE_RESPONSE && s_axi_bready)
-              || (state == READ_RESPONSE && s_axi_rready);
-  assign write_taken = (state == WRITE_TAKE) && s_axi_awvalid && s_axi_wvalid;
-  assign read_taken = (state == READ_TAKE) && s_axi_arvalid;
+  assign free = ((state == IDLE)
+                 || (state == WRITE_RESPONSE && s_axi_bready)
+                 || (state == READ_RESPONSE && s_axi_rready))
+              && !pending && !request;
+  assign write_taken = s_axi_awready && s_axi_awvalid && s_axi_wvalid;
+  assign read_taken = s_axi_arready && s_axi_arvalid;
+  assign table_taken = (write_taken && table_space(s_axi_awaddr[15:13]))
+                     || (read_taken && table_space(s_axi_araddr[15:13]));
 
-  // a write offered together with a read goes first
+  // A write offered together with a read goes first. A table transfer is seen
+  // only after a core cycle out of reset, and a read may pass a table write that
+  // waits for the core.
   always_comb begin
-    if (s_axi_awvalid && s_axi_wvalid) begin
+    if (s_axi_awvalid && s_axi_wvalid && (core_rst_n || !table_space(s_axi_awaddr[15:13]))) begin
       next_transfer = WRITE_TAKE;
-    end else if (s_axi_arvalid) begin
+    end else if (s_axi_arvalid && (core_rst_n || !table_space(s_axi_araddr[15:13]))) begin
       next_transfer = READ_TAKE;
     end else begin
       next_transfer = IDLE;
@@ -107,7 +119,6 @@ module mp3c_ctl
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
-      request <= 1'b0;
       error <= 1'b0;
       read_data <= '0;
     end else begin
@@ -116,7 +127,7 @@ module mp3c_ctl
           if (!write_taken) begin
             state <= IDLE;
           end else if (table_space(s_axi_awaddr[15:13])) begin
-            state <= TABLE_WAIT;
+            state <= TABLE_ACCESS;
           end else begin
             error <= !register_space(s_axi_awaddr[15:2]);
             state <= WRITE_RESPONSE;
@@ -127,7 +138,7 @@ module mp3c_ctl
           if (!read_taken) begin
             state <= IDLE;
           end else if (table_space(s_axi_araddr[15:13])) begin
-            state <= TABLE_WAIT;
+            state <= TABLE_ACCESS;
           end else begin
             state <= READ_LOOKUP;
           end
@@ -139,18 +150,8 @@ module mp3c_ctl
           state <= READ_RESPONSE;
         end
 
-        // The core drops its acknowledge only after seeing the last request
-        // fall, so a new request waits for that.
-        TABLE_WAIT: begin
-          if (!table_acknowledge) begin
-            request <= 1'b1;
-            state <= TABLE_BUSY;
-          end
-        end
-
-        TABLE_BUSY: begin
-          if (table_acknowledge) begin
-            request <= 1'b0;
+        TABLE_ACCESS: begin
+          if (request && table_acknowledge) begin
             error <= 1'b0;
             if (table_write) begin
               state <= WRITE_RESPONSE;
@@ -185,6 +186,33 @@ module mp3c_ctl
 
   assign table_select = address[14:11];
   assign table_address = address[10:2];
+
+  // Table hand-over. Neither reset clears pending and request, so an access that
+  // has been taken reaches port 0 whatever the resets do. The core drops its
+  // acknowledge only after seeing the last request fall, so a new request waits
+  // for that. The core issues whatever is pending at the first edge after its
+  // reset, so we forget it there unless a transfer waits for the response. This
+  // is also where both flags first become known after power-up.
+  always_ff @(posedge clk) begin
+    core_running <= core_rst_n;
+  end
+
+  assign core_released = core_rst_n && !core_running;
+
+  always_ff @(posedge clk) begin
+    if (table_taken) begin
+      pending <= 1'b1;
+      request <= 1'b0;
+    end else if (core_released && state != TABLE_ACCESS) begin
+      pending <= 1'b0;
+      request <= 1'b0;
+    end else if (request && table_acknowledge) begin
+      pending <= 1'b0;
+      request <= 1'b0;
+    end else if (pending && !table_acknowledge) begin
+      request <= 1'b1;
+    end
+  end
 
   // configuration registers
   always_ff @(posedge clk) begin
@@ -244,8 +272,8 @@ module mp3c_ctl
   end
 
   // Outputs fall as soon as the synchronized reset is asserted, one edge
-  // before the state register clears, so nothing is offered or requested
-  // while the domain is in reset.
+  // before the state register clears, so nothing is offered while the domain
+  // is in reset.
   assign s_axi_awready = (state == WRITE_TAKE) && rst_n;
   assign s_axi_wready = (state == WRITE_TAKE) && rst_n;
   assign s_axi_arready = (state == READ_TAKE) && rst_n;
@@ -255,6 +283,7 @@ module mp3c_ctl
   assign s_axi_bresp = {error, 1'b0};
   assign s_axi_rresp = {error, 1'b0};
   assign s_axi_rdata = read_data;
-  assign table_request = request && rst_n;
+  assign table_request = request;
+  assign table_pending = pending;
 
 endmodule

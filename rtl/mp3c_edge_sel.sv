@@ -5,11 +5,14 @@
 // at or before the phase angle, which numbers the first edge j0 after it, and
 // count the old list's edges that the timer took (c). The next stage tests
 // whether the old list carries over, which gives d and the new list's start
-// j0 + o with o = c - d. Only the n slots and the bound edge from there on are
-// looked up and scaled into instants, each by a multiplier that takes the
-// reciprocal in two halves, the low one in a phase's first cycle of stage 4 and
-// the high one in its second. The lane input register holds a sample for at
-// least MIN_SPACING cycles, so the stages read static operands there.
+// j0 + o with o = c - d. Edge numbers count on from turn to turn, so each
+// phase keeps its last start from the start of the last sample's turn and moves
+// it by a turn where the phase angle has passed 0. Only the n slots and the
+// bound edge from j0 + o on are looked up and scaled into instants, each by a
+// multiplier that takes the reciprocal in two halves, the low one in a phase's
+// first cycle of stage 4 and the high one in its second. The lane input
+// register holds a sample for at least MIN_SPACING cycles, so the stages read
+// static operands there.
 module mp3c_edge_sel
   import mp3c_pkg::*;
 (
@@ -46,6 +49,7 @@ module mp3c_edge_sel
   localparam int PRODUCT_BITS = PART_BITS + HALF_BITS;
   localparam int WRAPS = 2 * SLOTS_A + 1;
   localparam int WRAP_BITS = $clog2(WRAPS);
+  localparam int START_BITS = 8;
 
   // The datapath is as wide as phase a, which has the most slots. Offsets
   // -SLOTS to 2 SLOTS from j0 hold every slot that is not cut and the bound.
@@ -84,6 +88,14 @@ module mp3c_edge_sel
 
   always_ff @(posedge clk) begin
     phase_first_q <= phase_in;
+  end
+
+  // The phase in stage 0 once more, taken a cycle ahead, for the carry-over
+  // muxes, which would otherwise load phase_in on the path of the entry counts
+  logic [1:0] carry_phase_q;
+
+  always_ff @(posedge clk) begin
+    carry_phase_q <= {stage_valid[2] || stage_valid[3], stage_valid[0] || stage_valid[1]};
   end
 
   // slot count, first slot, lead limit and the phase's offset, by phase
@@ -146,12 +158,14 @@ module mp3c_edge_sel
   end
 
   // Carry-over state of the last list. The phases test it in turn, so it
-  // changes only after phase c's test.
-  logic       kept_valid;
-  logic       kept_stopped;
-  logic [3:0] kept_pulse;
-  logic [6:0] kept_start [3];
-  logic [4:0] kept_entries [3];
+  // changes only after phase c's test. Each start edge counts from the start
+  // of the last sample's turn.
+  logic                         kept_valid;
+  logic                         kept_stopped;
+  logic [3:0]                   kept_pulse;
+  logic [15:0]                  kept_angle;
+  logic signed [START_BITS-1:0] kept_start [3];
+  logic [4:0]                   kept_entries [3];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -165,6 +179,7 @@ module mp3c_edge_sel
     if (stage_valid[5]) begin
       kept_stopped <= stopped;
       kept_pulse <= pulse;
+      kept_angle <= angle;
     end
   end
 
@@ -198,6 +213,46 @@ module mp3c_edge_sel
   // against a threshold of the phase. Entries above 2^14 break the table
   // format, and the count then differs from a literal count over the turn.
   assign threshold = quarter[0] ? mirrored : 15'(inner) + 15'd1;
+
+  // Each phase's old start from the start of this sample's turn. The angle
+  // has moved the short way round, and a move of 2^15 counts as one back.
+  // Going forward, alpha passed 0 when it now lies below the move, and going
+  // back when it lies at or above 2^16 less the move. A changed n stops
+  // carry-over, so the kept n gives the turn and the lead limit. All operands
+  // are static, so the three phases are worked out beside the entry compares.
+  logic [15:0]                movement;
+  logic signed [START_BITS:0] old_start [3];
+  logic signed [START_BITS:0] lowest_start [3];
+
+  assign movement = angle - kept_angle;
+
+  for (genvar x = 0; x < 3; x++) begin : g_turn
+    logic [15:0]                alpha;
+    logic                       forward;
+    logic                       back;
+    logic signed [START_BITS:0] turn;
+    logic signed [START_BITS:0] entries;
+    logic signed [START_BITS:0] lead_limit;
+
+    assign alpha = angle - PHASE_OFFSET[x];
+    assign forward = !movement[15] && alpha < movement;
+    assign back = movement[15] && alpha >= movement;
+    assign entries = $signed((START_BITS + 1)'(kept_entries[x]));
+    assign turn = entries <<< 2;
+    assign lead_limit = (kept_entries[x] < 5'(PHASE_SLOTS[x])) ? entries <<< 1 : (START_BITS + 1)'(2 * PHASE_SLOTS[x]);
+
+    always_comb begin
+      old_start[x] = (START_BITS + 1)'(kept_start[x]);
+      if (forward) begin
+        old_start[x] = old_start[x] - turn;
+      end else if (back) begin
+        old_start[x] = old_start[x] + turn;
+      end
+    end
+
+    // d = j0 - b at least -(T_x + n), j0 at least b - T_x - n
+    assign lowest_start[x] = old_start[x] - lead_limit - entries;
+  end
 
   always_comb begin
     for (int k = 0; k < ENTRIES; k++) begin
@@ -258,7 +313,39 @@ module mp3c_edge_sel
     end
   end
 
-  // stage 1: the counts, places, levels and c, registered before their fan-out
+  // The edge that the new list resumes at, b + c, and the last and first j0
+  // that carry over, b + n_x and b - T_x - n, all for stage 2
+  logic signed [START_BITS:0] phase_old_start;
+  logic signed [START_BITS:0] resume;
+  logic signed [START_BITS:0] carry_limit;
+  logic signed [START_BITS:0] carry_floor;
+  logic [4:0]                 carry_slots;
+
+  always_comb begin
+    case (carry_phase_q)
+      2'b01: begin
+        phase_old_start = old_start[1];
+        carry_floor = lowest_start[1];
+        carry_slots = 5'(SLOTS_B);
+      end
+      2'b10: begin
+        phase_old_start = old_start[2];
+        carry_floor = lowest_start[2];
+        carry_slots = 5'(SLOTS_C);
+      end
+      default: begin
+        phase_old_start = old_start[0];
+        carry_floor = lowest_start[0];
+        carry_slots = 5'(SLOTS_A);
+      end
+    endcase
+  end
+
+  assign resume = phase_old_start + $signed((START_BITS + 1)'(switched_count));
+  assign carry_limit = phase_old_start + $signed((START_BITS + 1)'(carry_slots));
+
+  // stage 1: the counts, places, levels, c and the carry-over edges,
+  // registered before their fan-out
   logic [3:0]                 position_q [ENTRIES];
   logic [1:0]                 level_before_q [ENTRIES];
   logic [3:0]                 last_position_q;
@@ -267,6 +354,9 @@ module mp3c_edge_sel
   logic [4:0]                 passed_count_q;
   logic [4:0]                 ahead_count_q;
   logic [EDGE_COUNT_BITS-1:0] switched_q;
+  logic signed [START_BITS:0] resume_q;
+  logic signed [START_BITS:0] carry_limit_q;
+  logic signed [START_BITS:0] carry_floor_q;
 
   // entry k's place is at most k, so the first entries need fewer bits
   for (genvar k = 0; k < ENTRIES; k++) begin : g_entry
@@ -298,6 +388,9 @@ module mp3c_edge_sel
     passed_count_q <= passed_count;
     ahead_count_q <= ahead_count;
     switched_q <= switched_count;
+    resume_q <= resume;
+    carry_limit_q <= carry_limit;
+    carry_floor_q <= carry_floor;
   end
 
   // Quotient and remainder of m by n for the few m that the edges reach,
@@ -323,69 +416,55 @@ module mp3c_edge_sel
     end
   end
 
-  // stage 2: carry-over test against the last list, with j0 = n q + passed
-  // and d = j0 - b taken into -2n to 2n - 1, then o = c - d
-  logic [4:0]         phase_slots;
-  logic [6:0]         turn_edges;
-  logic [6:0]         first_edge;
-  logic signed [8:0]  edge_change;
-  logic signed [8:0]  edges_passed;
-  logic               holds;
-  logic signed [5:0]  offset;
-  logic signed [5:0]  lead;
-  logic signed [5:0]  bound_place;
-  logic [OFFSETS-1:0] offset_hot_q;
-  logic [2*SLOTS:0]   bound_hot_q;
-  logic [SLOTS:0]     cut_q;
-  logic signed [5:0]  offset_q;
-  logic [6:0]         phase_kept_start;
-  logic [4:0]         phase_kept_entries;
+  // stage 2: carry-over test against the last list, with j0 = n q + passed,
+  // d = j0 - b from -(T_x + n) to n_x, and o = c - d = b + c - j0
+  logic [4:0]                 phase_slots;
+  logic [6:0]                 first_edge;
+  logic signed [START_BITS:0] first_edge_wide;
+  logic signed [START_BITS:0] resume_offset;
+  logic                       holds;
+  logic signed [5:0]          offset;
+  logic signed [5:0]          lead;
+  logic signed [5:0]          bound_place;
+  logic [OFFSETS-1:0]         offset_hot_q;
+  logic [2*SLOTS:0]           bound_hot_q;
+  logic [SLOTS:0]             cut_q;
+  logic                       holds_q;
+  logic [4:0]                 phase_kept_entries;
 
   assign phase_slots = slots_of(phase_first_q);
 
   always_comb begin
     case (phase_first_q)
-      2'd1: begin
-        phase_kept_start = kept_start[1];
-        phase_kept_entries = kept_entries[1];
-      end
-      2'd2: begin
-        phase_kept_start = kept_start[2];
-        phase_kept_entries = kept_entries[2];
-      end
-      default: begin
-        phase_kept_start = kept_start[0];
-        phase_kept_entries = kept_entries[0];
-      end
+      2'd1: phase_kept_entries = kept_entries[1];
+      2'd2: phase_kept_entries = kept_entries[2];
+      default: phase_kept_entries = kept_entries[0];
     endcase
   end
 
-  assign turn_edges = {entry_count_q, 2'b00};
   assign first_edge = 7'(quarter_q) * 7'(entry_count_q) + 7'(passed_count_q);
-  assign edge_change = $signed({2'b0, first_edge}) - $signed({2'b0, phase_kept_start});
+  assign first_edge_wide = $signed({{(START_BITS - 6){1'b0}}, first_edge});
+  assign resume_offset = resume_q - first_edge_wide;
 
+  assign holds = kept_valid && !kept_stopped && !stopped && entry_count_q != '0 && kept_pulse == pulse
+               && phase_kept_entries == entry_count_q && first_edge_wide <= carry_limit_q
+               && first_edge_wide >= carry_floor_q;
+
+  // An o of 2 SLOTS or more cuts every slot and puts the bound at T_x, so it
+  // is taken as 2 SLOTS.
   always_comb begin
-    if (edge_change < -$signed({3'b0, entry_count_q, 1'b0})) begin
-      edges_passed = edge_change + $signed({2'b0, turn_edges});
-    end else if (edge_change >= $signed({3'b0, entry_count_q, 1'b0})) begin
-      edges_passed = edge_change - $signed({2'b0, turn_edges});
-    end else begin
-      edges_passed = edge_change;
+    offset = '0;
+    if (holds) begin
+      offset = (resume_offset > (START_BITS + 1)'(2 * SLOTS)) ? 6'(2 * SLOTS) : 6'(resume_offset);
     end
   end
-
-  // The lead limit min(2n_x, 2n) is never below -2n, where d already lies.
-  assign holds = kept_valid && !kept_stopped && !stopped && entry_count_q != '0 && kept_pulse == pulse
-               && phase_kept_entries == entry_count_q
-               && edges_passed >= -2 * $signed({4'b0, phase_slots}) && edges_passed <= $signed({4'b0, phase_slots});
-  assign offset = holds ? 6'($signed({1'b0, switched_q}) - edges_passed) : '0;
 
   // lead limit T_x and the bound edge's place min(o + n_x, T_x)
   assign lead = (entry_count_q < phase_slots) ? $signed({entry_count_q, 1'b0}) : $signed({phase_slots, 1'b0});
   assign bound_place = (offset + $signed({1'b0, phase_slots}) > lead) ? lead : offset + $signed({1'b0, phase_slots});
 
   always_ff @(posedge clk) begin
-    offset_q <= offset;
+    holds_q <= holds;
     for (int k = 0; k < OFFSETS; k++) begin
       offset_hot_q[k] <= offset == 6'(k - SLOTS);
     end
@@ -413,28 +492,17 @@ module mp3c_edge_sel
   assign carry = carry_q;
   assign taken = taken_q;
 
-  // Stage 3: the new list starts at (j0 + o) mod 4n, the next sample's b.
-  // j0 + o lies in -n to 4n + 3n. Stage 1 still holds the phase in the
-  // first cycle of its stage 2.
-  logic [6:0] wrapped_start;
+  // Stage 3: the new list starts at j0 + o, which is b + c where the list
+  // carries over, the next sample's b. It lies in -n_x to 5n + n_x + T_x.
+  // Stage 1 still holds the phase in the first cycle of its stage 2.
+  logic signed [START_BITS-1:0] next_start;
 
-  always_comb begin
-    logic signed [8:0] value;
-    value = $signed({2'b0, first_edge}) + 9'(offset_q);
-    for (int turn = 0; turn <= SLOTS / 2 + 1; turn++) begin
-      if (value < 0) begin
-        value = value + $signed({2'b0, turn_edges});
-      end else if (value >= $signed({2'b0, turn_edges})) begin
-        value = value - $signed({2'b0, turn_edges});
-      end
-    end
-    wrapped_start = 7'(value);
-  end
+  assign next_start = START_BITS'(holds_q ? resume_q : first_edge_wide);
 
   for (genvar x = 0; x < 3; x++) begin : g_kept
     always_ff @(posedge clk) begin
       if (stage_valid[2 * x + 1]) begin
-        kept_start[x] <= wrapped_start;
+        kept_start[x] <= next_start;
         kept_entries[x] <= entry_count_q;
       end
     end

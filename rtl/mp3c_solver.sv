@@ -3,6 +3,7 @@
 // The solver moves the movable edges of a sample over ITERATIONS projected-gradient
 // iterations so that the lane's flux error is cancelled. In the load cycle it starts
 // carried slots at their old positions and the others at their nominal instants,
+// lowering a carried slot where needed so that every phase starts in slot order,
 // and its trees sum the nominal instants once, into a carry-save pair that every
 // later tree takes beside the positions and a constant. Cycle A sums each phase's
 // error D_x and works out every slot's base and bounds. Cycle B scales D_x by 2^-k
@@ -220,7 +221,7 @@ module mp3c_solver
 
   mp3c_clock_gate u_tree_gate (
     .clk         (clk),
-    .enable      (tree_cycle || residual_tree),
+    .enable      (tree_cycle || residual_tree || in_valid),
     .test_enable (scan_en),
     .gated_clk   (tree_clk)
   );
@@ -243,7 +244,6 @@ module mp3c_solver
   logic [4:0]                 penalty_shift_q;
   logic signed [26:0]         alpha_q;
   logic signed [42:0]         beta_scaled_q;
-  logic [24:0]                reach_q;
   logic                       freeze_zero_q;
   logic [23:0]                limit_in_q;
 
@@ -256,8 +256,6 @@ module mp3c_solver
     alpha_q <= error_alpha;
     // e_b = floor((28378 e_beta - 2^14 e_alpha) / 2^15)
     beta_scaled_q <= 43'(error_beta) * 43'sd28378 - (43'(error_alpha) <<< 14);
-    // p - D < F, taken as p < F + D
-    reach_q <= 25'(freeze) + 25'(spacing);
     freeze_zero_q <= freeze == '0;
     limit_in_q <= residual_limit;
   end
@@ -271,15 +269,39 @@ module mp3c_solver
     end
   end
 
-  // load cycle: the old list, still in the position registers, less D
+  // The capture cycle moves the old list to the new scale, less D and at least
+  // 0, and gives slot i of each phase old slot c + i. It is kept in the
+  // midpoint registers, which cycle A only writes after the load cycle, so
+  // that the load cycle neither subtracts nor picks.
   logic [SLOTS-1:0][23:0] position_q;
   logic [SLOTS-1:0]       empty_q;
-  logic [SLOTS-1:0][24:0] moved;
-  logic [SLOTS-1:0]       switched;
+  logic [SLOTS-1:0][23:0] midpoint_q;
+  logic [SLOTS-1:0][23:0] rescaled;
+  logic [SLOTS-1:0][23:0] shifted;
+  logic [SLOTS-1:0]       old_kept;
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_old
-    assign moved[slot] = {1'b0, position_q[slot]} - {1'b0, spacing};
-    assign switched[slot] = !empty_q[slot] && {1'b0, position_q[slot]} < reach_q;
+    logic [24:0] moved;
+    assign moved = {1'b0, position_q[slot]} - {1'b0, spacing};
+    assign rescaled[slot] = moved[24] ? 24'd0 : moved[23:0];
+  end
+
+  for (genvar phase = 0; phase < 3; phase++) begin : g_shift
+    localparam int N = PHASE_SLOTS[phase];
+    localparam int FIRST = FIRST_SLOT[phase];
+
+    for (genvar i = 0; i < N; i++) begin : g_slot
+      always_comb begin
+        shifted[FIRST + i] = '0;
+        old_kept[FIRST + i] = 1'b0;
+        for (int old = i; old < N; old++) begin
+          if (taken[phase] == EDGE_COUNT_BITS'(old - i)) begin
+            shifted[FIRST + i] = rescaled[FIRST + old];
+            old_kept[FIRST + i] = !empty_q[FIRST + old];
+          end
+        end
+      end
+    end
   end
 
   // load cycle: slot i of a phase carries old slot c + i on
@@ -290,31 +312,78 @@ module mp3c_solver
     localparam int N = PHASE_SLOTS[phase];
     localparam int FIRST = FIRST_SLOT[phase];
 
+    // each slot's start before lowering, and the bound H_x last
+    logic [N-1:0]     carried;
+    logic [N:0][23:0] candidate;
+    logic [N:0]       candidate_frozen;
+    logic [N:0][N:0]  no_later;
+
+    // A slot that starts below 0 leaves at once, at position 0.
     for (genvar i = 0; i < N; i++) begin : g_slot
-      logic                           old_kept;
-      logic [24:0]                    old_moved;
-      logic                           old_switched;
-      logic                           carried;
-      logic signed [NOMINAL_BITS-1:0] start;
+      assign carried[i] = carry[phase] && old_kept[FIRST + i] && !empty[FIRST + i];
+      assign candidate[i] = carried[i] ? midpoint_q[FIRST + i] : nominal[FIRST + i][24] ? 24'd0 : nominal[FIRST + i][23:0];
+      assign candidate_frozen[i] = carried[i] ? midpoint_q[FIRST + i] < {8'd0, freeze_q} : early[FIRST + i];
+    end
+
+    assign candidate[N] = bound[phase];
+    assign candidate_frozen[N] = bound[phase] < {8'd0, freeze_q};
+
+    // one compare per pair, ties to the earlier candidate
+    always_comb begin
+      no_later = '0;
+      for (int j = 0; j < N; j++) begin
+        for (int k = j + 1; k <= N; k++) begin
+          no_later[j][k] = candidate[j] <= candidate[k];
+        end
+      end
+    end
+
+    // A carried slot can lie past the next slot's start or past H_x, and the
+    // iterations would leave the pair crossed. It is lowered to the next
+    // non-empty slot's start, that one lowered first, or to H_x. In parallel
+    // this is the least start from its own to the first slot that is neither
+    // carried nor empty, or to H_x where there is none.
+    for (genvar i = 0; i < N; i++) begin : g_lower
+      logic [N:0]  included;
+      logic [N:0]  least;
+      logic [23:0] lowered;
+      logic        lowered_frozen;
 
       always_comb begin
-        old_kept = 1'b0;
-        old_moved = '0;
-        old_switched = 1'b0;
-        for (int old = i; old < N; old++) begin
-          if (taken[phase] == EDGE_COUNT_BITS'(old - i)) begin
-            old_kept = !empty_q[FIRST + old];
-            old_moved = moved[FIRST + old];
-            old_switched = switched[FIRST + old];
+        logic passing;
+        included = '0;
+        included[i] = 1'b1;
+        passing = carried[i];
+        for (int j = i + 1; j < N; j++) begin
+          included[j] = passing && !empty[FIRST + j];
+          passing = passing && (empty[FIRST + j] || carried[j]);
+        end
+        included[N] = passing;
+
+        least = included;
+        for (int j = i; j <= N; j++) begin
+          for (int k = i; k < j; k++) begin
+            if (included[k] && no_later[k][j]) begin
+              least[j] = 1'b0;
+            end
           end
+          for (int k = j + 1; k <= N; k++) begin
+            if (included[k] && !no_later[j][k]) begin
+              least[j] = 1'b0;
+            end
+          end
+        end
+
+        lowered = '0;
+        lowered_frozen = 1'b0;
+        for (int j = i; j <= N; j++) begin
+          lowered = lowered | (least[j] ? candidate[j] : 24'd0);
+          lowered_frozen = lowered_frozen | (included[j] && candidate_frozen[j]);
         end
       end
 
-      // A slot that starts below 0 leaves at once, at position 0.
-      assign carried = carry[phase] && old_kept && !empty[FIRST + i];
-      assign start = carried ? $signed(old_moved) : $signed(nominal[FIRST + i]);
-      assign pick_start[FIRST + i] = start < 0 ? 24'd0 : 24'(start);
-      assign pick_frozen[FIRST + i] = carried ? old_switched && !freeze_zero_q : early[FIRST + i];
+      assign pick_start[FIRST + i] = lowered;
+      assign pick_frozen[FIRST + i] = lowered_frozen;
     end
   end
 
@@ -463,7 +532,6 @@ module mp3c_solver
   logic [2:0][WIDTH-1:0]  sum_q;
   logic [2:0][WIDTH-1:0]  carry_sum_q;
   logic [SLOTS-1:0][24:0] base_q;
-  logic [SLOTS-1:0][23:0] midpoint_q;
   logic [SLOTS-1:0]       past_freeze_q;
 
   always_ff @(posedge tree_clk) begin
@@ -473,7 +541,7 @@ module mp3c_solver
     for (int slot = 0; slot < SLOTS; slot++) begin
       base_q[slot] <= {~base[slot][24], base[slot][23:0]};
     end
-    midpoint_q <= midpoint;
+    midpoint_q <= in_valid ? shifted : midpoint;
     past_freeze_q <= past_freeze;
   end
 
@@ -632,8 +700,7 @@ module mp3c_solver
   // Neighbours of one phase never cross (review finding R1). Only a sample
   // whose initial positions were in order and at most their bound is held to it.
   // A table that breaks the loader's rules gives an unordered list from the
-  // start, and so can a carried edge that a change of speed put past the next
-  // edge's nominal instant.
+  // start.
   logic ordered;
   logic bounded;
   logic order_holds;

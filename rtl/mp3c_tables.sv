@@ -5,6 +5,8 @@
 // read data at the next rising edge. Port 0 serves the control port's table
 // requests by a four-phase handshake. It is held off whenever a port-1 read
 // is due at the next edge, which the sample valid flags tell two edges ahead.
+// At the first edge after a reset it issues the access that the control port
+// holds pending, if any, whether or not its request is raised yet.
 // A readback word is captured at its SRAM's pins and merged a cycle later
 // with those of the other SRAMs on the same port-0 channel, so each channel
 // carries a single word towards the control port.
@@ -27,6 +29,7 @@ module mp3c_tables
   output logic [15:0]      phase_word,
 
   input  logic             table_request,
+  input  logic             table_pending,
   input  logic             table_write,
   input  logic [3:0]       table_select,
   input  logic [8:0]       table_address,
@@ -59,6 +62,7 @@ module mp3c_tables
   logic                     response_ready;
   logic                     port0_busy;
   logic                     port1_ahead;
+  logic                     restart;
   logic                     issue;
 
   // Port-0 channel of SRAM t. The floorplan places the SRAMs three to a row
@@ -104,7 +108,19 @@ module mp3c_tables
   // table port
   assign port1_ahead = sample_valid | row_read;
   assign port0_busy = (|port0_select) | operation_done | response_ready;
-  assign issue = table_request & ~table_acknowledge & ~port0_busy & ~port1_ahead;
+  assign issue = (table_request | (restart & table_pending))
+               & ~table_acknowledge & ~port0_busy & ~port1_ahead;
+
+  // The control port forgets a pending access once it sees the reset end, so
+  // the first edge after a reset issues it. Nothing holds it off there, because
+  // the reset clears the acknowledge, port 0's pipeline and the sample flags.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      restart <= 1'b1;
+    end else begin
+      restart <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

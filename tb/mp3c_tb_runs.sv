@@ -62,6 +62,8 @@ package mp3c_tb_runs_pkg;
         "random": random_traffic();
         "carry": carry();
         "wide_freeze": wide_freeze();
+        "order": mp3c_tb_order_pkg::order(bus, scoreboard);
+        "reset_tables": mp3c_tb_reset_tables_pkg::reset_tables(bus, scoreboard);
         default: fail({"unknown test ", name});
       endcase
       wait_quiet();
@@ -347,8 +349,10 @@ package mp3c_tb_runs_pkg;
       // sample with no window, and the window is then set within a few units of the
       // slot's final position in lane 0, so that the clip against it is decided by the
       // low bits in all lanes. Each phase and its first two slots take their turn.
-      // Consecutive cases put the phase angle a third of a turn apart, so no list is
-      // carried over and the model is asked as for a lane just out of reset.
+      // Consecutive cases put the phase angle a third of a turn on, so no slot is
+      // carried and the model is asked as for a lane just out of reset. Where a case
+      // finds no slot and is left out, the next one lies a third of a turn back. A phase
+      // can carry over there, with every slot cut, and the case may lose its slot.
       aimed = 0;
       for (int i = 0; i < 288; i++) begin
         int x;
@@ -1100,7 +1104,7 @@ package mp3c_tb_runs_pkg;
       scoreboard.timer = null;
 
       // The run ends with $error as well, so that the simulator's exit tells of it.
-      outcome = $sformatf("%0d lists without carry-over because d lies outside -T_x to n_x, %s", timer.lists_wrapped,
+      outcome = $sformatf("%0d lists without carry-over because d lies outside -(T_x + n) to n_x, %s", timer.lists_wrapped,
                           $sformatf("%0d edges switched twice, %0d dropped, %0d timer problems", timer.twice_at_wraps,
                                     timer.lost_at_wraps, timer.problem_count));
       $display("wide freeze, %s part: %s; %0d lists at j0 + T_x, %0d carried over from such a list", part, outcome,

@@ -40,7 +40,6 @@ package mp3c_tb_sample_pkg;
     longint       offset [4][3];
     longint       bound [4][3];
     longint       residual [4][3];
-    bit           unordered [4][3];
 
     // words seen
     logic [32:0]  seen [4][EDGE_SLOTS];

@@ -92,7 +92,6 @@ package mp3c_tb_scoreboard_pkg;
     int errors = 0;
     bit finished = 1'b0;
     int words_compared = 0;
-    int unordered_starts = 0;
     int undecided_samples = 0;
     int writes_new = 0;
     int writes_old = 0;
@@ -175,6 +174,10 @@ package mp3c_tb_scoreboard_pkg;
     logic [1:0]  was_bresp = '0;
     logic [1:0]  was_rresp = '0;
     logic [31:0] was_rdata = '0;
+    bit          awready_may = 1'b0;
+    bit          arready_may = 1'b0;
+    bit          arready_ahead = 1'b0;
+    bit          handed_open = 1'b0;
 
     function new(virtual mp3c_tb_if bus, string test_name, int seed);
       this.bus = bus;
@@ -202,9 +205,6 @@ package mp3c_tb_scoreboard_pkg;
                sample_count, completed, words_compared, undecided_samples);
       $display("table writes near a read: %0d seen new, %0d seen old, %0d either", writes_new, writes_old,
                writes_either);
-      if (unordered_starts > 0)
-        $display("phases whose carried positions start out of order or above the bound: %0d, %s",
-                 unordered_starts, "left out of the order checks");
       if (worst_latency >= 0)
         $display("FIGURE latency_cycles %0d", worst_latency);
       if (test_name == "workload" && completed > 1)
@@ -369,6 +369,16 @@ package mp3c_tb_scoreboard_pkg;
       if (start >= ctl_fall + 6) return 2;
       if (start >= ctl_fall) return 1;
       return 0;
+    endfunction
+
+    // Table transfers wait while the core domain is in reset, and after a control reset
+    // every transfer may wait for a table write that was taken before it. For a transfer
+    // whose ready outputs would be high from edge e: 2 where they must stay low, 1 where
+    // they may.
+    function int transfer_wait(int e, logic [15:0] address);
+      if (address_kind(address) == TABLE_WORD && e >= core_fall + 2 && (core_rise == NEVER || e <= core_rise + 3))
+        return (e >= core_fall + 4 && (core_rise == NEVER || e <= core_rise + 1)) ? 2 : 1;
+      return handed_open ? 1 : 0;
     endfunction
 
     function bit in_blackout(int c);
@@ -565,11 +575,9 @@ package mp3c_tb_scoreboard_pkg;
       sample.evaluated = 1'b1;
     endfunction
 
-    // Keeps what the review cases look at, and holds the model to the rule that
-    // neighbours of one phase never cross in any iteration. A phase whose initial
-    // positions are out of order, or above its bound, is left out and counted.
-    // Carry-over gives such starts when the phase angle moves further between
-    // samples than the spacing allows for, as the runs that jump the angle make it do.
+    // Keeps what the review cases look at, and holds the model to the rules that every
+    // phase starts in slot order at or below its bound and that neighbours of one
+    // phase never cross in any iteration.
     function void keep_model_detail(mp3c_tb_sample sample);
       for (int s = 0; s < 4; s++) begin
         for (int i = 0; i < EDGE_SLOTS; i++) begin
@@ -582,21 +590,15 @@ package mp3c_tb_scoreboard_pkg;
           sample.residual[s][x] = model.residual[s][x];
           sample.offset[s][x] = model.carry_offset[s][x];
           sample.bound[s][x] = model.bound[s][x];
-          sample.unordered[s][x] = 1'b0;
         end
-        for (int i = 0; i < EDGE_SLOTS; i++) begin
-          if (i + 1 < EDGE_SLOTS && slot_phase(i) == slot_phase(i + 1) && !model.empty[s][i] && !model.empty[s][i+1]
-              && model.position[s][0][i] > model.position[s][0][i+1])
-            sample.unordered[s][slot_phase(i)] = 1'b1;
+        for (int i = 0; i < EDGE_SLOTS; i++)
           if (!model.empty[s][i] && longint'(model.position[s][0][i]) > model.bound[s][slot_phase(i)])
-            sample.unordered[s][slot_phase(i)] = 1'b1;
-        end
-        for (int x = 0; x < 3; x++)
-          if (sample.unordered[s][x]) unordered_starts++;
-        for (int it = 1; it <= ITERATIONS; it++)
+            fail($sformatf("model: sample %0d lane %0d slot %0d starts at %0d, above its bound %0d", sample.number, s,
+                           i, model.position[s][0][i], model.bound[s][slot_phase(i)]));
+        for (int it = 0; it <= ITERATIONS; it++)
           for (int i = 0; i + 1 < EDGE_SLOTS; i++)
             if (slot_phase(i) == slot_phase(i + 1) && !model.empty[s][i] && !model.empty[s][i+1]
-                && !sample.unordered[s][slot_phase(i)] && model.position[s][it][i] > model.position[s][it][i+1])
+                && model.position[s][it][i] > model.position[s][it][i+1])
               fail($sformatf("model: sample %0d lane %0d slots %0d and %0d cross in iteration %0d",
                              sample.number, s, i, i + 1, it));
       end
@@ -772,7 +774,7 @@ package mp3c_tb_scoreboard_pkg;
           if (empty_seen) fail($sformatf("%s: slot %0d follows an empty slot", where, slot));
           if (i > 0 && (word[32:9] < previous[32:9] || (word[32:9] == previous[32:9] && slot < int'(previous[4:0]))))
             fail($sformatf("%s: word %0d (%s) out of order", where, i, describe(word)));
-          if (slot < last_in_phase[slot_phase(slot)] && !sample.unordered[lane][slot_phase(slot)])
+          if (slot < last_in_phase[slot_phase(slot)])
             fail($sformatf("%s: slots of phase %0d cross", where, slot_phase(slot)));
           last_in_phase[slot_phase(slot)] = slot;
         end
@@ -880,6 +882,10 @@ package mp3c_tb_scoreboard_pkg;
     // Control port checks, in the second half of every control cycle
 
     function void forget_transfers();
+      if (write_state == 1 && write_kind == TABLE_WORD) handed_open = 1'b1;
+      awready_may = 1'b0;
+      arready_may = 1'b0;
+      arready_ahead = 1'b0;
       write_state = 0;
       read_state = 0;
       awready_due = 1'b0;
@@ -978,6 +984,10 @@ package mp3c_tb_scoreboard_pkg;
       int base;
       int i;
       bit free;
+      int wait_write;
+      int wait_read;
+      bit write_offered;
+      bit read_offered;
       bit answered;
       bit looking;
 
@@ -1002,9 +1012,11 @@ package mp3c_tb_scoreboard_pkg;
       free = (write_state == 0 && read_state == 0);
       assert (bus.s_axi_awready == bus.s_axi_wready)
         else fail($sformatf("awready %b and wready %b differ", bus.s_axi_awready, bus.s_axi_wready));
-      assert (bus.s_axi_awready == awready_due)
+      if (handed_open && core_rise != NEVER && start > core_rise + 20 && start > ctl_rise + 20) handed_open = 1'b0;
+      assert (bus.s_axi_awready == awready_due || (awready_may && !bus.s_axi_awready))
         else fail($sformatf("awready %b, expected %b", bus.s_axi_awready, awready_due));
-      assert (bus.s_axi_arready == arready_due)
+      assert (bus.s_axi_arready == arready_due || (arready_may && !bus.s_axi_arready)
+              || (arready_ahead && bus.s_axi_arready && !bus.s_axi_awready))
         else fail($sformatf("arready %b, expected %b", bus.s_axi_arready, arready_due));
       assert (!bus.s_axi_bvalid || write_state != 0) else fail("bvalid with no write taken");
       assert (!bus.s_axi_rvalid || read_state != 0) else fail("rvalid with no read taken");
@@ -1075,8 +1087,16 @@ package mp3c_tb_scoreboard_pkg;
       if (bus.s_axi_arvalid && bus.s_axi_arready) take_read(bus.cycle + 1);
 
       looking = (free && !bus.s_axi_awready && !bus.s_axi_arready) || answered;
-      awready_due = looking && bus.s_axi_awvalid && bus.s_axi_wvalid;
-      arready_due = looking && bus.s_axi_arvalid && !(bus.s_axi_awvalid && bus.s_axi_wvalid);
+      // A read goes ahead of a write that must wait, and may where the write may.
+      write_offered = looking && bus.s_axi_awvalid && bus.s_axi_wvalid;
+      wait_write = write_offered ? transfer_wait(start + 2, bus.s_axi_awaddr) : 0;
+      read_offered = looking && bus.s_axi_arvalid && (!write_offered || wait_write != 0);
+      wait_read = read_offered ? transfer_wait(start + 2, bus.s_axi_araddr) : 0;
+      awready_due = write_offered && wait_write != 2;
+      awready_may = (wait_write == 1);
+      arready_due = read_offered && wait_write != 1 && wait_read != 2;
+      arready_may = read_offered && wait_read == 1;
+      arready_ahead = read_offered && wait_write == 1 && wait_read != 2;
 
       was_bvalid = bus.s_axi_bvalid;
       was_bready = bus.s_axi_bready;

@@ -14,6 +14,7 @@ package mp3c_tb_timer_pkg;
     logic [1:0] level;
     int         segment;
     int         sample;
+    int         position;
     longint     instant;
     bit         frozen;
     bit         listed;
@@ -88,9 +89,12 @@ package mp3c_tb_timer_pkg;
     int lists_ahead = 0;
     int lists_at_limit = 0;
     int lists_from_limit = 0;
+    int lists_past_limit = 0;
+    int lists_from_behind = 0;
     int lists_cut = 0;
     int lists_partly_cut = 0;
     int edges_past_limit = 0;
+    int edges_left_over = 0;
     int lists_by_offset [int];
     int lists_wrapped = 0;
     int twice_at_wraps = 0;
@@ -160,8 +164,9 @@ package mp3c_tb_timer_pkg;
       return 2'(level);
     endfunction
 
-    // Switches every waiting edge that is due before time t, earliest first and
-    // equal times in edge order.
+    // Switches every waiting edge that is due before time t, earliest first. Edges
+    // due at the same time switch as they came: an older list first, and the words of
+    // one list in the order they left the lane.
     function void advance(longint t);
       forever begin
         int pick;
@@ -171,7 +176,9 @@ package mp3c_tb_timer_pkg;
           if (pending[i].due < t) begin
             if (pick < 0) pick = i;
             else if (pending[i].due < pending[pick].due ||
-                     (pending[i].due == pending[pick].due && pending[i].number < pending[pick].number))
+                     (pending[i].due == pending[pick].due && pending[i].sample < pending[pick].sample) ||
+                     (pending[i].due == pending[pick].due && pending[i].sample == pending[pick].sample
+                      && pending[i].position < pending[pick].position))
               pick = i;
           end
         if (pick < 0) break;
@@ -258,10 +265,10 @@ package mp3c_tb_timer_pkg;
           end
       end
 
-      // the phase angle moves forward between samples
+      // the phase angle moves the short way between samples
       theta = int'(sample.data[159:144]);
       if (theta_last < 0) theta_turns = longint'(theta);
-      else theta_turns += floor_mod(longint'(theta - theta_last), TURN);
+      else theta_turns += longint'($signed(16'(theta - theta_last)));
       theta_last = theta;
 
       for (int s = 0; s < 4; s++)
@@ -322,6 +329,8 @@ package mp3c_tb_timer_pkg;
     function void take_list(mp3c_tb_timer_list list, mp3c_tb_sample sample, int s, int x);
       timed_edge_t dropped [$];
       timed_edge_t item;
+      logic [32:0] slot_word [SLOTS_A];
+      int slot_position [SLOTS_A];
       longint listed [$];
       string where;
       bit same_pattern;
@@ -360,25 +369,25 @@ package mp3c_tb_timer_pkg;
       if (arrived != null)
         same_pattern = !list.fresh && !arrived.stopped && !list.stopped && arrived.pulse == list.pulse
                        && arrived.entries[x] == n && n > 0;
-      // d is j0 - b taken modulo 4n into -2n to 2n - 1
+      // d is j0 - b with both counted across turns, from -(T_x + n) to n_x
       carry = 1'b0;
       if (same_pattern) begin
-        passed = floor_mod(list.first_edge[s][x] - arrived.start[s][x] + 2 * longint'(n), 4 * longint'(n))
-                 - 2 * longint'(n);
-        carry = (passed >= -longint'(lead) && passed <= longint'(slots)
-                 && list.first_edge[s][x] - arrived.start[s][x] == passed);
+        passed = list.first_edge[s][x] - arrived.start[s][x];
+        carry = (passed >= -longint'(lead + n) && passed <= longint'(slots));
       end
 
       if (carry) begin
         start = open;
-        if (start < list.first_edge[s][x] - slots || start > limit)
+        if (start < list.first_edge[s][x] - slots || start > limit + slots + n)
           problem($sformatf("%s: sample %0d continues at edge %0d, %0d edges from its first edge %0d", where,
                             list.sample, start, start - list.first_edge[s][x], list.first_edge[s][x]));
         lists_carried++;
         if (start < list.first_edge[s][x]) lists_behind++;
         if (start > list.first_edge[s][x]) lists_ahead++;
         if (start == limit) lists_at_limit++;
+        if (start > limit) lists_past_limit++;
         if (passed == -longint'(lead)) lists_from_limit++;
+        if (passed < -longint'(lead)) lists_from_behind++;
         offset = int'(start - list.first_edge[s][x]);
         lists_by_offset[offset] = lists_by_offset.exists(offset) ? lists_by_offset[offset] + 1 : 1;
       end else begin
@@ -397,17 +406,22 @@ package mp3c_tb_timer_pkg;
       end
 
       for (int i = 0; i < slots; i++) begin
+        slot_word[i] = {24'hFFFFFF, 2'(x), NO_LEVEL, 5'(first_slot(x) + i)};
+        slot_position[i] = EDGE_SLOTS;
+        for (int w = 0; w < EDGE_SLOTS; w++)
+          if (int'(sample.seen[s][w][4:0]) == first_slot(x) + i) begin
+            slot_word[i] = sample.seen[s][w];
+            slot_position[i] = w;
+          end
+      end
+
+      for (int i = 0; i < slots; i++) begin
         logic [32:0] word;
         longint number;
         longint instant;
-        bit found;
-        found = 1'b0;
-        for (int w = 0; w < EDGE_SLOTS; w++)
-          if (int'(sample.seen[s][w][4:0]) == first_slot(x) + i) begin
-            word = sample.seen[s][w];
-            found = 1'b1;
-          end
-        if (!found || word[6:5] == NO_LEVEL) continue;
+        longint next_instant;
+        word = slot_word[i];
+        if (word[6:5] == NO_LEVEL) continue;
         if (n == 0) begin
           problem($sformatf("%s: sample %0d sends slot %0d of a phase with no entries", where, list.sample, i));
           continue;
@@ -423,18 +437,24 @@ package mp3c_tb_timer_pkg;
         if (word[6:5] != level_of(list, x, number))
           problem($sformatf("%s: slot %0d of sample %0d goes to level %b, but its edge %0d goes to %b", where, i,
                             list.sample, word[6:5], number, level_of(list, x, number)));
+        // A carried edge may come back inside the window only where it was lowered to
+        // the next edge of the list, or to the bound H_x after the last.
+        next_instant = sample.bound[s][x];
+        for (int k = slots - 1; k > i; k--)
+          if (slot_word[k][6:5] != NO_LEVEL) next_instant = longint'(slot_word[k][32:9]);
         if (carry)
           foreach (dropped[d])
             if (dropped[d].number == number) begin
               dropped[d].listed = 1'b1;
               carried_count++;
-              if (instant < list.freeze)
+              if (instant < list.freeze && instant != next_instant)
                 problem({$sformatf("%s: edge %0d, sent by sample %0d at %0d, ", where, number, dropped[d].sample,
                                    dropped[d].instant),
                          $sformatf("comes back from sample %0d at %0d, inside the freeze window %0d", list.sample,
                                    instant, list.freeze)});
             end
-        if (!carry && same_pattern && number < open) twice_at_wraps++;
+        if (!carry && same_pattern && number < open && taken_before(s, x, segment[s][x] - 1, number))
+          twice_at_wraps++;
         item.lane = s;
         item.phase = x;
         item.number = number;
@@ -443,6 +463,7 @@ package mp3c_tb_timer_pkg;
         item.level = word[6:5];
         item.segment = segment[s][x];
         item.sample = list.sample;
+        item.position = slot_position[i];
         item.instant = instant;
         item.frozen = 1'b0;
         item.listed = 1'b0;
@@ -450,10 +471,14 @@ package mp3c_tb_timer_pkg;
       end
 
       // Edges of the old list that the new one does not hold. Where the specification
-      // gives no carry-over they are left out of the check and counted.
+      // gives no carry-over they are left out of the check and counted. An edge at or
+      // past j0 + T_x, which an angle that moved back leaves ahead of the list, waits
+      // for a later list.
       foreach (dropped[d])
         if (carry) begin
-          if (!dropped[d].listed)
+          if (!dropped[d].listed && dropped[d].number >= limit)
+            edges_left_over++;
+          else if (!dropped[d].listed)
             problem($sformatf(
                 "%s: edge %0d, sent by sample %0d at %0d, is dropped by sample %0d and never switches", where,
                 dropped[d].number, dropped[d].sample, dropped[d].instant, list.sample));
@@ -475,22 +500,45 @@ package mp3c_tb_timer_pkg;
 
     function void report();
       string offsets;
+      int low;
+      int high;
       $display("timer: %0d edges switched, %0d frozen at an instant 0, %0d held over into a new list",
                switch_count, frozen_count, carried_count);
       $display("timer: %0d lists carried over, %0d of them starting before their first edge and %0d after it",
                lists_carried, lists_behind, lists_ahead);
       offsets = "";
-      for (int o = -SLOTS_A; o <= 3 * SLOTS_A; o++)
+      low = 0;
+      high = 0;
+      foreach (lists_by_offset[o]) begin
+        int key;
+        key = o;
+        if (key < low) low = key;
+        if (key > high) high = key;
+      end
+      for (int o = low; o <= high; o++)
         if (lists_by_offset.exists(o))
           offsets = {offsets, (offsets == "") ? "" : ", ", $sformatf("%0d at %0d", lists_by_offset[o], o)};
-      $display("timer: carried lists by their start less j0: %s; %0d of them at j0 + T_x, %0d with d = -T_x", offsets,
-               lists_at_limit, lists_from_limit);
+      $display("timer: carried lists by their start less j0: %s; %0d of them at j0 + T_x and %0d past it, %s", offsets,
+               lists_at_limit, lists_past_limit,
+               $sformatf("%0d with d = -T_x and %0d with d below it", lists_from_limit, lists_from_behind));
       $display("timer: %0d lists with cut slots, %0d of them with slots that are not cut; %s", lists_cut,
-               lists_partly_cut, $sformatf("%0d edges sent at or past j0 + T_x", edges_past_limit));
+               lists_partly_cut, $sformatf("%0d edges sent at or past j0 + T_x, %0d old edges left there %s",
+                                           edges_past_limit, edges_left_over, "for a later list"));
       $display("timer: %0d lists on a new pulse number or after a stop, dropping %0d edges", lists_new_pattern,
                lost_at_breaks);
-      $display("timer: %0d lists without carry-over because d lies outside -T_x to n_x, %s",
+      $display("timer: %0d lists without carry-over because d lies outside -(T_x + n) to n_x, %s",
                lists_wrapped, $sformatf("switching %0d edges twice and dropping %0d", twice_at_wraps, lost_at_wraps));
+    endfunction
+
+    // whether an edge of lane s and phase x has switched, or waits frozen
+    function bit taken_before(int s, int x, int in_segment, longint number);
+      longint due;
+      if (switches_of(s, x, in_segment, number, due) > 0) return 1'b1;
+      foreach (pending[i])
+        if (pending[i].lane == s && pending[i].phase == x && pending[i].number == number
+            && pending[i].segment == in_segment && pending[i].frozen)
+          return 1'b1;
+      return 1'b0;
     endfunction
 
     // when a waiting edge of lane s and phase x is due, or -1 if none waits

@@ -1,0 +1,509 @@
+// Directed runs on the order of a phase's edges and on carry-over across table changes
+package mp3c_tb_order_pkg;
+  import mp3c_tb_row_pkg::*;
+  import mp3c_tb_sample_pkg::*;
+  import mp3c_tb_scoreboard_pkg::*;
+  import mp3c_tb_master_pkg::*;
+  import mp3c_tb_timer_pkg::*;
+
+  class mp3c_tb_order extends mp3c_tb_master;
+    localparam int SPACING = 64;
+    localparam int PHASE_START [3] = '{0, 21845, 43691};
+    localparam logic [1:0] LEVEL_MINUS_ONE = 2'b11;
+
+    // the case being played, its samples and the timer's view of each
+    string             name;
+    bit                complete;
+    mp3c_tb_sample     got [$];
+    mp3c_tb_timer_list list [$];
+
+    function new(virtual mp3c_tb_if bus, mp3c_tb_scoreboard scoreboard);
+      super.new(bus, scoreboard);
+    endfunction
+
+    // Every case runs in lane 0 with the estimates at 0, so that the table's flux
+    // reference gives the error, and follows every edge through the PWM timer.
+    // +order=NAME runs one case alone.
+    task automatic run();
+      mp3c_tb_timer timer;
+      string only;
+      only = "";
+      void'($value$plusargs("order=%s", only));
+      for (int x = 0; x < 3; x++)
+        if (mp3c_tb_timer::slot_count(x) != 2) begin
+          fail($sformatf("order: the cases need two slots a phase, and phase %s has %0d", mp3c_tb_timer::phase_name(x),
+                         mp3c_tb_timer::slot_count(x)));
+          return;
+        end
+      timer = new();
+      scoreboard.timer = timer;
+
+      if (only == "" || only == "step") crossed_by_table();
+      if (only == "" || only == "slow") crossed_at_zero();
+      if (only == "" || only == "back") taken_back();
+      if (only == "" || only == "bound") carried_above_bound();
+      if (only == "" || only == "neighbour") carried_above_short_neighbour();
+      if (only == "" || only == "jump") frozen_at_zero_after_jump();
+      if (only == "" || only == "single") single_entry_pair();
+      if (only == "" || only == "two") two_entries_passed();
+      if (only == "" || only == "shared") shared_entries_taken_back();
+      if (only == "" || only == "turn") taken_back_across_turn();
+      if (only == "" || only == "reach") jumped_back("jump back to the reach", 49150, -6, 1'b1);
+      if (only == "" || only == "beyond") jumped_back("jump back beyond the reach", 49145, -7, 1'b0);
+
+      write_register(SOLVER_ADDRESS, 32'h0804);
+      check_counters();
+      scoreboard.finish_timer();
+      scoreboard.timer = null;
+      if (only != "") return;
+      if (timer.lists_from_behind == 0) fail("order: no list carried over with d below -T_x");
+      if (timer.lists_past_limit == 0) fail("order: no list started past j0 + T_x");
+    endtask
+
+    function logic [189:0] flat_sample(int pulse_index, int modulation, int speed, int theta);
+      logic [189:0] data;
+      data = '0;
+      data[159:144] = 16'(theta);
+      data[175:160] = 16'(speed);
+      data[185:176] = 10'(modulation);
+      data[189:186] = 4'(pulse_index);
+      return data;
+    endfunction
+
+    task automatic set_registers(logic [31:0] solver);
+      write_register(FREEZE_ADDRESS, 32'd820);
+      write_register(SOLVER_ADDRESS, solver);
+      write_register(FLUX_SCALE_ADDRESS, 32'd256);
+      write_register(RESIDUAL_LIMIT_ADDRESS, 32'd2048);
+      write_register(CTRL_ADDRESS, 32'd1);
+    endtask
+
+    // a row from the words of SRAMs 0 to 2 and 8, with unused entries elsewhere
+    static function mp3c_tb_row given_row(logic [31:0] angle_word [3], logic [31:0] code_word, int amplitude,
+                                          int phase);
+      mp3c_tb_row row;
+      row = new();
+      for (int t = 0; t < 3; t++) begin
+        row.angle[2*t] = int'(angle_word[t][15:0]);
+        row.angle[2*t+1] = int'(angle_word[t][31:16]);
+      end
+      for (int k = 0; k < 8; k++) row.code[k] = code_word[4*k +: 4];
+      row.amplitude = amplitude;
+      row.phase = phase;
+      return row;
+    endfunction
+
+    // angles of one phase's entries, steps alternating from +1, or shared by all phases
+    static function mp3c_tb_row phase_row(int x, int angle_of [$], bit shared, int amplitude, int phase);
+      mp3c_tb_row row;
+      row = new();
+      foreach (angle_of[k]) row.set_entry(k, angle_of[k], x, shared, (k % 2 == 0) ? 1 : -1);
+      row.amplitude = amplitude;
+      row.phase = phase;
+      return row;
+    endfunction
+
+    // Rows m = 0 and 1 of a pulse number, and row 2 as a copy of row 1 for modulation index 32.
+    task automatic load_pair(int pulse_index, mp3c_tb_row first, mp3c_tb_row second);
+      load_row(pulse_index, 0, first);
+      load_row(pulse_index, 1, second);
+      load_row(pulse_index, 2, second);
+    endtask
+
+    // Plays the samples of a case 64 cycles apart after a stopped sample, which ends any
+    // carry-over from the case before, and keeps what the scoreboard and the timer saw.
+    task automatic play(string case_name, logic [189:0] data [$]);
+      int next;
+      name = case_name;
+      complete = 1'b0;
+      got.delete();
+      list.delete();
+      next = bus.cycle + 20;
+      scoreboard.plan_strobe(next, flat_sample(int'(data[0][189:186]), 0, 0, int'(data[0][159:144])));
+      foreach (data[k]) begin
+        next += SPACING;
+        scoreboard.case_name[next] = $sformatf("%s, sample %0d", name, k + 1);
+        scoreboard.case_target[next] = -1;
+        scoreboard.plan_strobe(next, data[k]);
+      end
+      wait_quiet();
+      to_cycle(bus.cycle + SPACING);
+      scoreboard.timer.advance(16 * longint'(bus.cycle));
+      scoreboard.take_timer_problems();
+
+      foreach (data[k]) begin
+        string key;
+        key = $sformatf("%s, sample %0d", name, k + 1);
+        if (!scoreboard.case_sample.exists(key)) begin
+          fail({"case ", name, ": a sample did not complete"});
+          return;
+        end
+        got.push_back(scoreboard.case_sample[key]);
+        list.push_back(scoreboard.timer.lists[got[k].number]);
+      end
+      complete = 1'b1;
+    endtask
+
+    // Slot i of phase x in sample k (from 0), and the place of its word in the channel
+    function logic [32:0] slot(int k, int x, int i, output int position);
+      return mp3c_tb_scoreboard::seen_slot(got[k], 0, mp3c_tb_timer::first_slot(x) + i, position);
+    endfunction
+
+    function longint instant_of(int k, int x, int i);
+      logic [32:0] word;
+      int position;
+      word = slot(k, x, i, position);
+      return longint'(word[32:9]);
+    endfunction
+
+    function longint j0_of(int k, int x);
+      return list[k].first_edge[0][x];
+    endfunction
+
+    function longint start_of(int k, int x);
+      return list[k].start[0][x];
+    endfunction
+
+    // d of sample k, as the timer counts the phase angle and the edges
+    function longint passed_at(int k, int x);
+      return list[k].first_edge[0][x] - list[k-1].start[0][x];
+    endfunction
+
+    // Where sample k's list starts, counted from its j0 by the timer and by the model
+    function void expect_start(int k, int x, longint offset, bit carried);
+      longint seen;
+      seen = start_of(k, x) - j0_of(k, x);
+      if (seen != offset || got[k].offset[0][x] != offset || list[k].carried_over[0][x] != carried)
+        fail($sformatf("case %s: sample %0d's list of phase %s starts %0d edges after j0 (model %0d), %s, not %0d%s",
+                       name, k + 1, mp3c_tb_timer::phase_name(x), seen, got[k].offset[0][x],
+                       list[k].carried_over[0][x] ? "carried over" : "fresh", offset, carried ? " carried over" : ""));
+    endfunction
+
+    // Slots 0 and 1 of phase x in sample k: slot 0 leaves no later than slot 1, and
+    // each goes to the given level.
+    function void expect_pair(int k, int x, logic [1:0] first_level, logic [1:0] second_level);
+      logic [32:0] word [2];
+      int position [2];
+      word[0] = slot(k, x, 0, position[0]);
+      word[1] = slot(k, x, 1, position[1]);
+      if (word[0][6:5] != first_level || word[1][6:5] != second_level || word[0][32:9] > word[1][32:9]
+          || position[0] > position[1])
+        fail($sformatf("case %s: sample %0d sends slot 0 as %s (word %0d) and slot 1 as %s (word %0d)", name, k + 1,
+                       mp3c_tb_scoreboard::describe(word[0]), position[0], mp3c_tb_scoreboard::describe(word[1]),
+                       position[1]));
+    endfunction
+
+    function void expect_cut(int k, int x);
+      logic [32:0] word;
+      int position;
+      for (int i = 0; i < mp3c_tb_timer::slot_count(x); i++) begin
+        word = slot(k, x, i, position);
+        if (word[6:5] != NO_LEVEL)
+          fail($sformatf("case %s: sample %0d sends slot %0d of phase %s as %s, where the slot is cut", name, k + 1, i,
+                         mp3c_tb_timer::phase_name(x), mp3c_tb_scoreboard::describe(word)));
+      end
+    endfunction
+
+    // Edges first to last - 1 of phase x switched exactly once each, in edge order, and
+    // none waiting. The last of them to switch leaves the phase at the given level.
+    function void expect_switched(int x, longint first, longint last, logic [1:0] level);
+      longint due;
+      longint previous_due;
+      logic [1:0] held;
+      int count;
+      int segment;
+      segment = list[0].segment[0][x];
+      held = NO_LEVEL;
+      foreach (scoreboard.timer.switched[i])
+        if (scoreboard.timer.switched[i].lane == 0 && scoreboard.timer.switched[i].phase == x
+            && scoreboard.timer.switched[i].segment == segment && scoreboard.timer.switched[i].number >= first
+            && scoreboard.timer.switched[i].number < last)
+          held = scoreboard.timer.switched[i].level;
+      previous_due = -1;
+      for (longint number = first; number < last; number++) begin
+        count = scoreboard.timer.switches_of(0, x, segment, number, due);
+        if (count != 1 || scoreboard.timer.waiting_of(0, x, segment, number) != 0 || due < previous_due)
+          fail($sformatf("case %s: edge %0d of phase %s switches %0d times, the last at %0d, %s %0d", name, number,
+                         mp3c_tb_timer::phase_name(x), count, due, "after the edge before it at", previous_due));
+        previous_due = due;
+      end
+      if (held != level)
+        fail($sformatf("case %s: phase %s holds level %b after edges %0d to %0d, not %b", name,
+                       mp3c_tb_timer::phase_name(x), held, first, last - 1, level));
+    endfunction
+
+    // Entries 0 to 2 serve phase a, and the modulation index steps from 0 to 31 at constant
+    // speed. Sample 2 carries slot 0 from sample 1 at its old position less 1024, while
+    // slot 1 starts at its nominal 278, frozen. Slot 0 must leave no later than slot 1, so
+    // that the phase holds +1 after both.
+    task automatic crossed_by_table();
+      logic [189:0] data [$];
+      set_registers(32'h0804);
+      load_pair(0, given_row('{32'h15B713E2, 32'h0000211A, 32'h0}, 32'h33333040, 87414, 24384),
+                given_row('{32'h11411039, 32'h0000131F, 32'h0}, 32'h33333040, 87414, 24384));
+      data = '{flat_sample(0, 0, 60204, 4997), flat_sample(0, 31, 60204, 5004), flat_sample(0, 31, 60204, 5011)};
+      play("index step", data);
+      if (!complete) return;
+
+      expect_pair(1, 0, LEVEL_0, LEVEL_1);
+      if (instant_of(1, 0, 1) != 278)
+        fail($sformatf("case %s: sample 2's slot 1 is not at its nominal 278", name));
+      expect_start(1, 0, -1, 1'b1);
+      expect_start(2, 0, 0, 1'b1);
+      expect_switched(0, start_of(1, 0), start_of(2, 0), LEVEL_1);
+      $display("case %s: sample 2 sends slots 0 and 1 of phase a at %0d and %0d", name,
+               instant_of(1, 0, 0), instant_of(1, 0, 1));
+    endtask
+
+    // At a speed of 101, entry 1's edge lies past the instant range in sample 1, so sample
+    // 2's slot 1 holds a passed edge that no list sent, frozen at 0, and slot 0 the edge
+    // that sample 1 sent at 3257. Both must leave at 0 in slot order, and sample 3's list
+    // must start after both.
+    task automatic crossed_at_zero();
+      logic [189:0] data [$];
+      set_registers(32'h0802);
+      load_pair(0, given_row('{32'h1F421E49, 32'h0, 32'h0}, 32'h33333340, 129861, 56378),
+                given_row('{32'h156112D3, 32'h0, 32'h0}, 32'h33333340, 129861, 56378));
+      data = '{flat_sample(0, 0, 101, 7645), flat_sample(0, 31, 101, 7645), flat_sample(0, 31, 101, 7645)};
+      play("slow edge", data);
+      if (!complete) return;
+
+      expect_pair(1, 0, LEVEL_1, LEVEL_0);
+      if (instant_of(1, 0, 1) != 0)
+        fail($sformatf("case %s: sample 2's slot 1 is not frozen at 0", name));
+      expect_start(1, 0, -2, 1'b1);
+      if (start_of(2, 0) != start_of(1, 0) + 2 || got[2].offset[0][0] != start_of(2, 0) - j0_of(2, 0))
+        fail($sformatf("case %s: sample 3's list starts at edge %0d (model %0d after j0 %0d), not after edges %0d and %0d",
+                       name, start_of(2, 0), got[2].offset[0][0], j0_of(2, 0), start_of(1, 0), start_of(1, 0) + 1));
+      expect_switched(0, start_of(1, 0), start_of(1, 0) + 2, LEVEL_0);
+    endtask
+
+    // Six entries of phase a two units apart, which the timer takes while the phase angle
+    // passes only the first. At sample 8 the modulation index moves them 20 units on, so
+    // sample 9 finds d = -5, below -T_a = -4. The list must start at edge 5 (o = 5), which
+    // cuts both slots, and no edge may switch twice.
+    task automatic taken_back();
+      logic [189:0] data [$];
+      set_registers(32'h0804);
+      load_pair(0, given_row('{32'h13161314, 32'h131A1318, 32'h131E131C}, 32'h33404040, 202, 29242),
+                given_row('{32'h132B1329, 32'h132F132D, 32'h13331331}, 32'h33404040, 202, 29242));
+      for (int k = 0; k < 12; k++) data.push_back(flat_sample(0, (k < 7) ? 0 : 31, 64301, 4843 + 7 * k));
+      play("taken back", data);
+      if (!complete) return;
+
+      if (passed_at(8, 0) != -5)
+        fail($sformatf("case %s: sample 9 finds d = %0d, not -5", name, passed_at(8, 0)));
+      expect_start(8, 0, 5, 1'b1);
+      expect_cut(8, 0);
+      expect_switched(0, start_of(0, 0), start_of(11, 0), mp3c_tb_timer::level_of(list[11], 0, start_of(11, 0) - 1));
+      $display("case %s: sample 9 finds d = %0d and starts at j0 + %0d, edges %0d to %0d switched once each", name,
+               passed_at(8, 0), start_of(8, 0) - j0_of(8, 0), start_of(0, 0), start_of(11, 0) - 1);
+    endtask
+
+    // Both slots of phase a carried above the bound H_a. Sample 1 holds the edges at 100
+    // and 200 units and a large error draws them together near 19,200. Sample 2 reads
+    // row 1, whose entries lie 7 to 9 units ahead, so its bound is 1151 and both carried
+    // slots start 17,000 above it. They must start at the bound and leave in slot order.
+    task automatic carried_above_bound();
+      logic [189:0] data [$];
+      longint carried;
+      set_registers(32'h0804);
+      load_pair(2, phase_row(0, '{5100, 5200, 5300}, 1'b0, 100000, 60536),
+                phase_row(0, '{5015, 5016, 5017}, 1'b0, 100000, 60536));
+      data = '{flat_sample(2, 0, 65535, 5000), flat_sample(2, 32, 65535, 5008), flat_sample(2, 32, 65535, 5016)};
+      play("carried above the bound", data);
+      if (!complete) return;
+
+      carried = instant_of(0, 0, 0) - 1024;
+      if (carried < got[1].bound[0][0] + 4096)
+        fail($sformatf("case %s: sample 2 carries slot 0 from %0d with the bound at %0d", name, carried,
+                       got[1].bound[0][0]));
+      expect_pair(1, 0, LEVEL_1, LEVEL_0);
+      if (instant_of(1, 0, 1) > got[1].bound[0][0])
+        fail($sformatf("case %s: sample 2's slot 1 leaves above the bound %0d", name, got[1].bound[0][0]));
+      expect_start(1, 0, 0, 1'b1);
+      expect_switched(0, start_of(1, 0), start_of(2, 0), LEVEL_0);
+    endtask
+
+    // Phase a's slot 0 carried above a movable slot 1 whose upper bound, the bound H_a,
+    // lies below their midpoint. Sample 1 sends its first edge frozen and delays the
+    // second to about 28,600, and sample 2 reads row 1, whose next two edges lie 10 and
+    // 11 units ahead. Slot 0 must start at slot 1's nominal instant and leave before it.
+    task automatic carried_above_short_neighbour();
+      logic [189:0] data [$];
+      longint carried;
+      longint nominal;
+      set_registers(32'h0804);
+      load_pair(3, phase_row(0, '{5003, 5040, 5300, 5310}, 1'b0, 20000, 27768),
+                phase_row(0, '{5003, 5017, 5018, 5019}, 1'b0, 20000, 27768));
+      data = '{flat_sample(3, 0, 65535, 5000), flat_sample(3, 32, 65535, 5008), flat_sample(3, 32, 65535, 5016)};
+      play("carried above a movable slot", data);
+      if (!complete) return;
+
+      carried = instant_of(0, 0, 1) - 1024;
+      nominal = got[1].nominal[0][1];
+      if (nominal < 820 || got[1].bound[0][0] >= (carried + nominal) / 2 || carried < got[1].bound[0][0] + 4096)
+        fail($sformatf("case %s: sample 2 carries slot 0 from %0d over slot 1's nominal %0d, bound %0d", name,
+                       carried, nominal, got[1].bound[0][0]));
+      expect_pair(1, 0, LEVEL_0, LEVEL_1);
+      expect_start(1, 0, 0, 1'b1);
+      expect_switched(0, start_of(1, 0), start_of(2, 0), LEVEL_1);
+    endtask
+
+    // Phase c in its third quarter, where the edges step -1 and then +1. At a speed of 101
+    // the second edge lies past the instant range in sample 1, and sample 2 comes with the
+    // phase angle 457 units on, past both edges. Its slot 1 holds the second edge, which no
+    // list sent, frozen at 0, and slot 0 the first, carried from about 8.4 million. Both
+    // must leave at 0 in slot order.
+    task automatic frozen_at_zero_after_jump();
+      logic [189:0] data [$];
+      set_registers(32'h0802);
+      load_pair(4, phase_row(2, '{5000, 5150}, 1'b0, 90000, 60184), phase_row(2, '{5000, 5150}, 1'b0, 90000, 60184));
+      data = '{flat_sample(4, 0, 101, 15823), flat_sample(4, 0, 101, 16280), flat_sample(4, 0, 101, 16280)};
+      play("frozen at 0 after a jump", data);
+      if (!complete) return;
+
+      if (passed_at(1, 2) != 2 || got[1].nominal[0][mp3c_tb_timer::first_slot(2) + 1] >= 0
+          || instant_of(0, 2, 0) - 1024 < 820)
+        fail($sformatf("case %s: sample 2 finds d = %0d, slot 1's nominal %0d, and slot 0 sent at %0d", name,
+                       passed_at(1, 2), got[1].nominal[0][mp3c_tb_timer::first_slot(2) + 1], instant_of(0, 2, 0)));
+      expect_pair(1, 2, LEVEL_MINUS_ONE, LEVEL_0);
+      if (instant_of(1, 2, 0) != 0)
+        fail($sformatf("case %s: sample 2's slot 0 of phase c is not at 0", name));
+      expect_start(1, 2, -2, 1'b1);
+      expect_start(2, 2, 0, 1'b1);
+      expect_switched(2, start_of(1, 2), start_of(2, 2), LEVEL_0);
+    endtask
+
+    // One entry of phase b at 16,382, so its edges come in pairs 4 units apart and
+    // T_b = 2n = 2. The phase angle moves 8 units from just before the pair to just past
+    // it, so d = 2 = n_b, and sample 2 must carry over from j0 (c = 2) with both slots on
+    // the next pair, half a turn on.
+    task automatic single_entry_pair();
+      logic [189:0] data [$];
+      set_registers(32'h0804);
+      load_pair(5, phase_row(1, '{16382}, 1'b0, 0, 0), phase_row(1, '{16382}, 1'b0, 0, 0));
+      data = '{flat_sample(5, 0, 65535, 16379 + PHASE_START[1]), flat_sample(5, 0, 65535, 16387 + PHASE_START[1]),
+               flat_sample(5, 0, 65535, 16395 + PHASE_START[1])};
+      play("single entry", data);
+      if (!complete) return;
+
+      if (passed_at(1, 1) != 2)
+        fail($sformatf("case %s: sample 2 finds d = %0d, not 2", name, passed_at(1, 1)));
+      expect_start(1, 1, 0, 1'b1);
+      expect_pair(1, 1, LEVEL_MINUS_ONE, LEVEL_0);
+      expect_switched(1, start_of(0, 1), start_of(1, 1), LEVEL_0);
+    endtask
+
+    // Two entries of phase c, so that four edges lie 2 units apart around the end of the
+    // quarter. The phase angle passes all four between two samples, d = 4 is above n_c,
+    // and sample 2 must start afresh at j0, with its slots on the next group.
+    task automatic two_entries_passed();
+      logic [189:0] data [$];
+      set_registers(32'h0804);
+      load_pair(6, phase_row(2, '{16381, 16383}, 1'b0, 0, 0), phase_row(2, '{16381, 16383}, 1'b0, 0, 0));
+      data = '{flat_sample(6, 0, 65535, 16380 + PHASE_START[2]), flat_sample(6, 0, 65535, 16388 + PHASE_START[2]),
+               flat_sample(6, 0, 65535, 16396 + PHASE_START[2])};
+      play("two entries", data);
+      if (!complete) return;
+
+      if (passed_at(1, 2) != 4)
+        fail($sformatf("case %s: sample 2 finds d = %0d, not 4", name, passed_at(1, 2)));
+      expect_start(1, 2, 0, 1'b0);
+      expect_pair(1, 2, LEVEL_MINUS_ONE, LEVEL_0);
+      expect_start(2, 2, 0, 1'b1);
+    endtask
+
+    // The case above on phase c with five shared entries, which phases a and b meet
+    // elsewhere in their turns. Sample 9 finds d = -5 and must start at j0 + 5 with both
+    // slots cut.
+    task automatic shared_entries_taken_back();
+      logic [189:0] data [$];
+      set_registers(32'h0804);
+      load_pair(8, phase_row(0, '{4884, 4886, 4888, 4890, 4892}, 1'b1, 202, 29242),
+                phase_row(0, '{4905, 4907, 4909, 4911, 4913}, 1'b1, 202, 29242));
+      for (int k = 0; k < 12; k++)
+        data.push_back(flat_sample(8, (k < 7) ? 0 : 31, 64301, (4843 + 7 * k + PHASE_START[2]) % 65536));
+      play("shared entries", data);
+      if (!complete) return;
+
+      if (passed_at(8, 2) != -5)
+        fail($sformatf("case %s: sample 9 finds d = %0d, not -5", name, passed_at(8, 2)));
+      expect_start(8, 2, 5, 1'b1);
+      expect_cut(8, 2);
+      expect_switched(2, start_of(0, 2), start_of(11, 2), mp3c_tb_timer::level_of(list[11], 2, start_of(11, 2) - 1));
+    endtask
+
+    // The same across the turn of phase a's angle: entries at 2 to 12 units, and the phase
+    // angle 6 units on in each sample from 65,515, so that it passes 0 between samples 4
+    // and 5. Sample 7 moves the entries 19 units on, and sample 8 finds d = -5 in the
+    // turn that the lane has counted, and must start at j0 + 5.
+    task automatic taken_back_across_turn();
+      logic [189:0] data [$];
+      set_registers(32'h0804);
+      load_pair(9, phase_row(0, '{2, 4, 6, 8, 10, 12}, 1'b0, 202, 29242),
+                phase_row(0, '{22, 24, 26, 28, 30, 32}, 1'b0, 202, 29242));
+      for (int k = 0; k < 11; k++) data.push_back(flat_sample(9, (k < 6) ? 0 : 31, 49152, (65515 + 6 * k) % 65536));
+      play("across the turn", data);
+      if (!complete) return;
+
+      if (passed_at(7, 0) != -5)
+        fail($sformatf("case %s: sample 8 finds d = %0d, not -5", name, passed_at(7, 0)));
+      for (int k = 1; k < 11; k++)
+        if (!list[k].carried_over[0][0]) fail($sformatf("case %s: sample %0d does not carry over", name, k + 1));
+      expect_start(7, 0, 5, 1'b1);
+      expect_cut(7, 0);
+      expect_switched(0, start_of(0, 0), start_of(10, 0), mp3c_tb_timer::level_of(list[10], 0, start_of(10, 0) - 1));
+    endtask
+
+    // Phase a with entries at 16,370 and 16,380, so that edges 0 to 3 lie within 38 units
+    // of the phase angle at 16,360. A freeze window of 8000 lets the timer take every list
+    // whole, so the lists run ahead to j0 + T_a = j0 + 4 from sample 3 on. Sample 5 moves
+    // the angle back by nearly half a turn, to 49,150 or 49,145 in the turn before, and
+    // sample 6 stays there. At 49,150 d = -(T_a + n) = -6, and the list carries over at
+    // j0 + 6 with both slots cut. At 49,145 d = -7, so the list starts again at j0 with
+    // both slots at their nominal instants, and sample 6 carries over from it.
+    task automatic jumped_back(string case_name, int theta, longint passed, bit carried);
+      logic [189:0] data [$];
+      string outcome;
+      set_registers(32'h0804);
+      write_register(FREEZE_ADDRESS, 32'd8000);
+      load_pair(10, phase_row(0, '{16370, 16380}, 1'b0, 0, 0), phase_row(0, '{16370, 16380}, 1'b0, 0, 0));
+      for (int k = 0; k < 4; k++) data.push_back(flat_sample(10, 0, 65535, 16360));
+      for (int k = 0; k < 2; k++) data.push_back(flat_sample(10, 0, 65535, theta));
+      play(case_name, data);
+      write_register(FREEZE_ADDRESS, 32'd820);
+      if (!complete) return;
+
+      expect_start(2, 0, 4, 1'b1);
+      expect_start(3, 0, 4, 1'b1);
+      if (passed_at(4, 0) != passed)
+        fail($sformatf("case %s: sample 5 finds d = %0d, not %0d", name, passed_at(4, 0), passed));
+      if (carried) begin
+        expect_start(4, 0, 6, 1'b1);
+        expect_cut(4, 0);
+        expect_start(5, 0, 6, 1'b1);
+        expect_cut(5, 0);
+      end else begin
+        expect_start(4, 0, 0, 1'b0);
+        expect_pair(4, 0, mp3c_tb_timer::level_of(list[4], 0, j0_of(4, 0)),
+                    mp3c_tb_timer::level_of(list[4], 0, j0_of(4, 0) + 1));
+        for (int i = 0; i < 2; i++)
+          if (instant_of(4, 0, i) != got[4].nominal[0][i] || got[4].nominal[0][i] <= 0)
+            fail($sformatf("case %s: sample 5 sends slot %0d at %0d, not at its nominal instant %0d", name, i,
+                           instant_of(4, 0, i), got[4].nominal[0][i]));
+        expect_start(5, 0, 2, 1'b1);
+      end
+      outcome = carried ? "carried over" : "afresh";
+      $display("case %s: sample 5 finds d = %0d and starts at j0 + %0d, %s", name, passed_at(4, 0),
+               start_of(4, 0) - j0_of(4, 0), outcome);
+    endtask
+  endclass
+
+  task automatic order(virtual mp3c_tb_if bus, mp3c_tb_scoreboard scoreboard);
+    mp3c_tb_order cases;
+    cases = new(bus, scoreboard);
+    cases.run();
+  endtask
+
+endpackage
