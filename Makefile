@@ -205,7 +205,7 @@ check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
 # the README's test command
 test: setup
 	signoff run signoff/$(TOP).toml --only lock,design,bench
-	signoff run signoff/$(LANE).toml --only lock,design
+	signoff run signoff/$(LANE).toml --only lock,design,bench
 
 # slack and violation counts of the flow's final reports against signoff/pending,
 # then unrouted nets and unconnected supply pins of the final databases

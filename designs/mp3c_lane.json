@@ -41,6 +41,8 @@
       "tb/mp3c_tb_timer.sv",
       "tb/mp3c_tb_scoreboard.sv",
       "tb/mp3c_tb_master.sv",
+      "tb/mp3c_tb_order.sv",
+      "tb/mp3c_tb_reset_tables.sv",
       "tb/mp3c_tb_runs.sv",
       "tb/karun_mp3c_tb.sv"
     ],
@@ -49,13 +51,13 @@
     "seconds": 30,
     "plusargs": [
       "+test=workload +ctl_phase=0",
-      "+test=review +ctl_phase=1",
+      "+test=review,order +ctl_phase=1",
       "+test=carry,wide_freeze +seed=3 +ctl_phase=0",
       "+test=tables +ctl_phase=0",
       "+test=tables +ctl_phase=1",
       "+test=core_reset +ctl_phase=1",
-      "+test=ctl_reset +ctl_phase=0",
-      "+test=ctl_reset +ctl_phase=1",
+      "+test=ctl_reset,reset_tables +ctl_phase=0",
+      "+test=ctl_reset,reset_tables +ctl_phase=1",
       "+test=registers,early +ctl_phase=1",
       "+test=random +seed=1 +ctl_phase=0",
       "+test=random +seed=2 +ctl_phase=1",
