@@ -292,7 +292,11 @@ Resets
    * - Both, overlapping in either order
      - Each domain behaves as under its own reset. A table write handed to
        the core domain completes after the core reset ends, and the slave
-       takes no new transfer before that.
+       takes no new transfer before that. Port 0 issues the write at the
+       first core edge after the core reset, and a transfer offered in the
+       first control cycle that begins at that edge or later with the
+       control domain out of reset is seen in that cycle and taken in the
+       next.
    * - Power-up, with both resets asserted
      - Neither reset clears the hand-over to the core domain, so after
        power-up it may hold an access to an unknown word. Port 0 may issue it

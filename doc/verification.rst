@@ -72,8 +72,10 @@ Runs
        its bound, and changes of modulation index that put edges which the
        timer has taken ahead of the phase angle again, with one, two, five
        and six entries and across the turn of the phase angle, jumps of the
-       phase angle back to d = -(T_x + n) and one edge further, all through
-       the PWM timer (see Order of a phase's edges, below)
+       phase angle back to d = -(T_x + n) and one edge further with two
+       entries and with one, the latter on every phase, and a carried slot
+       lowered into the freeze window in phases a and b, all through the PWM
+       timer (see Order of a phase's edges, below)
    * - ``test=tables``, both ``ctl_clk`` phases
      - R3: table writes whose SRAM write lands before, around and after the
        reads of a sample, for row m and for row m+1, with readback; register
@@ -95,11 +97,19 @@ Runs
        without a strobe at W + 2; a core reset 0 to 2 cycles after the
        take and a control reset 6 to 13 cycles after that for 4 to 9
        cycles, released in either order (288 cases, 24 more with the
-       strobe); a register read after the control reset, which must wait
-       while the core reset holds the write. Table writes and reads offered
-       in a core reset of 420 cycles, from 9 cycles before the end of a
-       reset to 2 after it and from 7 cycles before its start to 4 after
-       it, which must not be taken inside it, and register accesses in a
+       strobe), each followed by a register read offered in the first
+       control cycle that begins at the write's issue (the first core edge
+       after the core reset) or later and out of the control reset, which
+       must be seen in that cycle and taken in the next; a register read
+       after the control reset, which must wait while the core reset holds
+       the write and be taken in the control cycle after its issue. Where
+       the control reset first clears the slave's registers at the issue
+       edge or later, the slave waits for port 0's response and the read
+       may come one control cycle later (29 of the 312 cases at either
+       ``ctl_clk`` phase). Table writes and reads offered in a core reset
+       of 420 cycles, from 9 cycles before the end of a reset to 2 after it
+       and from 7 cycles before its start to 4 after it, which must not be
+       taken inside it, and register accesses in a
        core reset, which are served as usual, also beside a table write
        that waits. ``+reset_tables=control``, ``both`` or ``core`` runs one
        part alone
@@ -426,7 +436,7 @@ runs that jump the angle from sample to sample meet such starts, and
 Order of a phase's edges
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``test=order`` plays twelve directed cases in lane 0, each after a sample with
+``test=order`` plays seventeen directed cases in lane 0, each after a sample with
 the lane stopped, so that its first list starts afresh. The estimates are 0,
 so the flux reference of the table gives the error, and the registers hold
 their reset values (F = 820, step shift 4, penalty shift 8, ``FLUX_SCALE``
@@ -515,10 +525,28 @@ given with them into rows 0 and 1 of pulse number 1.
      - sample 5 finds d = -7 and starts afresh at j0 with both slots at
        their nominal instants (383 and 1407), and sample 6 carries over at
        j0 + 2
+   * - one entry to the reach (F = 8000)
+     - phase a with one entry at 16,380, so T_a = 2n = 2, and the samples of
+       jump back to the reach
+     - the lists run ahead to j0 + 2, and samples 5 and 6 find
+       d = -(T_a + n) = -3 and carry over at j0 + 3 with both slots cut
+   * - one entry beyond the reach, phases a, b and c (F = 8000)
+     - the same with the last two samples at 49,145, on each phase in turn
+       with the angles moved on by the phase's offset
+     - sample 5 finds d = -4 and starts afresh at j0 with both slots at
+       their nominal instants (383 and 1407), and sample 6 carries over at
+       j0 + 2 with both slots cut
+   * - index step in phase b
+     - the words of index step with phase b's tags (SRAM 8 0x33333151) in
+       rows 0 and 1 of pulse number 2, and its angles moved on by 21,845
+     - sample 2 carries edge 1, sent by sample 1 at 166,613, and lowers it
+       to edge 2's nominal 278, both slots leave at 278 in slot order,
+       switch once in that order and phase b holds +1
 
-On the RTL before the lowering and the exact d, each case fails. In the
-index step, slow edge, above the bound, above a movable slot and frozen at
-0 cases a phase's words leave out of edge order, so the order check, the
+On the RTL before the lowering and the exact d, each case fails but the
+three one-entry cases beyond the reach. In the index step (in both phases),
+slow edge, above the bound, above a movable slot and frozen at 0 cases a
+phase's words leave out of edge order, so the order check, the
 timer and the word comparison fail, and in the index step case the timer
 also reports that edge 1 comes back at 318 inside the freeze window. The
 taken back, shared and turn cases start the list at j0 again and send taken
@@ -526,11 +554,24 @@ edges a second time, which the timer reports as edges at or past j0 + T_x
 with the wrong levels. The earlier rule took d modulo 4n into -2n to
 2n - 1, so d = 2 with one entry read as -2 and d = 4 with two entries as
 -4, and sample 2 came out with both slots cut. The same reduction read
-d = -6 as 2 and d = -7 as 1 in the jump cases, so sample 5 carried over
-from edges before the phase angle and sent slot 0 at 0, where the first
-case must cut both slots and the second must start at j0.
+d = -6 as 2 and d = -7 as 1 in the jump cases, and d = -3 with one entry as
+1, so sample 5 carried over from edges before the phase angle and sent slot
+0 at 0, where the cases at the reach must cut both slots and the case
+beyond it must start at j0. It read d = -4 with one entry as 0, which
+starts at j0 as well.
+
+The one-entry cases hold the lead limit to 2n where a phase has fewer entries
+than slots. Taken as 2n_x, it would give the jump beyond the reach d = -4
+within -(T_x + n) = -5, and sample 5 would carry over with both slots cut
+instead of starting at j0. The index step in phase b covers the lowering in
+that phase, where a slot lowered below F is frozen. No word shows that flag,
+because a movable slot at the same position could not move either: its
+lower bound is F, and its upper bound, the midpoint with the frozen slot
+after it, is the position itself.
 
 ``+order=NAME`` runs one case alone, with NAME one of ``step``, ``slow``,
 ``back``, ``bound``, ``neighbour``, ``jump``, ``single``, ``two``,
-``shared``, ``turn``, ``reach`` and ``beyond``. The run fails if no list
+``shared``, ``turn``, ``reach``, ``beyond``, ``single_reach``,
+``single_beyond_a``, ``single_beyond_b``, ``single_beyond_c`` and
+``step_b``. The run fails if no list
 carries over with d below -T_x or none starts past j0 + T_x.

@@ -48,8 +48,17 @@ package mp3c_tb_order_pkg;
       if (only == "" || only == "two") two_entries_passed();
       if (only == "" || only == "shared") shared_entries_taken_back();
       if (only == "" || only == "turn") taken_back_across_turn();
-      if (only == "" || only == "reach") jumped_back("jump back to the reach", 49150, -6, 1'b1);
-      if (only == "" || only == "beyond") jumped_back("jump back beyond the reach", 49145, -7, 1'b0);
+      if (only == "" || only == "reach")
+        jumped_back("jump back to the reach", 0, '{16370, 16380}, 49150, -6, 1'b1);
+      if (only == "" || only == "beyond")
+        jumped_back("jump back beyond the reach", 0, '{16370, 16380}, 49145, -7, 1'b0);
+      if (only == "" || only == "single_reach")
+        jumped_back("one entry back to the reach", 0, '{16380}, 49150, -3, 1'b1);
+      for (int x = 0; x < 3; x++)
+        if (only == "" || only == {"single_beyond_", mp3c_tb_timer::phase_name(x)})
+          jumped_back($sformatf("one entry of phase %s back beyond the reach", mp3c_tb_timer::phase_name(x)), x,
+                      '{16380}, 49145, -4, 1'b0);
+      if (only == "" || only == "step_b") crossed_by_table_in_phase_b();
 
       write_register(SOLVER_ADDRESS, 32'h0804);
       check_counters();
@@ -255,6 +264,36 @@ package mp3c_tb_order_pkg;
                instant_of(1, 0, 0), instant_of(1, 0, 1));
     endtask
 
+    // The index step on phase b, with the angles a third of a turn on, where the flux
+    // error on b's axis is the one that phase a met. Sample 2 carries slot 0 from above F
+    // and lowers it to slot 1's nominal instant inside the freeze window, so both leave at
+    // that instant in slot order.
+    task automatic crossed_by_table_in_phase_b();
+      logic [189:0] data [$];
+      longint carried;
+      longint nominal;
+      set_registers(32'h0804);
+      load_pair(1, given_row('{32'h15B713E2, 32'h0000211A, 32'h0}, 32'h33333151, 87414, 24384),
+                given_row('{32'h11411039, 32'h0000131F, 32'h0}, 32'h33333151, 87414, 24384));
+      data = '{flat_sample(1, 0, 60204, 4997 + PHASE_START[1]), flat_sample(1, 31, 60204, 5004 + PHASE_START[1]),
+               flat_sample(1, 31, 60204, 5011 + PHASE_START[1])};
+      play("index step in phase b", data);
+      if (!complete) return;
+
+      carried = instant_of(0, 1, 1) - 1024;
+      nominal = got[1].nominal[0][mp3c_tb_timer::first_slot(1) + 1];
+      if (carried < 820 || nominal < 0 || nominal >= 820)
+        fail($sformatf("case %s: sample 2 carries slot 0 from %0d onto slot 1's nominal %0d", name, carried, nominal));
+      expect_start(1, 1, -1, 1'b1);
+      expect_pair(1, 1, LEVEL_0, LEVEL_1);
+      if (instant_of(1, 1, 0) != nominal || instant_of(1, 1, 1) != nominal)
+        fail($sformatf("case %s: sample 2 sends slots 0 and 1 of phase b at %0d and %0d, not both at %0d", name,
+                       instant_of(1, 1, 0), instant_of(1, 1, 1), nominal));
+      expect_start(2, 1, 0, 1'b1);
+      expect_switched(1, start_of(1, 1), start_of(2, 1), LEVEL_1);
+      $display("case %s: sample 2 lowers slot 0 of phase b from %0d to %0d", name, carried, instant_of(1, 1, 0));
+    endtask
+
     // At a speed of 101, entry 1's edge lies past the instant range in sample 1, so sample
     // 2's slot 1 holds a passed edge that no list sent, frozen at 0, and slot 0 the edge
     // that sample 1 sent at 3257. Both must leave at 0 in slot order, and sample 3's list
@@ -456,47 +495,53 @@ package mp3c_tb_order_pkg;
       expect_switched(0, start_of(0, 0), start_of(10, 0), mp3c_tb_timer::level_of(list[10], 0, start_of(10, 0) - 1));
     endtask
 
-    // Phase a with entries at 16,370 and 16,380, so that edges 0 to 3 lie within 38 units
-    // of the phase angle at 16,360. A freeze window of 8000 lets the timer take every list
-    // whole, so the lists run ahead to j0 + T_a = j0 + 4 from sample 3 on. Sample 5 moves
-    // the angle back by nearly half a turn, to 49,150 or 49,145 in the turn before, and
-    // sample 6 stays there. At 49,150 d = -(T_a + n) = -6, and the list carries over at
-    // j0 + 6 with both slots cut. At 49,145 d = -7, so the list starts again at j0 with
-    // both slots at their nominal instants, and sample 6 carries over from it.
-    task automatic jumped_back(string case_name, int theta, longint passed, bit carried);
+    // Phase x with its entries just below 16,384, so that its first 2n edges lie within
+    // 38 units of the phase angle at 16,360. A freeze window of 8000 lets the timer take
+    // every list whole, so the lists run ahead to j0 + T_x from sample 3 on. Sample 5
+    // moves the angle back by nearly half a turn, to 49,150 or 49,145 in the turn before,
+    // and sample 6 stays there. With entries 16,370 and 16,380, 49,150 gives
+    // d = -(T_x + n) = -6 and 49,145 gives d = -7. With one entry at 16,380 the same
+    // angles give d = -3 and -4, because T_x = 2n = 2 there. At the reach the list carries
+    // over at j0 - d with both slots cut. Beyond it the list starts again at j0 with both
+    // slots at their nominal instants, and sample 6 carries over from it at j0 + 2.
+    task automatic jumped_back(string case_name, int x, int angle_of [$], int theta, longint passed, bit carried);
       logic [189:0] data [$];
       string outcome;
+      int lead;
+      lead = mp3c_tb_timer::lead_limit(x, angle_of.size());
       set_registers(32'h0804);
       write_register(FREEZE_ADDRESS, 32'd8000);
-      load_pair(10, phase_row(0, '{16370, 16380}, 1'b0, 0, 0), phase_row(0, '{16370, 16380}, 1'b0, 0, 0));
-      for (int k = 0; k < 4; k++) data.push_back(flat_sample(10, 0, 65535, 16360));
-      for (int k = 0; k < 2; k++) data.push_back(flat_sample(10, 0, 65535, theta));
+      load_pair(10, phase_row(x, angle_of, 1'b0, 0, 0), phase_row(x, angle_of, 1'b0, 0, 0));
+      for (int k = 0; k < 4; k++) data.push_back(flat_sample(10, 0, 65535, (16360 + PHASE_START[x]) % 65536));
+      for (int k = 0; k < 2; k++) data.push_back(flat_sample(10, 0, 65535, (theta + PHASE_START[x]) % 65536));
       play(case_name, data);
       write_register(FREEZE_ADDRESS, 32'd820);
       if (!complete) return;
 
-      expect_start(2, 0, 4, 1'b1);
-      expect_start(3, 0, 4, 1'b1);
-      if (passed_at(4, 0) != passed)
-        fail($sformatf("case %s: sample 5 finds d = %0d, not %0d", name, passed_at(4, 0), passed));
+      expect_start(2, x, lead, 1'b1);
+      expect_start(3, x, lead, 1'b1);
+      if (passed_at(4, x) != passed)
+        fail($sformatf("case %s: sample 5 finds d = %0d, not %0d", name, passed_at(4, x), passed));
       if (carried) begin
-        expect_start(4, 0, 6, 1'b1);
-        expect_cut(4, 0);
-        expect_start(5, 0, 6, 1'b1);
-        expect_cut(5, 0);
+        expect_start(4, x, -passed, 1'b1);
+        expect_cut(4, x);
+        expect_start(5, x, -passed, 1'b1);
+        expect_cut(5, x);
       end else begin
-        expect_start(4, 0, 0, 1'b0);
-        expect_pair(4, 0, mp3c_tb_timer::level_of(list[4], 0, j0_of(4, 0)),
-                    mp3c_tb_timer::level_of(list[4], 0, j0_of(4, 0) + 1));
+        expect_start(4, x, 0, 1'b0);
+        expect_pair(4, x, mp3c_tb_timer::level_of(list[4], x, j0_of(4, x)),
+                    mp3c_tb_timer::level_of(list[4], x, j0_of(4, x) + 1));
         for (int i = 0; i < 2; i++)
-          if (instant_of(4, 0, i) != got[4].nominal[0][i] || got[4].nominal[0][i] <= 0)
+          if (instant_of(4, x, i) != got[4].nominal[0][mp3c_tb_timer::first_slot(x) + i]
+              || got[4].nominal[0][mp3c_tb_timer::first_slot(x) + i] <= 0)
             fail($sformatf("case %s: sample 5 sends slot %0d at %0d, not at its nominal instant %0d", name, i,
-                           instant_of(4, 0, i), got[4].nominal[0][i]));
-        expect_start(5, 0, 2, 1'b1);
+                           instant_of(4, x, i), got[4].nominal[0][mp3c_tb_timer::first_slot(x) + i]));
+        expect_start(5, x, 2, 1'b1);
+        if (lead <= 2) expect_cut(5, x);
       end
       outcome = carried ? "carried over" : "afresh";
-      $display("case %s: sample 5 finds d = %0d and starts at j0 + %0d, %s", name, passed_at(4, 0),
-               start_of(4, 0) - j0_of(4, 0), outcome);
+      $display("case %s: sample 5 finds d = %0d and starts at j0 + %0d, %s", name, passed_at(4, x),
+               start_of(4, x) - j0_of(4, x), outcome);
     endtask
   endclass
 

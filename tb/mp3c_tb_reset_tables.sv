@@ -90,6 +90,18 @@ package mp3c_tb_reset_tables_pkg;
       return (c % 2 == bus.ctl_phase) ? c : c + 1;
     endfunction
 
+    // Port 0 issues a table access held over a core reset at the first core edge after
+    // it, edge rise + 3 for rst_n rising in cycle rise. The slave is free again in the
+    // first control cycle that begins at that edge or later and out of a control reset
+    // (from the second ctl_clk edge after ctl_rst_n rises). A transfer offered in that
+    // cycle, or waiting since before it, is seen at its end and taken in the next.
+    function int first_free_cycle(int core_rise, int control_rise);
+      int free_cycle;
+      free_cycle = control_cycle_from(core_rise + 3);
+      if (control_cycle_from(control_rise + 1) + 2 > free_cycle) free_cycle = control_cycle_from(control_rise + 1) + 2;
+      return free_cycle;
+    endfunction
+
     task automatic write_at(int offer, logic [15:0] address, logic [31:0] data, output logic [1:0] response);
       to_cycle(offer - 1);
       axi_write(address, data, 4'hF, response);
@@ -253,9 +265,12 @@ package mp3c_tb_reset_tables_pkg;
       int control_rise;
       int core_rise;
       int last_rise;
+      int read_offer;
+      int latest;
       string what;
       logic [31:0] data;
       logic [31:0] previous;
+      logic [31:0] value;
       logic [1:0] response;
 
       what = $sformatf("rst_n at W + %0d, ctl_rst_n %0d later for %0d, rst_n rising %0d after it%s", core_after,
@@ -293,6 +308,14 @@ package mp3c_tb_reset_tables_pkg;
       join
       if (scoreboard.last_write_take != take)
         fail($sformatf("%s: write taken at edge %0d, meant for edge %0d", what, scoreboard.last_write_take, take));
+
+      // first transfer after both resets and the issue, seen at once
+      read_offer = first_free_cycle(core_rise, control_rise);
+      latest = read_offer + 4;
+      read_at(read_offer, ID_ADDRESS, value, response);
+      if (scoreboard.read_take > latest || value !== ID_VALUE)
+        fail($sformatf("%s: register read offered in cycle %0d taken at edge %0d, not by edge %0d, reading %h", what,
+                       read_offer, scoreboard.read_take, latest, value));
 
       to_cycle(last_rise + 30);
       write_register(CTRL_ADDRESS, 32'd1);
@@ -348,6 +371,9 @@ package mp3c_tb_reset_tables_pkg;
       if (read_take - 2 <= core_rise + 1)
         fail($sformatf("held write: register read taken at edge %0d, before the held table write can reach the SRAM (rst_n rises in cycle %0d)",
                        read_take, core_rise));
+      if (read_take != first_free_cycle(core_rise, control_rise) + 4)
+        fail($sformatf("held write: register read taken at edge %0d, not at edge %0d after the write's issue",
+                       read_take, first_free_cycle(core_rise, control_rise) + 4));
       write_register(CTRL_ADDRESS, 32'd1);
       expect_word("held write", unread_address, data, previous, unread_value);
     endtask
