@@ -296,7 +296,10 @@ Resets
        first core edge after the core reset, and a transfer offered in the
        first control cycle that begins at that edge or later with the
        control domain out of reset is seen in that cycle and taken in the
-       next.
+       next. Where the control reset first clears the slave at the control
+       edge that sees the core domain out of reset, the slave waits for
+       port 0 to issue the access once more and takes that transfer one
+       control cycle later.
    * - Power-up, with both resets asserted
      - Neither reset clears the hand-over to the core domain, so after
        power-up it may hold an access to an unknown word. Port 0 may issue it

@@ -191,8 +191,7 @@ module mp3c_ctl
   // has been taken reaches port 0 whatever the resets do. The core drops its
   // acknowledge only after seeing the last request fall, so a new request waits
   // for that. The core issues whatever is pending at the first edge after its
-  // reset, so we forget it there unless a transfer waits for the response
-  // and no control reset abandons it at that edge. This
+  // reset, so we forget it there unless a transfer waits for the response. This
   // is also where both flags first become known after power-up.
   always_ff @(posedge clk) begin
     core_running <= core_rst_n;
@@ -204,7 +203,7 @@ module mp3c_ctl
     if (table_taken) begin
       pending <= 1'b1;
       request <= 1'b0;
-    end else if (core_released && (state != TABLE_ACCESS || !rst_n)) begin
+    end else if (core_released && state != TABLE_ACCESS) begin
       pending <= 1'b0;
       request <= 1'b0;
     end else if (request && table_acknowledge) begin

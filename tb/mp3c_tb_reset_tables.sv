@@ -309,9 +309,14 @@ package mp3c_tb_reset_tables_pkg;
       if (scoreboard.last_write_take != take)
         fail($sformatf("%s: write taken at edge %0d, meant for edge %0d", what, scoreboard.last_write_take, take));
 
-      // first transfer after both resets and the issue, seen at once
+      // First transfer after both resets. Where the control reset first clears the
+      // slave's registers at the edge that sees the core's release, the slave waits
+      // for port 0's response and takes the read one control cycle later.
       read_offer = first_free_cycle(core_rise, control_rise);
       latest = read_offer + 4;
+      if (control_cycle_from(control_fall + 1) + 4 >= control_cycle_from(core_rise + 3)
+          && control_cycle_from(core_rise + 7) + 4 > latest)
+        latest = control_cycle_from(core_rise + 7) + 4;
       read_at(read_offer, ID_ADDRESS, value, response);
       if (scoreboard.read_take > latest || value !== ID_VALUE)
         fail($sformatf("%s: register read offered in cycle %0d taken at edge %0d, not by edge %0d, reading %h", what,
