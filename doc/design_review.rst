@@ -324,8 +324,8 @@ that shows the result (``runs/closure.rst``).
      - The specification gives each phase a lead limit T_x = min(2n_x, 2n).
        A list holds no edge at or past j0 + T_x (such slots are cut and
        empty, and the bound edge is j0 + min(o + n_x, T_x)), and carry-over
-       holds for d from -T_x to n_x. The timer can then take no edge past
-       j0 + T_x, so the next sample always finds d at least -T_x. The
+       holds for d from -T_x to n_x (from -(T_x + n) since row K17). The
+       timer can then take no edge past j0 + T_x. The
        ``wide_freeze`` run is in the run list and passes with no list
        restarted. The reference model and edge selection follow the rule.
      - bench run ``wide_freeze``, ``runs/carry-over.rst``
@@ -429,6 +429,78 @@ that shows the result (``runs/closure.rst``).
        residue of the extracted-route balance against the reference
        register, and ``normalized[2]`` at 0.562 ns. Holding nets over
        250 um to met3 and met4 in the route stage left 432 antenna
-       violations (trial T20). The row stays open.
-     - trials T14 to T20, builds I15 to I17, runs L15, L16 and S-T18 to
-       S-T23, ``make checks``, ``runs/correlation.rst``
+       violations (trial T20). On build I18, after the RTL mends, 4 are
+       over, bits of ``u_interp.lane_angle`` at the ends of repeater
+       chains from the observer that the route stage rebuffers on the
+       extracted routes (worst 0.605 ns). The row stays open.
+     - trials T14 to T20, builds I15 to I18, runs L15 to L17 and S-T18 to
+       S-T24, ``make checks``, ``runs/correlation.rst``
+   * - K15
+     - A modulation-index step at constant speed (pulse number 1, entries
+       +1, -1, +1 of phase a) carries slot 0 at 318 above slot 1, whose new
+       nominal instant 278 lies in the freeze window. The midpoint bound
+       only halves the gap in 12 iterations, so slot 1 leaves first and
+       phase a holds level 0 instead of +1.
+     - high
+     - The load cycle lowers a carried slot, from the phase's last slot to
+       its first, to the start of the next non-empty slot or to H_x. Every
+       phase starts in slot order, which the iterations keep. Both edges
+       now leave at 278 in slot order.
+     - bench run ``order``, case ``step``; cases ``bound``, ``neighbour``
+       and ``jump``
+   * - K16
+     - With SOLVER = 0x0802, speed 101, slot 0 is carried at 2233 above slot
+       1, frozen at 0. The timer switches slot 1 and not slot 0, the next
+       sample counts c = 1 as slot 0, resends slot 1's edge and drops slot
+       0's.
+     - high
+     - As K15: slot 0 is lowered to 0 and frozen, both edges leave at 0,
+       and c counts by position exactly the slots that the timer switched
+       or froze, because every list leaves in slot order.
+     - bench run ``order``, case ``slow``
+   * - K17
+     - Six entries of phase a 2 units apart move forward by 21 when the
+       modulation index steps from 0 to 31. At sample 9 the angle has
+       passed five fewer edges than the old list's start (d = -5, below
+       -T_a = -4), carry-over is dropped and the list restarts at j0, so
+       five edges are switched twice.
+     - high
+     - Edge selection counts turns of each phase angle the short way and
+       keeps the last start across turns, so d is exact. With a table that
+       keeps the rules, j0 lies between nq and nq + n, so a forward-moving
+       angle finds d at least -(T_x + n), and carry-over holds from there
+       to n_x. The list starts at edge 5.
+     - bench run ``order``, cases ``back``, ``shared``, ``turn``,
+       ``single``, ``two``, ``reach`` and ``beyond``
+   * - K18
+     - A table write to SRAM 11 taken at core edge W, with a strobe whose
+       edge 1 is W + 2, and ``ctl_rst_n`` falling after W + 1: the control
+       reset clears the request before the table port can issue it, since
+       both core edges that see it are the sample's row reads. The word
+       reads back old.
+     - high
+     - The control port's pending access and its request are cleared by
+       neither reset, only by the table port's acknowledge, and the slave
+       takes no new transfer until port 0 has issued the access.
+     - bench run ``reset_tables``, control part: the case, strobes from
+       W - 2 to W + 4, a control reset at each control edge
+   * - K19
+     - A table write taken, ``rst_n`` 0 to 2 cycles later, and ``ctl_rst_n``
+       6 to 13 cycles after that for 4 to 9 cycles, released in either
+       order: the SRAM is never written.
+     - high
+     - As K18, and the table port issues a pending access at the first
+       core edge after its reset, where nothing holds port 0 off. The
+       control port forgets it there, which also makes the hand-over
+       known after power-up.
+     - bench run ``reset_tables``, both part: 288 cases and 24 with a
+       strobe
+   * - K20
+     - A table write offered ten cycles into a core reset of over 400
+       cycles is taken at once, and no response comes until the reset
+       ends; every later transfer waits behind it.
+     - medium
+     - The control port sees a table address only at a control edge that
+       ends a core cycle spent out of reset. Register transfers are served
+       during a core reset.
+     - bench run ``reset_tables``, core part; bench run ``core_reset``

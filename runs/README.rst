@@ -6,7 +6,7 @@ slow corner. Placement runs use ideal clocks, routed runs the flow's figures
 after extraction, and sign-off runs the sign-off command's. Layouts repeat
 exactly at one thread count. T5 to S-T2 were built with ``FLOW_THREADS=6``
 and T7 with 4, at which T6's inputs gave T6's figures again. I1 and its
-trials were built with 8, as CI builds, and the trials I1-a to I1-d with 4. C3 to C5 rerun only the top's route and final stages on I1's database before routing, at 8 threads but C4 at 6. I1-f reruns the top from its tree stage at 6, and I2 was built with 8. O1 to O6 rerun I2's top at 8 threads in a work tree of their own, O1 from placement, O2 to O4 from the global-route stage and O5 and O6 the route stage on O4's database after hold repair, and I3 was built with 8. T1 to T3 rerun I3's top from its tree stage at 8 threads in work trees of their own, and I4 was built with 8. T4 reruns I4's top from its tree stage, T5 and T6 from T4's route stage, T7 from T4's global-route stage and T8 and T9 from T7's route stage, all at 8 threads in work trees of their own, and I5 and I6 were built with 8. I7 was built with 8 from an empty build folder. I8, after the lead limit, was built with 8 with every stage redone, and T10 reran it from synthesis at 8 with a step that moved repeaters back between their driver and loads. I8r rebuilt I8 on a replaced machine from an empty build folder at 8, T11 reran both levels from synthesis at 8 with the long-net and repeater steps, and I9 was built with 8 with every stage redone. I10 to I14, on the phase-serial RTL, were built with 8 from an empty build folder on, each redoing the stages that its changes reached, and D1, T12 and T13 rerun I12's top from its route stage at 8 threads in work trees of their own. T14, T16, T18 and T19 rerun I14's top from its global-route stage, and T17 its route stage on T14's database, at 8 threads (T16 and T19 at 7) in work trees of their own; T15 was stopped in its route stage. I16 was built with 8 from an empty build folder, I17 with 8 in I16's folder, redoing the stages that its changes reached, and T20 reran I16's top from its route stage at 6 threads in a work tree of its own and was stopped there.
+trials were built with 8, as CI builds, and the trials I1-a to I1-d with 4. C3 to C5 rerun only the top's route and final stages on I1's database before routing, at 8 threads but C4 at 6. I1-f reruns the top from its tree stage at 6, and I2 was built with 8. O1 to O6 rerun I2's top at 8 threads in a work tree of their own, O1 from placement, O2 to O4 from the global-route stage and O5 and O6 the route stage on O4's database after hold repair, and I3 was built with 8. T1 to T3 rerun I3's top from its tree stage at 8 threads in work trees of their own, and I4 was built with 8. T4 reruns I4's top from its tree stage, T5 and T6 from T4's route stage, T7 from T4's global-route stage and T8 and T9 from T7's route stage, all at 8 threads in work trees of their own, and I5 and I6 were built with 8. I7 was built with 8 from an empty build folder. I8, after the lead limit, was built with 8 with every stage redone, and T10 reran it from synthesis at 8 with a step that moved repeaters back between their driver and loads. I8r rebuilt I8 on a replaced machine from an empty build folder at 8, T11 reran both levels from synthesis at 8 with the long-net and repeater steps, and I9 was built with 8 with every stage redone. I10 to I14, on the phase-serial RTL, were built with 8 from an empty build folder on, each redoing the stages that its changes reached, and D1, T12 and T13 rerun I12's top from its route stage at 8 threads in work trees of their own. T14, T16, T18 and T19 rerun I14's top from its global-route stage, and T17 its route stage on T14's database, at 8 threads (T16 and T19 at 7) in work trees of their own; T15 was stopped in its route stage. I16 was built with 8 from an empty build folder, I17 with 8 in I16's folder, redoing the stages that its changes reached, and T20 reran I16's top from its route stage at 6 threads in a work tree of its own and was stopped there. I17r rebuilt I17 on a replaced machine from an empty build folder at 8, and I18, after the RTL mends of commit 23092b1, was built with 8 in I17r's folder with every stage redone; I19 rebuilt I18's top with commit 5ec0bac at 8, and I18's folder was then restored from a copy; L19 and S-T26 are the runs of ``make release`` at commit 33568f5 on I18.
 Records:
 :doc:`synthesis-sizing`, :doc:`placement-timing`, :doc:`routing-first-pass`,
 :doc:`top-closure`, :doc:`signoff-lane`, :doc:`signoff-top`,
@@ -1117,3 +1117,73 @@ Records:
      - 0
      - 0
      - SIGNOFF PASS, 31 checks, release bars; IR 0.357%; mutants 27 of 30, 18 of 20; runs/signoff-top.rst
+   * - I17r
+     - 2b12778
+     - lane and top
+     - GDS
+     - lane +0.871, top +0.726
+     - 0
+     - lane +0.129, top +0.038
+     - 0
+     - 0
+     - I17 rebuilt on a replaced machine from an empty build folder: final DEFs byte for byte as I17's (lane b1bdf109, top 22b2395c)
+   * - I18
+     - 23092b1 (and 905a5bc, which changes no stage input)
+     - lane and top
+     - GDS
+     - lane +0.791, top +0.494
+     - 0
+     - lane +0.135, top +0.076
+     - 0
+     - 0
+     - RTL mends of carry-over ordering, the carry-over test's bounds and the table hand-over over resets; no ECO list (the I17 lists move to flow/eco/i17); final DEFs lane 19fb58b2, top 6d9f11ab; lane 387,977 um2, 60.0%; correlation top 0.605 ns, 4 over (pending), lane 0.156 ns; spread 0.278 ns ss, 0.146 ns ff; flat 61.03%
+   * - L17
+     - 905a5bc (layout of I18)
+     - lane
+     - sign-off, --release (make release)
+     - +0.979
+     - 0
+     - +0.150
+     - 0
+     - 0
+     - SIGNOFF FAIL, 27 passed, record only: figures moved from I17's (cell area, power, synthesized cells, wire); IR 0.009%; mutants 26 of 30, 17 of 20
+   * - S-T24
+     - 905a5bc (layout of I18)
+     - top
+     - sign-off, --release (make release)
+     - +0.499
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - SIGNOFF FAIL, 29 passed, record (figures moved) and levels (L17) only; drc and lvs pass; IR 0.357%; mutants 26 of 30, 17 of 20; then make checks: all pass but correlation (top 0.605 ns, 4 over)
+   * - L18
+     - 905a5bc (layout of I18)
+     - lane
+     - sign-off, --only with --record
+     - +0.979
+     - 0
+     - +0.150
+     - 0
+     - not run
+     - record: 377,125 um2 of cells, 9.99 mW, 38,722 synthesized cells; runs/signoff.csv
+   * - S-T25
+     - 905a5bc (layout of I18)
+     - top
+     - sign-off, --only with --record
+     - +0.499
+     - 0
+     - +0.060
+     - 0
+     - not run
+     - record: 426,124 um2 of cells, 182.52 mW, wire 4.693 m; runs/signoff.csv
+   * - I19
+     - 5ec0bac
+     - top (lane as I18)
+     - GDS
+     - +0.508
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - the control port forgets a handed access also when a control reset abandons its transfer at the core's release; new top synthesis (25,220 cells); correlation 0.545 ns with 9 over (u_interp.beta_low[2][4] 0.5 ns worse extracted) and tree-to-global-route loss 1.336 ns at u_lane0/codes[45] against 0.65; not kept, commit 33568f5 returns to I18's RTL

@@ -544,3 +544,70 @@ the sign-off command's proof of that does not finish on the lane, so it
 stays a survivor, within the bar of 26 of 30. The remainders of m = 3 and
 4 for n = 1 became dead logic with the lead limit, which the RTL still
 computes for every n; this is recorded here and not changed.
+
+Order, bounds and table hand-over (build I18)
+---------------------------------------------
+
+Three carry-over faults reached the edge words. A carried slot starts at
+its old position less D whatever its neighbours, and where a new row, a
+step of speed or the freeze window had moved the next slot below it, the
+midpoint bound only halved the gap in 12 iterations: at an index step of
+0 to 31 (pulse number 1, phase a with steps +1, -1, +1) slot 0 left at 318
+after slot 1 at 278, and phase a held level 0 where it should hold +1.
+With slot 1 frozen at 0 and slot 0 carried at 2233, the timer switched
+slot 1 only, and the next sample's c, counted by position, took it as
+slot 0, so one edge was sent twice and one never. And with six phase-a
+entries two units apart, an index step moved them forward by 21, so the
+angle found d = -5 against a lower bound of -T_a = -4; carry-over was
+dropped and five switched edges were sent again.
+
+The load cycle now lowers a carried slot, from the phase's last slot to
+its first, to the next non-empty slot's start or to H_x, so every phase
+starts in slot order, which the iterations keep (specification, Solver).
+Edge selection counts the turns of each phase angle and keeps the last
+start across turns, so d is exact, and carry-over holds from -(T_x + n),
+the least d that a forward-moving angle can meet with a table that keeps
+the rules, to n_x. The control port keeps a table access that it has
+taken over both resets, the table port issues it at the first edge after
+a core reset, and table transfers wait while the core domain is in reset.
+
+The bench runs ``order`` and ``reset_tables`` hold the reported cases and
+the others where the same causes act (``doc/verification.rst``). Each case
+fails on the RTL of 2b12778 and passes on 23092b1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - I17 (8453489)
+     - I18 (23092b1)
+   * - lane, synthesized cells (registers)
+     - 37,952 (2,869)
+     - 38,722 (2,887)
+   * - top, synthesized cells (registers)
+     - 24,544 (4,174)
+     - 24,987 (4,177)
+   * - latency, shortest spacing (cycles)
+     - 46, 34
+     - 46, 34
+   * - lane, setup and hold at sign-off (ns)
+     - +1.030, +0.127 (L16)
+     - +0.979, +0.150 (L17)
+   * - top, setup and hold at sign-off (ns)
+     - +0.901, +0.027 (S-T23)
+     - +0.499, +0.060 (S-T24)
+   * - top, cell area and power at sign-off
+     - 411,368 um2, 178.04 mW
+     - 426,124 um2, 182.52 mW
+   * - flat utilization, all cells and SRAMs
+     - 60.20%
+     - 61.03%
+
+The top's worst path is now ``u_interp.row_angles[160]`` to
+``u_interp.angle_change[10][16]``, logic that did not change, with a hold
+repair delay cell of 1.18 ns at its end, so the loss of 0.4 ns there comes
+from the new synthesis and layout of the whole top rather than from the
+new logic, whose endpoints keep at least +0.90 ns in the lane's final
+flow report (``u_solver.position_q``). The lists of
+I17's final-stage ECOs named cells and nets of the old netlists and now
+lie in ``flow/eco/i17``, outside the build; no ECO was needed on I18.

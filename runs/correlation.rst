@@ -1067,3 +1067,48 @@ the limit at sign-off is sized up by the ECO list.
 CI (``.ci/run``) on a clean clone of commit 430ad5d with an empty home
 folder passed in 28 minutes and rebuilt I17's final DEFs byte for byte
 (lane ``b1bdf109``, top ``22b2395c``).
+
+Build I18
+---------
+
+The RTL mends of commit 23092b1 give both levels a new netlist, so I18 is
+a new layout in every stage (I17, rebuilt as I17r on a replaced machine,
+repeated its final DEFs byte for byte). On I18 the observer registers that
+stood just over the bound on I17 are inside it, and four endpoints of
+``u_interp.lane_angle`` are over (``make check-correlation``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Global route, repaired (ns)
+     - Extracted (ns)
+     - Gap (ns)
+   * - ``u_interp.lane_angle[2]``
+     - 0.275
+     - 0.879
+     - 0.605
+   * - ``u_interp.lane_angle[14]``
+     - 0.608
+     - 1.036
+     - 0.428
+   * - ``u_interp.lane_angle[62]``
+     - 1.049
+     - 1.436
+     - 0.387
+   * - ``u_interp.lane_angle[46]``
+     - 1.006
+     - 1.382
+     - 0.377
+
+``lane_angle`` takes the observer's angle across the die: 6.8 ns from
+``u_obs_in.sample[146]`` to ``lane_angle[2]`` through 20 buffers and
+inverters. On the
+global routes two of its long segments carry 0.65 and 0.80 ns of slew
+(``load_slew28258``, ``load_slew28261``). The route stage's repair on the
+extracted routes splits them with ``load_slew34484`` and
+``load_slew34485``, and the extracted slack ends 0.605 ns above the table
+at global route. The gap is the route stage's own repair, which the table
+at global route does not foresee; the path meets its clock by +0.879 ns.
+The p50 of the gap is 0.050 ns and the p99 0.387 ns; the lane's worst is
+0.156 ns with none over.
