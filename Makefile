@@ -220,7 +220,14 @@ ci-gate: final
 ci-mutants: test
 	signoff run signoff/$(TOP).toml --only coverage,mutants
 
-ci: test ci-mutants gds early check-floorplan check-power-sources equiv ci-gate
+# The test command's and the mutants' sign-off runs go first and alone: no two
+# sign-off runs share the machine, and the layout steps start after them.
+.PHONY: ci-layout
+ci-layout: gds early check-floorplan check-power-sources equiv ci-gate
+
+ci:
+	$(MAKE) --no-print-directory ci-mutants
+	$(MAKE) --no-print-directory ci-layout
 
 # Sign-off is the command's verdict at every level and the project's own checks.
 # Every part runs even after one fails, so that one run shows every miss.
