@@ -33,17 +33,60 @@ CI on a clean clone of commit 430ad5d rebuilt I17's final DEFs byte for
 byte, and ``make handoff`` on I17 passes its views check at all three
 corners and writes the 24 files with the manifest.
 
+Commit 23092b1 mends four defects of the RTL (review rows K15 to K20).
+A carried slot is lowered to the next non-empty slot's start or to H_x,
+so every phase's edges leave in edge order; the carry-over test counts
+turns of the phase angle, so d is exact, and holds from -(T_x + n) to
+n_x, the range that a forward-moving angle meets with any table that
+keeps the rules; a table access taken by the control port survives either
+reset and both; and table transfers are not taken while the core domain
+is in reset. The bench runs ``order`` and ``reset_tables`` hold the cases.
+The latency stays 46 cycles and the shortest spacing 34; the lane
+synthesizes at 38,722 cells (+770) and the top at 24,987 (+443). Build
+I18 is a new layout at both levels and needs no ECO; the ECO lists of
+I17 lie in ``flow/eco/i17``. ``make signoff`` and ``make release`` now run
+the project's own checks after the sign-off command and fail when one of
+them fails. On I18 the sign-off command passes the release bars at both
+levels, and ``make release`` fails on the correlation check alone, so the
+block is not signed off (runs L19, S-T26).
+
 Known weaknesses after release 1.3, beside those of release 1.3:
 
-- The flat spread of ``clk`` is 0.281 ns at ss on I17, 19 ps inside its
+- The flat spread of ``clk`` is 0.278 ns at ss on I18, 22 ps inside its
   bound.
 - Sign-off's extraction reads one net in a hundred 11 to 14% heavier than
   the flow's, beyond the 5% slew margin of the repair on the extracted
   routes; a net that lands over a limit at sign-off needs an entry in the
   ECO list.
-- Which observer endpoints land just over the correlation bound follows
-  the residue of the extracted-route clock balance (none on I15, 13 on I16
-  and I17, by at most 0.024 ns).
+- The top's setup slack at sign-off is +0.499 ns on I18, against +0.901 ns
+  on I17. The worst path lies in ``u_interp``, whose logic did not change,
+  behind a hold delay cell of 1.18 ns.
+- Which endpoints land over the correlation bound changes from layout to
+  layout: observer registers on I16 and I17, four bits of
+  ``u_interp.lane_angle`` on I18, and a build of a one-line change of the
+  control port (I19) had 9 over and a tree-to-global-route loss of
+  1.336 ns, so that change was not kept.
+- Where a control reset first clears the slave at the control edge that
+  sees the core domain leave reset, a handed table access is issued twice
+  on port 0 (same address and data) and the next transfer is taken one
+  control cycle later, as the interface states.
+- A core reset that begins between the control edge that sees a table
+  transfer and the edge that takes it lets the transfer be taken while
+  the core domain is in reset; it is held and issued after the reset.
+- After power-up the table hand-over is unknown until the first control
+  edge that sees the core domain out of reset, so where the control reset
+  ends first the slave holds its ready outputs low until then. The
+  four-state check releases both resets together and does not cover that
+  order. A leftover access of power-up may write one word of unknown
+  address and data before the first transfer.
+- A table read handed to the core domain also survives a control reset:
+  it is issued and its response dropped, and transfers wait until then.
+- Lane mutant ``candidate_frozen`` of phase b's lowered slot survives and
+  cannot be caught: a lowered slot below F stays at the next slot's
+  position whether frozen or not. The review run's window cases, which
+  put the angle a third of a turn back, now carry over in a few samples
+  with every slot cut, so those samples miss their aim while their words
+  are still compared.
 
 Release 1.3
 -----------
@@ -548,8 +591,7 @@ How to rebuild
 From a clean checkout with ``build/`` empty or absent::
 
     make gds views FLOW_THREADS=8    # both levels, synthesis to GDS
-    make release FLOW_THREADS=8      # the release bars, lane then top
-    make checks FLOW_THREADS=8       # the project's own checks
+    make release FLOW_THREADS=8      # the release bars, lane then top, then the project's own checks
     make handoff FLOW_THREADS=8      # the block's hand-off, see Hand-off
 
 Layouts repeat exactly at one thread count; I6 and I7 were built at 8, as

@@ -1187,3 +1187,23 @@ Records:
      - 0
      - 0
      - the control port forgets a handed access also when a control reset abandons its transfer at the core's release; new top synthesis (25,220 cells); correlation 0.545 ns with 9 over (u_interp.beta_low[2][4] 0.5 ns worse extracted) and tree-to-global-route loss 1.336 ns at u_lane0/codes[45] against 0.65; not kept, commit 33568f5 returns to I18's RTL
+   * - L19
+     - 33568f5 (layout of I18)
+     - lane
+     - sign-off, --release (make release)
+     - +0.979
+     - 0
+     - +0.150
+     - 0
+     - 0
+     - SIGNOFF PASS, 28 checks, release bars; IR 0.009%; mutants 27 of 30, 17 of 20 (the lead-limit mutant now caught; the phase-b freeze flag of a lowered slot survives and cannot be caught)
+   * - S-T26
+     - 33568f5 (layout of I18)
+     - top
+     - sign-off, --release (make release)
+     - +0.499
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - SIGNOFF PASS, 31 checks, release bars; IR 0.357%; 182.52 mW; mutants 27 of 30, 18 of 20; then the project's checks: scan shift, unknowns, flat timing, flat utilization 61.03%, clock spread 0.278 ns pass, correlation fails (top 0.605 ns, 4 over), so make release fails: not signed off

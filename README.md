@@ -10,7 +10,7 @@ that the flux error of its system is cancelled. Four lanes, hardened once and
 placed four times, send their edges to the PWM timer in time order, 46 core
 cycles after the sample strobe.
 
-![Routed top level of build I17: SRAMs in the west, lanes in the east column](runs/layout.png)
+![Routed top level of build I18: SRAMs in the west, lanes in the east column](runs/layout.png)
 
 The design is described in [doc/specification.rst](doc/specification.rst),
 its ports and registers in [doc/interface.rst](doc/interface.rst), the
@@ -23,58 +23,48 @@ floorplan in [doc/floorplan.rst](doc/floorplan.rst), the constraints in
 
 ## Status
 
-**Release 1.3 and build I17 after it: signed off at both levels with the
-release bars, and utilization within the flow settings' 62% at every
-level; the top's global-route against extracted slack misses its bound and
-stays open.**
-Release 1.3 runs edge selection's three phases through one datapath in
-turn (review row K13, commit c8d9cdd), so the lane synthesizes at
-294,810 um2 instead of 402,332. The latency goes from 42 to 46 cycles and
-the shortest strobe spacing from 30 to 34. Since release 1.3 the route
-stage balances the top's clock once more on its own global routes before
-its table of the worst endpoints and brings it back to that table's
-picture on the extracted routes (commit 168be1b, setting
-`route_balance_to_grt`, on since commit 97cc438); the run-time technology
-LEF gives met3 and met4 the kit deck's minimum hole area, which cleared a
-met3 hole that had failed drc (commit a1c9619); and the final stage sizes
-listed cells up by ECO on the routed database, which cleared one net that
-sign-off read 0.004 ns over the slew limit (commit 8453489). On build I17
-(commit 8453489) the lane fills 54.1% of its core at placement, all levels
-with the SRAMs fill 60.20% of the top's core after routing, and the spread
-of `clk` across the levels is 0.281 ns at ss against 0.300 ns. The lane
-(`mp3c_lane`, run L16, whose layout I17 repeats byte for byte from I13)
-and the top (`karun_mp3c`, run S-T23) pass `signoff run --release` on
-I17. The project's own check that misses is listed in `signoff/pending`
-with its figures: on the top's 200 worst endpoints, 14 read more than
-0.29 ns better after extraction than on the global routes (37 on I14):
-13 observer registers by at most 0.024 ns over the bound, and one data
-path, 0.562 ns, two of whose nets the global router lays on met1 where the
-detailed router uses met3 ([runs/correlation.rst](runs/correlation.rst)).
-Releases 1.2,
-1.1 and 1.0 (tags `v1.2`, `v1.1`, `v1.0`) stand as they were. The release
-notes, [doc/release_notes.rst](doc/release_notes.rst), list the open item
-with the known weaknesses and how to rebuild; the change and its closure
-are recorded in [runs/utilization.rst](runs/utilization.rst).
+**Not signed off.** `make release` on build I18 (commit 33568f5,
+runs L19 and S-T26) passes the sign-off command with the release
+bars at both levels and every project check but one: on the top's 200
+worst setup endpoints, 4 read more than 0.29 ns better after extraction
+than on the global routes, worst 0.605 ns at `u_interp.lane_angle[2]`,
+the end of a 6.8 ns repeater chain from the observer sample register that
+the route stage's repair on the extracted routes rebuffers
+(`signoff/pending`, [runs/correlation.rst](runs/correlation.rst)).
+
+Build I18 carries the RTL of commit 23092b1: carried slots are lowered so
+that every phase's edges leave in edge order, the carry-over test counts
+turns of the phase angle and holds for d from -(T_x + n) to n_x, and a
+table access taken by the control port survives either reset and both,
+while table transfers wait out a core reset (review rows K15 to K20,
+[runs/carry-over.rst](runs/carry-over.rst)). The latency stays 46 cycles
+and the shortest strobe spacing 34. I18 needs no ECO. The ECO lists of
+build I17 in `flow/eco/i17` name cells and nets of the old netlists and
+run at commit 8453489. Releases 1.3, 1.2, 1.1 and 1.0 (tags `v1.3` to
+`v1.0`) stand as they were. The release notes,
+[doc/release_notes.rst](doc/release_notes.rst), list the open item with
+the known weaknesses and how to rebuild.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 28 checks | 97cc438, L16 (the lane's layout of I13 to I17) |
-| Core clock, lane | 9.766 ns at ss | setup +1.03 ns, hold +0.127 ns | 97cc438, L16 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 31 checks | 8453489, S-T23 (layout of I17) |
-| Core clock, top | 9.766 ns at ss | setup +0.901 ns, hold +0.027 ns | 8453489, S-T23 |
-| Sample period | 64 cycles | 64 | 8453489, S-T23 (bench) |
-| Latency, strobe to first edge | 50 cycles | 46 | 8453489, S-T23 (bench) |
-| Die area | 9,038,670 um2 | 9,038,670 um2 | 8453489, S-T23 |
-| Cells, all levels | about 90,000 | 176,336 synthesized (4 x 37,952 + 24,528) | 2a6df0e, L14 and S-T15 |
-| Starting utilization | 55% | 55.0% at the floorplan, before the carry-over; 58.7% placed now | 24760db, P3; ccd56c4, I14 |
-| Placed utilization, lane and top | 62% | lane 54.1%, top (all levels and SRAMs) 58.7% | ccd56c4, I14 (placement of I17 the same byte for byte) |
-| Flat utilization after routing | 62% | 60.20% | 8453489, I17 |
-| Static IR drop | 2% top, 1% lane | top 0.357%, lane 0.012% | 8453489, S-T23; 97cc438, L16 |
-| Power, workload | | 178.04 mW (SRAMs and lanes estimated) | 8453489, S-T22 |
-| GR against extracted slack | 290 ps on 200 endpoints | lane 0.195 ns, none over; top 0.562 ns, 14 over (pending) | 8453489, I17 |
-| Stage losses on 200 endpoints | settings' margins | within them at both levels (top: 1.184 ns placement to tree against 1.35, 0.281 ns tree to global route against 0.65) | 8453489, I17 |
-| Clock spread of clk, all levels | 0.300 ns | 0.281 ns at ss, 0.152 ns at ff | 8453489, I17 |
-| Mutants caught | 85% all, 70% control | lane 28 of 30, 17 of 20; top 27 of 30, 18 of 20 | 97cc438, L16; 8453489, S-T23 |
+| Sign-off, `make release` | SIGNOFF PASS and every project check | not signed off: the command passes at both levels, and the correlation check fails | 33568f5, L19, S-T26 and the checks of that run |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 28 checks | 33568f5, L19 (layout of I18) |
+| Core clock, lane | 9.766 ns at ss | setup +0.979 ns, hold +0.150 ns | 33568f5, L19 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 31 checks | 33568f5, S-T26 (layout of I18) |
+| Core clock, top | 9.766 ns at ss | setup +0.499 ns, hold +0.060 ns | 33568f5, S-T26 |
+| Sample period | 64 cycles | 64 | 33568f5, S-T26 (bench) |
+| Latency, strobe to first edge | 50 cycles | 46 | 33568f5, S-T26 (bench) |
+| Die area | 9,038,670 um2 | 9,038,670 um2 | 33568f5, S-T26 |
+| Cells, all levels | about 90,000 | 179,859 synthesized (4 x 38,722 + 24,971) | 33568f5, L19 and S-T26 |
+| Starting utilization | 55% | 55.0% at the floorplan, before the carry-over; 59.13% placed now | 24760db, P3; 23092b1, I18 |
+| Placed utilization, lane and top | 62% | lane 55.5%, top (all levels and SRAMs) 59.13% | 23092b1, I18 |
+| Flat utilization after routing | 62% | 61.03% | 33568f5, I18 (checks of the release run) |
+| Static IR drop | 2% top, 1% lane | top 0.357%, lane 0.009% | 33568f5, S-T26 and L19 |
+| Power, workload | | 182.52 mW (SRAMs and lanes estimated) | 33568f5, S-T26 |
+| GR against extracted slack | 290 ps on 200 endpoints | lane 0.156 ns, none over; top 0.605 ns, 4 over (pending) | 33568f5, I18 (checks of the release run) |
+| Stage losses on 200 endpoints | settings' margins | within them at both levels (top: 0.469 ns placement to tree against 1.35, 0.284 ns tree to global route against 0.65) | 33568f5, I18 (checks of the release run) |
+| Clock spread of clk, all levels | 0.300 ns | 0.278 ns at ss, 0.146 ns at ff | 33568f5, I18 (checks of the release run) |
+| Mutants caught | 85% all, 70% control | lane 27 of 30, 17 of 20; top 27 of 30, 18 of 20 | 33568f5, L19 and S-T26 |
 
 ## Hand-off
 
@@ -105,11 +95,14 @@ The test command, which CI runs, is
 
 It runs the sign-off command's lock, design and bench checks at both levels.
 `make gds` builds both levels from synthesis to GDS, in 16 to 19 minutes at
-`FLOW_THREADS=8` in builds I8r, T11 and I9, and 14 to 21 minutes in I10 to
-I17 (times vary between machines),
+`FLOW_THREADS=8` in builds I8r, T11 and I9, 14 to 21 minutes in I10 to
+I17, and 13 minutes (I17r, from an empty build folder) and 8 minutes (I18)
+on the current machine (times vary between machines),
 `make ci` runs what CI runs, `make checks` runs the project's own checks
 (scan shift, unknowns after reset, flat timing, flat utilization, clock
-spread, correlation), and `make signoff` rebuilds every level and runs the
-whole sign-off, and `make release` runs its release bars. `make area-ledger`
+spread, correlation), `make signoff` rebuilds every level, runs the
+sign-off command at both levels and then the project's own checks, and
+fails when any of them fails, and `make release` does the same with the
+release bars. `make area-ledger`
 sums each level's cell area by stage and by the step that added it. `make check-wide-freeze` runs the bench's wide-freeze run
 (review row K9) alone, which sign-off's bench runs after the carry run.
