@@ -140,11 +140,12 @@ and ``make handoff`` wrote the hand-off's 24 files with their manifest:
      - -0.206 to +0.005
      - pass
 
-On build I17 (commit 0336ae5) it passes again on 902 port checks a
-corner: -0.404 to +0.000 against -0.565 to +0.005 at slow, -0.230 to
-+0.000 against -0.313 to +0.005 at typ, and -0.189 to +0.000 against
--0.209 to +0.005 at fast, and ``make handoff`` wrote the 24 files with
-their manifest.
+On build I18 (commit 2a96667) it passes on 902 port checks a corner:
+-0.507 to +0.000 against -0.604 to +0.005 at slow, -0.276 to +0.000
+against -0.334 to +0.005 at typ, and -0.213 to +0.000 against -0.223 to
++0.005 at fast, and ``make handoff`` wrote the 24 files with their
+manifest. On I17 (commit 0336ae5) the fast corner read -0.189 against
+-0.209.
 
 On I9 (commit ddeb9ab) it read -0.458 against -0.576 at slow, -0.316
 against -0.318 at typ and -0.146 against -0.212 at fast.
