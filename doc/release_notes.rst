@@ -48,7 +48,9 @@ I17 lie in ``flow/eco/i17``. ``make signoff`` and ``make release`` now run
 the project's own checks after the sign-off command and fail when one of
 them fails. On I18 the sign-off command passes the release bars at both
 levels, and ``make release`` fails on the correlation check alone, so the
-block is not signed off (runs L19, S-T26).
+block is not signed off (runs L19, S-T26). CI on a clean clone of commit
+8fd01c6 rebuilt I18's final DEFs byte for byte, and ``make handoff`` on I18
+passes its views check at all three corners.
 
 Known weaknesses after release 1.3, beside those of release 1.3:
 

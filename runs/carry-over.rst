@@ -611,3 +611,11 @@ new logic, whose endpoints keep at least +0.90 ns in the lane's final
 flow report (``u_solver.position_q``). The lists of
 I17's final-stage ECOs named cells and nets of the old netlists and now
 lie in ``flow/eco/i17``, outside the build; no ECO was needed on I18.
+
+CI (``.ci/run``) on a clean clone of commit 67a5f0f with an empty home
+folder failed in the sign-off command's mutants: ``the bench did not
+start: prlimit: failed to execute .../mutants/bench0/test=core_reset,ctl_phase=1.sh:
+Text file busy``, while the lane's layout and its early sign-off ran beside
+it. CI now runs the test command and the mutants first and alone. On a
+clean clone of commit 8fd01c6 it passed in 12 minutes and rebuilt I18's
+final DEFs byte for byte (lane ``19fb58b2``, top ``6d9f11ab``).
