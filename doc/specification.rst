@@ -685,7 +685,7 @@ slots gave:
      - 50,206
      - 3,487
      - 382,811
-   * - phase-serial, turns counted and carried slots lowered
+   * - phase-serial, turns counted and carried slots lowered (23092b1)
      - 38,722
      - 2,887
      - 301,807
@@ -705,8 +705,7 @@ core.
 
 The last row counts edges across turns and lowers carried slots into slot
 order on the phase-serial lane (c8d9cdd, 37,952 cells, 2,869 registers and
-294,810 um2), for 2.0% more cells and 2.4% more area, about as much as
-synthesis moves by from one text to the next. It has 18 registers more:
+294,810 um2), for 2.0% more cells and 2.4% more area. It has 18 registers more:
 edge selection keeps the last angle, an 8-bit start per phase, a copy of
 the phase in its first stage and b + c, b + n_x and b - T_x - n after it,
 and no longer keeps o, and the solver no longer keeps F + D. After layout
