@@ -431,8 +431,9 @@ that shows the result (``runs/closure.rst``).
        250 um to met3 and met4 in the route stage left 432 antenna
        violations (trial T20). On build I18, after the RTL mends, 4 are
        over, bits of ``u_interp.lane_angle`` at the ends of repeater
-       chains from the observer that the route stage rebuffers on the
-       extracted routes (worst 0.605 ns). The row stays open.
+       chains from the observer, whose long wires the global-route
+       estimate reads slower than extraction (worst 0.605 ns). The row
+       stays open.
      - trials T14 to T20, builds I15 to I18, runs L15 to L17 and S-T18 to
        S-T24, ``make checks``, ``runs/correlation.rst``
    * - K15

@@ -1103,12 +1103,15 @@ stood just over the bound on I17 are inside it, and four endpoints of
 
 ``lane_angle`` takes the observer's angle across the die: 6.8 ns from
 ``u_obs_in.sample[146]`` to ``lane_angle[2]`` through 20 buffers and
-inverters. On the
-global routes two of its long segments carry 0.65 and 0.80 ns of slew
-(``load_slew28258``, ``load_slew28261``). The route stage's repair on the
-extracted routes splits them with ``load_slew34484`` and
-``load_slew34485``, and the extracted slack ends 0.605 ns above the table
-at global route. The gap is the route stage's own repair, which the table
-at global route does not foresee; the path meets its clock by +0.879 ns.
+inverters. Timed again on fresh global routes of the route stage's
+netlist (the one that goes to the detailed router, as the table is), the
+path has +0.234 ns against +0.880 ns extracted. The repeaters read
+0.52 ns slower in all, most of it between ``load_slew34484`` and
+``load_slew34485`` (up to 0.11 ns a stage; on the three longest segments
+slews of 0.51 to 0.59 ns against 0.43 to 0.52 ns extracted), and the
+launch clock arrives 0.21 ns later on the global routes, the capture
+clock 0.08 ns later. The buffers that split the chain came in the route
+stage's limit repair on the global routes, before the table, so the table
+holds them; its estimate of the long wires is what reads slow.
 The p50 of the gap is 0.050 ns and the p99 0.387 ns; the lane's worst is
 0.156 ns with none over.

@@ -28,9 +28,10 @@ runs L19 and S-T26) passes the sign-off command with the release
 bars at both levels and every project check but one: on the top's 200
 worst setup endpoints, 4 read more than 0.29 ns better after extraction
 than on the global routes, worst 0.605 ns at `u_interp.lane_angle[2]`,
-the end of a 6.8 ns repeater chain from the observer sample register that
-the route stage's repair on the extracted routes rebuffers
-(`signoff/pending`, [runs/correlation.rst](runs/correlation.rst)).
+the end of a 6.8 ns repeater chain from the observer sample register,
+whose long wires and launch clock the global-route estimate reads 0.52 ns
+and 0.21 ns slower than extraction does (`signoff/pending`,
+[runs/correlation.rst](runs/correlation.rst)).
 
 Build I18 carries the RTL of commit 23092b1: carried slots are lowered so
 that every phase's edges leave in edge order, the carry-over test counts
