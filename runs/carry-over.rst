@@ -618,4 +618,5 @@ start: prlimit: failed to execute .../mutants/bench0/test=core_reset,ctl_phase=1
 Text file busy``, while the lane's layout and its early sign-off ran beside
 it. CI now runs the test command and the mutants first and alone. On a
 clean clone of commit 8fd01c6 it passed in 12 minutes and rebuilt I18's
-final DEFs byte for byte (lane ``19fb58b2``, top ``6d9f11ab``).
+final DEFs byte for byte (lane ``19fb58b2``, top ``6d9f11ab``), and on
+commit 456131b, after the records, in 13 minutes with the same DEFs.
