@@ -88,10 +88,14 @@ Resets
 ``rst_n`` (core) and ``ctl_rst_n`` (control) are active low and may be
 asserted and released at any time, with no relation to either clock. Each
 enters a two-stage synchronizer of its own clock (``mp3c_reset_sync``), which
-the rest of its domain uses as a synchronous reset. A reset is seen at the
-second edge of its clock after the pin falls, and released at the second
-edge after it rises, so its clock must run for two cycles. A reset of one
-domain alone is allowed, and its outcome is given in :doc:`interface`.
+the rest of its domain uses as a synchronous reset. The control reset is seen
+at the second control edge after the pin falls, and released at the second
+edge after it rises. The core reset passes two more core registers, so that
+the control port knows two core edges ahead when the core domain goes into
+reset: it is seen at the fourth core edge after the pin falls and released at
+the fourth after it rises. Each clock must therefore run for two and four
+cycles. A reset of one domain alone is allowed, and its outcome is given in
+:doc:`interface`.
 
 The block bounds only the wire from each reset pin to the first stage, at
 5 ns. At the slow corner its own part is 2.57 ns for ``rst_n`` and 1.83 ns

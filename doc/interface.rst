@@ -220,12 +220,15 @@ done.
 
 For a table address the ready outputs stay low while the core domain is in
 reset. The slave sees a table transfer only at a ``ctl_clk`` edge that ends a
-core cycle spent out of reset, and takes it at the next ``ctl_clk`` edge as
-usual. A table transfer offered during a core reset is therefore seen in the
-first control cycle that ends with the core domain out of reset and taken in
-the next. A core reset that begins between these two edges holds the access
-as the Resets section gives. Register transfers are served as usual during a
-core reset.
+core cycle spent out of reset and after which the core domain stays out of
+reset for the next two core edges, and takes it at the next ``ctl_clk`` edge
+as usual. The core reset reaches the core domain two core edges after its
+synchronizer (see Resets), so the slave knows this at the edge that sees the
+transfer. A table transfer offered during a core reset is therefore seen in
+the first control cycle that ends with the core domain out of reset and
+taken in the next, and a core reset that begins before the edge that would
+take it keeps the ready outputs low, so the transfer waits for the end of
+that reset. Register transfers are served as usual during a core reset.
 
 Where requests meet
 -------------------
@@ -273,26 +276,33 @@ Resets
    * - Reset
      - Outcome
    * - ``rst_n`` alone, in mid-traffic
-     - Within two core edges of the pin the core domain is in reset. The
+     - Within four core edges of the pin the core domain is in reset. The
        channel valids fall after the current word, so no partial sample
        follows and no word leaves cut short. Strobes are ignored. The counters
        clear. Control registers and tables keep their contents. A table
        access handed to the core domain waits, and port 0 issues it at the
        first core edge after the reset, so a table write is never lost or
-       corrupted. The ready outputs stay low for a table address.
+       corrupted. The ready outputs stay low for a table address, also
+       where the reset begins after the slave has seen a table transfer and
+       before the edge that would take it.
    * - ``ctl_rst_n`` alone, in mid-traffic
      - Within two control edges the control domain is in reset. The AXI
        ready and valid outputs are low, and a transfer in progress is
        abandoned without response. A table access already handed to the core
        domain still reaches port 0, and a table write completes in the SRAM.
-       The slave takes no new transfer until port 0 has issued the access.
+       While the core domain runs, the slave takes no new transfer until
+       port 0 has issued the access.
        The registers return to their reset values. Samples in
        flight finish with their shadow copy, and later strobes are ignored
        until ``enable`` is set again.
    * - Both, overlapping in either order
      - Each domain behaves as under its own reset. A table write handed to
-       the core domain completes after the core reset ends, and the slave
-       takes no new transfer before that. Port 0 issues the write at the
+       the core domain completes after the core reset ends, unless the
+       control reset ends first and the slave takes a register transfer
+       while the core domain is still in reset: that transfer drops the
+       handed access, whose response the control reset abandoned, and port
+       0 never issues it. While the core domain runs the slave takes no new
+       transfer before port 0 has issued the access. Port 0 issues the write at the
        first core edge after the core reset, and a transfer offered in the
        first control cycle that begins at that edge or later with the
        control domain out of reset is seen in that cycle and taken in the
@@ -302,9 +312,12 @@ Resets
        control cycle later.
    * - Power-up, with both resets asserted
      - Neither reset clears the hand-over to the core domain, so after
-       power-up it may hold an access to an unknown word. Port 0 may issue it
-       once the core reset ends, always before the slave takes its first
-       transfer, so it writes no word later.
+       power-up it may hold an access to an unknown word. The slave serves
+       register transfers during the core reset as at any other time, and
+       the first one that it takes drops that access. Otherwise port 0
+       issues it when the core reset ends, before the slave takes a
+       transfer. Either way it writes no word after the first access that
+       software makes.
    * - First cycle after a reset ends
      - After ``rst_n`` rises, a strobe in the first cycle in which the core
        domain is out of reset is accepted when enabled, and a table transfer
@@ -314,8 +327,11 @@ Resets
        taken in the next, as every transfer is.
 
 A reset pin's change reaches its synchronizer's output at the second edge
-of its clock, and the registers take their reset values from the next edge
-on. The AXI ready and valid outputs are low from the second edge.
+of its clock. The control registers take their reset values from the next
+control edge on, and the AXI ready and valid outputs are low from the second
+edge. The core reset passes two more core registers, so it reaches the core
+domain at the fourth core edge and the core registers take their reset
+values from the fifth.
 
 Lane ports
 ----------

@@ -258,7 +258,9 @@ An instant of 2^24 or more overflows. For edge j0 and later, only a row
 that breaks the table rules can give a delta of 0 or less, and such an edge
 counts as overflowed. A slot whose edge overflows, and every slot of a
 phase with n = 0 or of a stopped lane, is empty. The bound H_x is the bound
-edge's instant, or 2^24 - 1 when it overflows or the phase has no entries.
+edge's instant, 0 where that instant is negative (only a list that starts
+more than n_x edges before j0 has such a bound edge, see Carry-over), or
+2^24 - 1 when it overflows or the phase has no entries.
 
 A non-empty slot whose initial position (below) is below the freeze window
 F (``FREEZE``) is frozen: it is not shifted and leaves at that position. The
@@ -295,12 +297,13 @@ these hold:
   stopped, and both have the same pulse number and the same n for the
   phase;
 * d, the number of edges that the phase angle has passed since the old
-  list's start, lies between -(T_x + n) and n_x, where T_x = min(2n_x, 2n)
-  is the phase's lead limit (below). It is j0 - b, with j0 numbered in the
-  turn that the lane has counted. It is negative when the old list started
-  after j0, because the timer had already taken the edges before it, or
-  because a new modulation index moved edges of the current quarter wave
-  back past the phase angle.
+  list's start, is at least -(T_x + n), where T_x = min(2n_x, 2n) is the
+  phase's lead limit (below), and at most c + 2n + n_x, with c as below. It
+  is j0 - b, with j0 numbered in the turn that the lane has counted. It is
+  negative when the old list started after j0, because the timer had
+  already taken the edges before it. It exceeds n_x when the angle passes
+  many close edges in one sample, or when a new modulation index moves edges
+  of the current quarter wave back past the phase angle.
 
 Let D = 16 min(k, 2^20 - 1), where k is the number of core cycles from the
 old sample's strobe to the new one's, so that D is the old instant 0 on the
@@ -308,9 +311,9 @@ new scale (1024 at the normal spacing). The old list's first c slots are
 the ones that the timer switched or froze: c counts the old list's
 non-empty slots whose position p satisfies p - D < F, which are its first
 slots because every list leaves with its positions in slot order (Solver).
-The new list then starts at edge j0 + o with o = c - d (at least -n_x), so
-its first slot takes the first edge that the timer has neither switched nor
-frozen. Without carry-over, o = 0.
+The new list then starts at edge j0 + o with o = c - d (at least
+-(2n + n_x)), so its first slot takes the first edge that the timer has
+neither switched nor frozen. Without carry-over, o = 0.
 
 A list holds no edge at or past j0 + T_x. Slot i of the phase takes edge
 j0 + o + i when o + i < T_x, and is empty (cut) otherwise. The bound edge is
@@ -338,9 +341,26 @@ lies at most T_x edges after the j0 of an earlier sample. With a table that
 keeps the rules, every edge of quarter wave q lies between q 2^14 and
 (q + 1) 2^14, so j0 lies between nq and nq + n, where q is the number of
 whole quarter turns of the phase angle. A phase angle that moves forward
-therefore finds d at least -(T_x + n) and carries over, whatever the
-modulation index does. An angle that jumps back further starts again at
-j0. Without the lead limit, a freeze window above the sample period, or a
+therefore finds d at least -(T_x + n), whatever the modulation index does.
+An angle that jumps back further starts again at j0.
+
+The reach of 2n + n_x behind j0 holds the first edge that the timer has not
+taken for every table that keeps the rules and every modulation index, as
+long as the phase angle moves forward by less than a quarter turn in any
+2n/n_x + 1 samples in a row, as it does at the normal spacing (8 units a
+sample at most), and F is at least 1. A list that starts more than n_x
+edges before j0 has every slot and its bound edge at or before the phase
+angle, so H_x is 0, every slot starts at 0 or is lowered to 0, and all n_x
+slots are frozen. The timer switches them at once, c is n_x in the next
+sample, and that list starts n_x edges further on. Take the last sample
+whose list started at most n_x edges before its j0, which was at least nq
+there. The angle has since entered at most the next quarter wave, so j0 is
+at most nq + 2n, and the start has gained n_x edges in every sample since
+but the first. The start therefore falls at most 2n + n_x edges behind j0,
+and it is at most n_x behind again within 2n/n_x + 1 samples. Close edges
+(the table rules allow equal angles) and a step of the modulation index
+that moves the edges of a quarter wave behind the angle both give such
+lists. Without the lead limit, a freeze window above the sample period, or a
 solver that pulls edges below F + D for two samples running, lets the timer
 take whole lists ahead of an angle that passes none of their edges, each
 list 2n_x edges further on. T_x
@@ -351,8 +371,8 @@ leaves every list that starts at most n_x edges after j0 as it was, since
 such a list reaches edge j0 + 2n_x - 1 at most.
 
 With o below 0 the first slots take edges at or before the phase angle, and
-their delta and nominal instant are negative (edge numbers below 0 fall in
-turn -1 by the floor in Q and u). A nominal instant is a 26-bit signed
+their delta and nominal instant are 0 or negative (edge numbers below 0 fall
+in turn -1 by the floor in Q and u). A nominal instant is a 26-bit signed
 number: below -2^24 it counts as -2^24, and at 2^24 or more it overflows as
 before. Positions stay between 0 and 2^24 - 1, so the edge word is
 unchanged.
@@ -771,20 +791,28 @@ Resets
 ------
 
 Each domain's reset passes a two-stage synchronizer of that domain, which
-asserts and releases it at that domain's clock edges, and the domain is in
-reset while the synchronizer output is asserted. Registers use the
-synchronized reset as a synchronous reset. In scan mode the synchronizer is
-bypassed, so the reset pin clears the registers at the next edge, and
-``ctl_rst_n`` holds the AXI ready and valid outputs low at once.
+asserts and releases it at that domain's clock edges. The control domain is
+in reset while its synchronizer output is asserted. The core reset passes
+two more core registers after its synchronizer, and the core domain is in
+reset while the last of them is asserted, so that the control port knows at
+each of its edges whether the core domain is in reset at the next two core
+edges. Registers use the synchronized reset as a synchronous reset. In scan
+mode the synchronizers and the two registers are bypassed, so the reset pin
+clears the registers at the next edge, and ``ctl_rst_n`` holds the AXI ready
+and valid outputs low at once.
 
 A core reset alone empties the input register, the pipeline and the lanes,
 drops the channel valids after the current word and ignores strobes until it
 ends. The counters ``SAMPLES``, ``DROPS`` and ``RESIDUALn`` clear. The
 control registers and the tables keep their contents. A table access that
 the control port has handed to the core domain waits, and port 0 issues it at
-the first core edge after the reset. The control port sees no table
-transfer while the core domain is in reset, so its ready outputs stay low
-for a table address.
+the first core edge after the reset. The control port takes a table
+transfer only at an edge at which the core domain is out of reset, having
+been out of reset at the core edge before: it sees one only where the core
+domain is out of reset at that control edge and the next two core edges, so
+its ready outputs stay low for a table address whenever the core domain is
+in reset before the edge that would take the transfer. Register transfers
+are served as usual during a core reset.
 
 A control reset alone returns the control registers to their reset values
 and holds the AXI ready signals low. Samples in flight finish with their
@@ -793,12 +821,22 @@ shadow copy. The next accepted strobe would copy the reset values, in which
 again.
 
 The hand-over of a table access to the core domain is cleared by neither
-reset, so a table write that the control port has taken always reaches the
-SRAM, also when both resets overlap, and the control port takes no new
-transfer until port 0 has issued it. After power-up the hand-over may hold an
-access to an unknown word, which port 0 may issue once the core reset ends,
-before the control port takes its first transfer. :doc:`interface` gives the
-outcome of each reset at the ports.
+reset, so a table access that the control port has taken reaches port 0
+over either reset and both. While the core domain runs, the control port
+takes no new transfer until port 0 has issued it. While the core domain is
+in reset at a control edge and the next two core edges, the control port
+serves register transfers whatever the hand-over holds, and the first one
+that it takes clears the hand-over, so port 0 never issues that access.
+Only a control reset leaves the slave idle with an access handed over, so
+the access dropped there is one whose response a control reset abandoned,
+or one that the hand-over holds from power-up. With both resets, a handed
+access therefore reaches port 0 unless the control reset ends first and
+software makes an access before the core reset ends. After power-up the
+hand-over may hold an access to an unknown word: port 0 issues it when the
+core reset ends, before the control port takes a transfer, unless the
+control port takes a register transfer first during the core reset, which
+drops it. Either way it writes no word after the first access that software
+makes. :doc:`interface` gives the outcome of each reset at the ports.
 
 Scan and clock gating
 ---------------------

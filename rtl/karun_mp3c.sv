@@ -44,6 +44,7 @@ module karun_mp3c
 );
 
   logic                              core_rst_sync_n;
+  logic [2:0]                        core_rst_ahead_n;
   logic                              ctl_rst_sync_n;
 
   logic                              enable;
@@ -104,26 +105,32 @@ module karun_mp3c
   logic [23:0]                       lane_residual_limit;
   logic [3:0]                        residual_over;
 
-  // resets
-  mp3c_reset_sync u_core_reset (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_mode  (scan_mode),
-    .rst_sync_n (core_rst_sync_n)
+  // Resets. The core domain's reset takes two core edges more than the
+  // control domain's, so that the control port knows at each of its edges
+  // whether the core domain is in reset at the next two core edges.
+  mp3c_reset_sync #(
+    .NOTICE (2)
+  ) u_core_reset (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_mode   (scan_mode),
+    .rst_sync_n  (core_rst_sync_n),
+    .rst_ahead_n (core_rst_ahead_n)
   );
 
   mp3c_reset_sync u_ctl_reset (
-    .clk        (ctl_clk),
-    .rst_n      (ctl_rst_n),
-    .scan_mode  (scan_mode),
-    .rst_sync_n (ctl_rst_sync_n)
+    .clk         (ctl_clk),
+    .rst_n       (ctl_rst_n),
+    .scan_mode   (scan_mode),
+    .rst_sync_n  (ctl_rst_sync_n),
+    .rst_ahead_n ()
   );
 
   // control port
   mp3c_ctl u_ctl (
     .clk               (ctl_clk),
     .rst_n             (ctl_rst_sync_n),
-    .core_rst_n        (core_rst_sync_n),
+    .core_rst_ahead_n  (core_rst_ahead_n),
     .s_axi_awaddr      (s_axi_awaddr),
     .s_axi_awvalid     (s_axi_awvalid),
     .s_axi_awready     (s_axi_awready),

@@ -5,14 +5,18 @@
 // matching ready in the next cycle, so no port output depends on a port input
 // within a cycle. Register accesses are answered here. A table access is handed
 // to the core domain at the edge that takes it and stays pending until the core
-// acknowledges it, over resets of either domain, and the slave takes nothing new
-// while one is pending.
+// acknowledges it, over resets of either domain. The slave takes nothing new
+// while one is pending and the core domain runs. Through a core reset it serves
+// register transfers, and the first one forgets what is pending: that access
+// is one whose response a control reset has abandoned, or one left over from
+// power-up.
 module mp3c_ctl
   import mp3c_pkg::*;
 (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             core_rst_n,
+  // the core domain's reset now and one and two core edges later
+  input  logic [2:0]       core_rst_ahead_n,
 
   input  logic [15:0]      s_axi_awaddr,
   input  logic             s_axi_awvalid,
@@ -71,6 +75,9 @@ module mp3c_ctl
   logic        write_taken;
   logic        read_taken;
   logic        table_taken;
+  logic        core_rst_n;
+  logic        core_steady;
+  logic        core_held;
   logic        core_running;
   logic        core_released;
   logic [15:2] address;
@@ -93,23 +100,30 @@ module mp3c_ctl
     endcase
   endfunction
 
+  // The core domain at this control edge and the next two core edges: out of
+  // reset at all three, or in reset at all three. A transfer seen at this edge
+  // is taken at the second.
+  assign core_rst_n = core_rst_ahead_n[0];
+  assign core_steady = &core_rst_ahead_n;
+  assign core_held = ~|core_rst_ahead_n;
+
   // transfer sequencing
   assign free = ((state == IDLE)
                  || (state == WRITE_RESPONSE && s_axi_bready)
                  || (state == READ_RESPONSE && s_axi_rready))
-              && !pending && !request;
+              && ((!pending && !request) || core_held);
   assign write_taken = s_axi_awready && s_axi_awvalid && s_axi_wvalid;
   assign read_taken = s_axi_arready && s_axi_arvalid;
   assign table_taken = (write_taken && table_space(s_axi_awaddr[15:13]))
                      || (read_taken && table_space(s_axi_araddr[15:13]));
 
   // A write offered together with a read goes first. A table transfer is seen
-  // only after a core cycle out of reset, and a read may pass a table write that
-  // waits for the core.
+  // only where the core domain is out of reset until the edge that takes it,
+  // and a read may pass a table write that waits for the core.
   always_comb begin
-    if (s_axi_awvalid && s_axi_wvalid && (core_rst_n || !table_space(s_axi_awaddr[15:13]))) begin
+    if (s_axi_awvalid && s_axi_wvalid && (core_steady || !table_space(s_axi_awaddr[15:13]))) begin
       next_transfer = WRITE_TAKE;
-    end else if (s_axi_arvalid && (core_rst_n || !table_space(s_axi_araddr[15:13]))) begin
+    end else if (s_axi_arvalid && (core_steady || !table_space(s_axi_araddr[15:13]))) begin
       next_transfer = READ_TAKE;
     end else begin
       next_transfer = IDLE;
@@ -191,8 +205,11 @@ module mp3c_ctl
   // has been taken reaches port 0 whatever the resets do. The core drops its
   // acknowledge only after seeing the last request fall, so a new request waits
   // for that. The core issues whatever is pending at the first edge after its
-  // reset, so we forget it there unless a transfer waits for the response. This
-  // is also where both flags first become known after power-up.
+  // reset, so we forget it there unless a transfer waits for the response. A
+  // register transfer taken through a core reset forgets it too, so that the
+  // core never issues it: the slave takes such a transfer only while nothing
+  // waits for a table response, and the core is in reset at the taking edge.
+  // Either is where both flags first become known after power-up.
   always_ff @(posedge clk) begin
     core_running <= core_rst_n;
   end
@@ -203,7 +220,7 @@ module mp3c_ctl
     if (table_taken) begin
       pending <= 1'b1;
       request <= 1'b0;
-    end else if (core_released && state != TABLE_ACCESS) begin
+    end else if ((core_released && state != TABLE_ACCESS) || write_taken || read_taken) begin
       pending <= 1'b0;
       request <= 1'b0;
     end else if (request && table_acknowledge) begin

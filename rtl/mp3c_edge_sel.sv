@@ -5,7 +5,9 @@
 // at or before the phase angle, which numbers the first edge j0 after it, and
 // count the old list's edges that the timer took (c). The next stage tests
 // whether the old list carries over, which gives d and the new list's start
-// j0 + o with o = c - d. Edge numbers count on from turn to turn, so each
+// j0 + o with o = c - d. A list that starts more than n_x edges before j0
+// takes every edge from a small division of its start by n, beside the edges
+// that lie around j0. Edge numbers count on from turn to turn, so each
 // phase keeps its last start from the start of the last sample's turn and moves
 // it by a turn where the phase angle has passed 0. Only the n slots and the
 // bound edge from j0 + o on are looked up and scaled into instants, each by a
@@ -313,13 +315,15 @@ module mp3c_edge_sel
     end
   end
 
-  // The edge that the new list resumes at, b + c, and the last and first j0
-  // that carry over, b + n_x and b - T_x - n, all for stage 2
+  // The edge that the new list resumes at, b + c, the first j0 that carries
+  // over, b - T_x - n, and the reach behind j0, 2n + n_x, all for stage 2. A
+  // changed n stops carry-over, so the kept n gives the reach.
   logic signed [START_BITS:0] phase_old_start;
   logic signed [START_BITS:0] resume;
-  logic signed [START_BITS:0] carry_limit;
+  logic [5:0]                 carry_reach;
   logic signed [START_BITS:0] carry_floor;
   logic [4:0]                 carry_slots;
+  logic [4:0]                 carry_entries;
 
   always_comb begin
     case (carry_phase_q)
@@ -327,22 +331,25 @@ module mp3c_edge_sel
         phase_old_start = old_start[1];
         carry_floor = lowest_start[1];
         carry_slots = 5'(SLOTS_B);
+        carry_entries = kept_entries[1];
       end
       2'b10: begin
         phase_old_start = old_start[2];
         carry_floor = lowest_start[2];
         carry_slots = 5'(SLOTS_C);
+        carry_entries = kept_entries[2];
       end
       default: begin
         phase_old_start = old_start[0];
         carry_floor = lowest_start[0];
         carry_slots = 5'(SLOTS_A);
+        carry_entries = kept_entries[0];
       end
     endcase
   end
 
   assign resume = phase_old_start + $signed((START_BITS + 1)'(switched_count));
-  assign carry_limit = phase_old_start + $signed((START_BITS + 1)'(carry_slots));
+  assign carry_reach = {carry_entries, 1'b0} + 6'(carry_slots);
 
   // stage 1: the counts, places, levels, c and the carry-over edges,
   // registered before their fan-out
@@ -355,7 +362,7 @@ module mp3c_edge_sel
   logic [4:0]                 ahead_count_q;
   logic [EDGE_COUNT_BITS-1:0] switched_q;
   logic signed [START_BITS:0] resume_q;
-  logic signed [START_BITS:0] carry_limit_q;
+  logic [5:0]                 carry_reach_q;
   logic signed [START_BITS:0] carry_floor_q;
 
   // entry k's place is at most k, so the first entries need fewer bits
@@ -389,7 +396,7 @@ module mp3c_edge_sel
     ahead_count_q <= ahead_count;
     switched_q <= switched_count;
     resume_q <= resume;
-    carry_limit_q <= carry_limit;
+    carry_reach_q <= carry_reach;
     carry_floor_q <= carry_floor;
   end
 
@@ -417,7 +424,8 @@ module mp3c_edge_sel
   end
 
   // stage 2: carry-over test against the last list, with j0 = n q + passed,
-  // d = j0 - b from -(T_x + n) to n_x, and o = c - d = b + c - j0
+  // d = j0 - b at least -(T_x + n), and o = c - d = b + c - j0 at least
+  // -(2n + n_x)
   logic [4:0]                 phase_slots;
   logic [6:0]                 first_edge;
   logic signed [START_BITS:0] first_edge_wide;
@@ -431,6 +439,8 @@ module mp3c_edge_sel
   logic [SLOTS:0]             cut_q;
   logic                       holds_q;
   logic [4:0]                 phase_kept_entries;
+  logic                       far;
+  logic                       far_q;
 
   assign phase_slots = slots_of(phase_first_q);
 
@@ -447,14 +457,18 @@ module mp3c_edge_sel
   assign resume_offset = resume_q - first_edge_wide;
 
   assign holds = kept_valid && !kept_stopped && !stopped && entry_count_q != '0 && kept_pulse == pulse
-               && phase_kept_entries == entry_count_q && first_edge_wide <= carry_limit_q
+               && phase_kept_entries == entry_count_q
+               && resume_offset + $signed((START_BITS + 1)'(carry_reach_q)) >= 0
                && first_edge_wide >= carry_floor_q;
 
-  // An o of 2 SLOTS or more cuts every slot and puts the bound at T_x, so it
-  // is taken as 2 SLOTS.
+  // An o below -n_x puts every slot and the bound edge at or before the phase
+  // angle, and the far edges below give them. An o of 2 SLOTS or more cuts
+  // every slot and puts the bound at T_x, so it is taken as 2 SLOTS.
+  assign far = holds && (resume_offset + $signed((START_BITS + 1)'(phase_slots)) < 0);
+
   always_comb begin
     offset = '0;
-    if (holds) begin
+    if (holds && !far) begin
       offset = (resume_offset > (START_BITS + 1)'(2 * SLOTS)) ? 6'(2 * SLOTS) : 6'(resume_offset);
     end
   end
@@ -465,6 +479,7 @@ module mp3c_edge_sel
 
   always_ff @(posedge clk) begin
     holds_q <= holds;
+    far_q <= far;
     for (int k = 0; k < OFFSETS; k++) begin
       offset_hot_q[k] <= offset == 6'(k - SLOTS);
     end
@@ -472,8 +487,50 @@ module mp3c_edge_sel
       bound_hot_q[e] <= bound_place == 6'(e);
     end
     for (int i = 0; i <= SLOTS; i++) begin
-      cut_q[i] <= offset + $signed(6'(i)) >= lead;
+      cut_q[i] <= !far && offset + $signed(6'(i)) >= lead;
     end
+  end
+
+  // Far edges: edge j0 + o + i lies floor(m / n) quarters on from the phase
+  // angle's quarter, at place m mod n, with m = passed + o + i = b + c - n q + i.
+  // With o at least -(2n + n_x), m + k n is at least 0 for some k up to
+  // 2 + n_x, and the first such sum is the place.
+  localparam int FAR_TURNS = 2 + SLOTS;
+
+  logic signed [START_BITS:0] far_base;
+  logic signed [START_BITS:0] far_sum [FAR_TURNS + 1];
+  logic signed [5:0]          far_turns_q [SLOTS + 1];
+  logic [3:0]                 far_rest_q [SLOTS + 1];
+
+  assign far_base = resume_q - $signed({{(START_BITS - 6){1'b0}}, 7'(quarter_q) * 7'(entry_count_q)});
+
+  always_comb begin
+    for (int k = 0; k <= FAR_TURNS; k++) begin
+      far_sum[k] = far_base + $signed((START_BITS + 1)'(k * int'(entry_count_q)));
+    end
+  end
+
+  for (genvar i = 0; i <= SLOTS; i++) begin : g_far
+
+    logic signed [5:0] turns;
+    logic [3:0]        rest;
+
+    always_comb begin
+      turns = -$signed(6'(FAR_TURNS));
+      rest = 4'(far_sum[FAR_TURNS] + $signed((START_BITS + 1)'(i)));
+      for (int k = FAR_TURNS - 1; k >= 0; k--) begin
+        if (far_sum[k] + $signed((START_BITS + 1)'(i)) >= 0) begin
+          turns = -$signed(6'(k));
+          rest = 4'(far_sum[k] + $signed((START_BITS + 1)'(i)));
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      far_turns_q[i] <= turns;
+      far_rest_q[i] <= rest;
+    end
+
   end
 
   // the phase's carry flag and c, kept for the solver
@@ -493,7 +550,7 @@ module mp3c_edge_sel
   assign taken = taken_q;
 
   // Stage 3: the new list starts at j0 + o, which is b + c where the list
-  // carries over, the next sample's b. It lies in -n_x to 5n + n_x + T_x.
+  // carries over, the next sample's b. It lies in -(2n + n_x) to 4n + T_x.
   // Stage 1 still holds the phase in the first cycle of its stage 2.
   logic signed [START_BITS-1:0] next_start;
 
@@ -613,7 +670,8 @@ module mp3c_edge_sel
     // Stage 3: the offset o + i, or the bound's own place, picks its
     // quarter turns and place, and tells whether the edge lies at or after
     // j0. Edge i is a slot of a phase with more than i slots and the bound of
-    // a phase with i. A cut slot picks nothing.
+    // a phase with i. A cut slot picks nothing. A far list takes the far edges,
+    // which all lie before j0.
     assign is_slot = 5'(i) < phase_slots;
     assign is_bound = 5'(i) == phase_slots;
 
@@ -621,7 +679,10 @@ module mp3c_edge_sel
       turns = '0;
       rest = '0;
       later = 1'b0;
-      if (is_slot) begin
+      if (far_q) begin
+        turns = far_turns_q[i];
+        rest = far_rest_q[i];
+      end else if (is_slot) begin
         for (int k = 0; k < OFFSETS; k++) begin
           if (offset_hot_q[k] && k + i < EDGES - 1 && k + i - SLOTS < 2 * int'(phase_slots)) begin
             turns = turns | turns_q[k + i];
@@ -630,7 +691,7 @@ module mp3c_edge_sel
           end
         end
       end
-      if (is_bound) begin
+      if (is_bound && !far_q) begin
         for (int e = 0; e <= 2 * SLOTS; e++) begin
           if (bound_hot_q[e]) begin
             turns = turns | turns_q[e + SLOTS];
@@ -745,8 +806,10 @@ module mp3c_edge_sel
           assign step_negative[FIRST_SLOT[x] + i] = step_negative_out;
           assign level[FIRST_SLOT[x] + i] = level_out;
         end else begin : g_bound
-          // the bound edge lies after j0, so only the overflow applies
-          assign bound[x] = (empty_out | high_out) ? {INSTANT_BITS{1'b1}} : nominal_out[INSTANT_BITS-1:0];
+          // A bound edge at or before the phase angle, which only a far list
+          // has, gives a bound of 0.
+          assign bound[x] = (empty_out | high_out) ? {INSTANT_BITS{1'b1}}
+                          : (low_out | nominal_out[NOMINAL_BITS-1]) ? '0 : nominal_out[INSTANT_BITS-1:0];
         end
 
       end
