@@ -407,16 +407,17 @@ package mp3c_model_pkg;
         if (lead > 2 * longint'(served)) lead = 2 * longint'(served);
 
         // carry-over from the last list of this phase, edges numbered across the counted turns
-        // and d from -(T_x + n) to n_x
+        // and d from -(T_x + n) to c + 2n + n_x
         first_edge_counted = turn_edges * carry_turn[s][x] + first_edge;
         passed = first_edge_counted - carry_start[s][x];
         taken = 0;
-        if (carry_valid[s] && !carry_stopped[s] && carry_pulse[s] == pulse && entries_before == served
-            && passed >= -(lead + longint'(served)) && passed <= longint'(slots)) begin
-          carry_holds[s][x] = 1'b1;
+        if (carry_valid[s] && !carry_stopped[s] && carry_pulse[s] == pulse && entries_before == served) begin
           for (int i = first; i < first + slots; i++)
             if (!carry_empty[s][i] && carry_position[s][i] - carry_spacing < freeze) taken++;
+          carry_holds[s][x] = passed >= -(lead + longint'(served))
+                              && passed <= taken + 2 * longint'(served) + longint'(slots);
         end
+        if (!carry_holds[s][x]) taken = 0;
         offset = carry_holds[s][x] ? taken - passed : 0;
         carry_passed[s][x] = carry_holds[s][x] ? passed : 0;
         carry_taken[s][x] = taken;
@@ -438,8 +439,9 @@ package mp3c_model_pkg;
           else t = INSTANT_LIMIT;
           if (t < NOMINAL_FLOOR) t = NOMINAL_FLOOR;
 
+          // a list that starts more than n_x edges before j0 has its bound edge behind the angle
           if (i == slots) begin
-            if (t < INSTANT_LIMIT) bound[s][x] = t;
+            if (t < INSTANT_LIMIT) bound[s][x] = (t < 0) ? 0 : t;
           end else if (t < INSTANT_LIMIT) begin
             // a passed edge that the old list did not hold leaves at once
             start = (t < 0) ? 0 : t;

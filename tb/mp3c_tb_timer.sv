@@ -66,9 +66,11 @@ package mp3c_tb_timer_pkg;
     timed_edge_t pending [$];
     timed_edge_t switched [$];
 
-    // per lane s and phase x
+    // per lane s and phase x, and the switchings of the last list taken
     longint      next_edge [4][3];
     int          segment [4][3];
+    int          listed_sample [4][3];
+    int          switched_of_list [4][3];
 
     mp3c_tb_timer_list lists [int];
     mp3c_tb_timer_list started;
@@ -87,6 +89,7 @@ package mp3c_tb_timer_pkg;
     int lost_at_breaks = 0;
     int lists_behind = 0;
     int lists_ahead = 0;
+    int lists_far_behind = 0;
     int lists_at_limit = 0;
     int lists_from_limit = 0;
     int lists_past_limit = 0;
@@ -108,6 +111,8 @@ package mp3c_tb_timer_pkg;
       foreach (next_edge[s, x]) begin
         next_edge[s][x] = 0;
         segment[s][x] = 0;
+        listed_sample[s][x] = -1;
+        switched_of_list[s][x] = 0;
       end
     endfunction
 
@@ -204,6 +209,7 @@ package mp3c_tb_timer_pkg;
                             item.number, item.due, next_edge[s][x]));
         next_edge[s][x] = item.number + 1;
       end
+      if (item.sample == listed_sample[s][x]) switched_of_list[s][x]++;
       switched.push_back(item);
       switch_count++;
     endfunction
@@ -337,6 +343,7 @@ package mp3c_tb_timer_pkg;
       bit carry;
       longint start;
       longint passed;
+      longint taken;
       longint open;
       longint limit;
       int n;
@@ -369,21 +376,26 @@ package mp3c_tb_timer_pkg;
       if (arrived != null)
         same_pattern = !list.fresh && !arrived.stopped && !list.stopped && arrived.pulse == list.pulse
                        && arrived.entries[x] == n && n > 0;
-      // d is j0 - b with both counted across turns, from -(T_x + n) to n_x
+      // d is j0 - b with both counted across turns, from -(T_x + n) to c + 2n + n_x, where c
+      // counts the edges of the old list that the timer switched or froze
       carry = 1'b0;
       if (same_pattern) begin
         passed = list.first_edge[s][x] - arrived.start[s][x];
-        carry = (passed >= -longint'(lead + n) && passed <= longint'(slots));
+        taken = (listed_sample[s][x] == arrived.sample) ? switched_of_list[s][x] : 0;
+        foreach (pending[i])
+          if (pending[i].lane == s && pending[i].phase == x && pending[i].sample == arrived.sample) taken++;
+        carry = (passed >= -longint'(lead + n) && passed <= taken + 2 * longint'(n) + longint'(slots));
       end
 
       if (carry) begin
         start = open;
-        if (start < list.first_edge[s][x] - slots || start > limit + slots + n)
+        if (start < list.first_edge[s][x] - 2 * n - slots || start > limit + slots + n)
           problem($sformatf("%s: sample %0d continues at edge %0d, %0d edges from its first edge %0d", where,
                             list.sample, start, start - list.first_edge[s][x], list.first_edge[s][x]));
         lists_carried++;
         if (start < list.first_edge[s][x]) lists_behind++;
         if (start > list.first_edge[s][x]) lists_ahead++;
+        if (start < list.first_edge[s][x] - slots) lists_far_behind++;
         if (start == limit) lists_at_limit++;
         if (start > limit) lists_past_limit++;
         if (passed == -longint'(lead)) lists_from_limit++;
@@ -399,6 +411,8 @@ package mp3c_tb_timer_pkg;
       end
       list.start[s][x] = start;
       list.carried_over[s][x] = carry;
+      listed_sample[s][x] = list.sample;
+      switched_of_list[s][x] = 0;
       list.segment[s][x] = segment[s][x];
       if (n > 0 && start + slots > limit) begin
         lists_cut++;
@@ -518,15 +532,16 @@ package mp3c_tb_timer_pkg;
       for (int o = low; o <= high; o++)
         if (lists_by_offset.exists(o))
           offsets = {offsets, (offsets == "") ? "" : ", ", $sformatf("%0d at %0d", lists_by_offset[o], o)};
-      $display("timer: carried lists by their start less j0: %s; %0d of them at j0 + T_x and %0d past it, %s", offsets,
-               lists_at_limit, lists_past_limit,
-               $sformatf("%0d with d = -T_x and %0d with d below it", lists_from_limit, lists_from_behind));
+      $display("timer: carried lists by their start less j0: %s; %0d of them at j0 + T_x and %0d past it, %s, %s",
+               offsets, lists_at_limit, lists_past_limit,
+               $sformatf("%0d with d = -T_x and %0d with d below it", lists_from_limit, lists_from_behind),
+               $sformatf("%0d more than n_x before j0", lists_far_behind));
       $display("timer: %0d lists with cut slots, %0d of them with slots that are not cut; %s", lists_cut,
                lists_partly_cut, $sformatf("%0d edges sent at or past j0 + T_x, %0d old edges left there %s",
                                            edges_past_limit, edges_left_over, "for a later list"));
       $display("timer: %0d lists on a new pulse number or after a stop, dropping %0d edges", lists_new_pattern,
                lost_at_breaks);
-      $display("timer: %0d lists without carry-over because d lies outside -(T_x + n) to n_x, %s",
+      $display("timer: %0d lists without carry-over because d lies outside -(T_x + n) to c + 2n + n_x, %s",
                lists_wrapped, $sformatf("switching %0d edges twice and dropping %0d", twice_at_wraps, lost_at_wraps));
     endfunction
 
