@@ -64,15 +64,15 @@
       "+test=workload +ctl_phase=0",
       "+test=review,order +ctl_phase=1",
       "+test=carry,wide_freeze +seed=3 +ctl_phase=0",
-      "+test=tables +ctl_phase=0",
-      "+test=tables +ctl_phase=1",
-      "+test=core_reset +ctl_phase=1",
-      "+test=ctl_reset,reset_tables +ctl_phase=0",
-      "+test=ctl_reset,reset_tables +ctl_phase=1",
-      "+test=registers,early +ctl_phase=1",
-      "+test=random +seed=1 +ctl_phase=0",
-      "+test=random +seed=2 +ctl_phase=1",
-      "+test=random +seed=3 +ctl_phase=0"
+      "+test=power_up,tables +ctl_phase=0 +power_up=write +handover=1",
+      "+test=power_up,tables +ctl_phase=1 +power_up=read +handover=1",
+      "+test=power_up,core_reset +ctl_phase=1 +power_up=write +handover=1",
+      "+test=power_up,ctl_reset,reset_tables +ctl_phase=0 +power_up=read +handover=1",
+      "+test=power_up,ctl_reset,reset_tables +ctl_phase=1 +power_up=core +handover=1",
+      "+test=power_up,registers,early +ctl_phase=1 +power_up=write +handover=0",
+      "+test=power_up,random +seed=1 +ctl_phase=0 +power_up=core +handover=1",
+      "+test=power_up,random +seed=2 +ctl_phase=1 +power_up=read +handover=0",
+      "+test=power_up,random +seed=3 +ctl_phase=0 +power_up=core +handover=0"
     ]
   },
   "spec": "doc/specification.rst",

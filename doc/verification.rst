@@ -74,8 +74,10 @@ Runs
        and six entries and across the turn of the phase angle, jumps of the
        phase angle back to d = -(T_x + n) and one edge further with two
        entries and with one, the latter on every phase, and a carried slot
-       lowered into the freeze window in phases a and b, all through the PWM
-       timer (see Order of a phase's edges, below)
+       lowered into the freeze window in phases a and b, and angles or
+       modulation steps that pass more than n_x edges in one sample, down to
+       lists 2n + n_x edges behind j0 and the first d beyond that, all
+       through the PWM timer (see Order of a phase's edges, below)
    * - ``test=tables``, both ``ctl_clk`` phases
      - R3: table writes whose SRAM write lands before, around and after the
        reads of a sample, for row m and for row m+1, with readback; register
@@ -94,25 +96,27 @@ Runs
        reads, and read back: a control reset from cycle W + 1 for 8 cycles
        with a strobe whose edge 1 lies at W - 2 to W + 4, and one after
        each ``ctl_clk`` edge from the take to the response, with and
-       without a strobe at W + 2; a core reset 0 to 2 cycles after the
-       take and a control reset 6 to 13 cycles after that for 4 to 9
-       cycles, released in either order (288 cases, 24 more with the
-       strobe), each followed by a register read offered in the first
-       control cycle that begins at the write's issue (the first core edge
-       after the core reset) or later and out of the control reset, which
-       must be seen in that cycle and taken in the next; a register read
-       after the control reset, which must wait while the core reset holds
-       the write and be taken in the control cycle after its issue. Where
-       the control reset first clears the slave's registers at the issue
-       edge or later, the slave waits for port 0's response and the read
-       may come one control cycle later (29 of the 312 cases at either
-       ``ctl_clk`` phase). Table writes and reads offered in a core reset
-       of 420 cycles, from 9 cycles before the end of a reset to 2 after it
-       and from 7 cycles before its start to 4 after it, which must not be
-       taken inside it, and register accesses in a
-       core reset, which are served as usual, also beside a table write
-       that waits. ``+reset_tables=control``, ``both`` or ``core`` runs one
-       part alone
+       without a strobe at W + 2; ``rst_n`` falling 2 cycles before the
+       take to the take, so that the core domain is in reset from edge
+       W + 3 to W + 5 on, before port 0 issues the write, and a control
+       reset 8 to 15 cycles after ``rst_n`` falls for 4 to 9 cycles,
+       released in either order (288 cases, 24 more with the strobe), each
+       followed by a register read offered in the first control cycle that
+       begins at the write's issue (the first core edge after the core
+       reset) or later and out of the control reset, which must be seen in
+       that cycle and taken in the next. Where the control reset first
+       clears the slave's registers at the issue edge or later, the slave
+       waits for port 0's response and the read may come one control cycle
+       later (3 of the 312 cases at either ``ctl_clk`` phase). Table writes
+       and reads offered in a core reset of 420 cycles, from 9 cycles before
+       the end of a reset to 2 after it and from 7 cycles before its start
+       to 4 after it, each of which must be taken at the control edge after
+       the first one at which the core domain is out of reset for that edge
+       and the next two core edges, and register accesses in a core reset,
+       which are served as usual, also beside a table write that waits.
+       Then table transfers as ``rst_n`` falls and table writes handed over
+       both resets (see Resets, below). ``+reset_tables=control``,
+       ``both``, ``core``, ``take`` or ``handed`` runs one part alone
    * - ``test=registers,early``
      - register map, reset values, SLVERR, read-only registers, byte
        strobes, both channels offered at once, first and last word of every
@@ -124,6 +128,10 @@ Runs
      - samples at random gaps of 1 to 33 cycles (dropped), exactly 34, 35
        to 90 or 100 to 200, mixed with table and register traffic,
        held responses, and one reset of either domain
+   * - ``test=power_up``, first in nine entries
+     - power-up with the control port's hand-over at 1 or at 0, and the
+       first register transfer offered while ``rst_n`` is still low or
+       just after it rises (see Resets, below)
    * - ``test=wide_freeze``, after ``carry``
      - K9: the carry run's passes with the angle past the last edge of its
        quarter, taken on to six samples, failing on any list restarted at
@@ -132,6 +140,7 @@ Runs
 
 The sign-off command takes twelve runs at most, so ``+test`` may name
 several runs separated by commas, which follow one start-up in that order.
+``test=power_up`` makes the start-up itself and must come first.
 ``make check-wide-freeze`` runs ``test=wide_freeze`` alone.
 
 Assertions in the RTL cover two review findings directly. ``mp3c_solver``
@@ -139,12 +148,97 @@ asserts after every iteration that each phase's positions are in order (R1)
 for every sample whose nominal list was in order, and ``mp3c_tables`` asserts
 that port 0 never operates at an edge where port 1 reads (R3).
 
+Resets
+------
+
+The testbench takes a change of ``rst_n`` in cycle p to reach the core
+domain at edge p + 4, so that the core registers take their reset values
+from edge p + 5. A strobe up to cycle p + 3 is still accepted and then
+emptied by the reset, a sample's words run on up to cycle p + 3 (one more
+may follow) and stop from p + 5, and after ``rst_n`` rises in cycle r the
+first strobe accepted is the one in cycle r + 4. A control edge e sees a
+table transfer only where the core domain is out of reset at e, e + 1 and
+e + 2, and where it is in reset at all three the slave serves register
+transfers whatever the hand-over holds. The scoreboard holds the ready
+outputs to these rules at every control edge. A watcher bound into the SRAM
+macro model counts the port-0 operations of every SRAM. The macro registers
+its inputs, so an operation that it takes at edge e + 1 was issued at edge
+e, and the runs check that edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Stimulus
+     - Must show
+   * - ``reset_tables``, part ``take`` (22 cases)
+     - a table write, then a table read, of SRAM 5 word 289 offered in
+       control cycle O, which an idle slave sees at edge O + 2 and takes at
+       O + 4, with ``rst_n`` falling in each cycle from O - 2 to O + 8 for
+       20 cycles, and a sample whose words leave in the six cycles after
+       the pin falls
+     - the transfer taken once, at the edge after the first control edge
+       from O + 2 on at which the core domain is out of reset at that edge
+       and the next two core edges, the sample's words up to the reset, and
+       the word read back. A write taken at the edge before the first reset
+       edge (``rst_n`` falling in cycle O) is issued once, at the first core
+       edge after the reset, and answered after that
+   * - ``reset_tables``, part ``handed`` (22 cases)
+     - a table write to SRAM 11 word 288 offered in the cycle in which
+       ``rst_n`` falls, so that it is taken at edge W and the core domain is
+       in reset from W + 1, a control reset from cycle W + 1 for 6 cycles,
+       ``rst_n`` rising in cycle W + 2, W + 40 or W + 41, and a read of
+       ``ID`` or a write of ``FREEZE`` offered in the first control cycle
+       out of the control reset or seen from 2 edges before the rise of
+       ``rst_n`` to 6 after it, or no register transfer
+     - without a register transfer, the write issued once at the first core
+       edge after the core reset and read back new. Where the core domain is
+       in reset at the edge that sees the register transfer and the next two
+       core edges, the transfer taken at the next control edge, no port-0
+       operation up to 40 cycles after the core reset and the word read back
+       old. Otherwise the transfer taken in the control cycle after the
+       write's issue and the word read back new
+   * - ``test=power_up``
+     - both pins low from time 0 and the hand-over set to ``+handover``.
+       With ``+power_up=write`` or ``read``, ``ctl_rst_n`` rises in cycle
+       10, a write of ``FREEZE`` or a read of ``ID`` is offered in the first
+       control cycle out of reset, and ``rst_n`` rises once ``FREEZE`` has
+       been read back in the core reset. With ``+power_up=core``, ``rst_n`` rises in cycle 10 or 11,
+       whichever starts a control cycle, ``ctl_rst_n`` a cycle later, and a
+       write of ``FREEZE`` is offered in the first control cycle out of
+       reset, which begins one core edge before the first edge after the
+       core reset
+     - write or read: the transfer seen in its cycle and taken in the next,
+       and no port-0 operation after it up to 40 cycles after the core
+       reset. Core: the write taken one control cycle later with the
+       hand-over at 1 than at 0, after port 0 has issued what the hand-over
+       held, and no port-0 operation after it
+
+For example, with ``ctl_clk`` rising on odd core edges and the write valids
+and ``rst_n`` moving after edge 125, the slave sees the write at edge 127
+and takes it at edge 129. The core domain goes into reset at edge 129 and
+its registers reset from edge 130, so the write waits in the hand-over. With
+``rst_n`` rising after edge 145, port 0 issues it at edge 150, and
+``bvalid`` rises after that. Where ``rst_n`` falls one or two cycles
+earlier, the slave does not see the write before the reset, and sees it at
+the first control edge from r + 5 on for ``rst_n`` rising in cycle r.
+
+The testbench assigns the hand-over registers (``pending`` and ``request``
+of ``u_ctl``) at time 0 rather than forcing them, because a release in the
+sign-off build returns a register to the value that its own process last
+gave it, and it checks 1 ns later that they hold the value. The run list
+plays each of the three orders with the hand-over at 1 at both ``ctl_clk``
+phases and once with it at 0.
+
 Own checks
 ----------
 
 ``make checks`` runs the checks that the sign-off command does not make:
 a scan shift through every chain of both levels, a four-state simulation in
-which no control output is unknown after reset, flat timing of the top with
+which no control output is unknown after reset (run twice, with both resets
+released together and with the control reset released 40 core cycles before
+the core reset and register transfers in between, while the hand-over to the
+core domain is still unknown from power-up), flat timing of the top with
 its four lanes at both corners in both modes, flat utilization, the clock
 spread across the levels, and the global-route against extracted slack on
 the 200 worst setup endpoints together with the slack lost between stages.
@@ -231,12 +325,13 @@ the blended angles and the codes of row m, the running levels, and for each
 sample the first edge j0 of each phase, with edges counted across turns from
 a phase angle that moves the short way between samples, as the lanes count
 them. A list carries over when the old one had the same pulse number and
-entry count and d = j0 - b lies between -(T_x + n) and n_x. The timer then
-holds the block to these rules:
+entry count and d = j0 - b lies between -(T_x + n) and c + 2n + n_x, where
+c counts the old list's edges that the timer switched or froze. The timer
+then holds the block to these rules:
 
 * A list that carries over starts at the first edge that the timer has
   neither switched nor frozen, and slot i holds the edge after that by i.
-  Its start lies between j0 - n_x and j0 + n_x + T_x + n, no list sends an
+  Its start lies between j0 - (2n + n_x) and j0 + n_x + T_x + n, no list sends an
   edge at or past j0 + T_x, and every word's level is the level after that edge in the
   pattern. A list that skips an edge shows here, because neighbouring edges
   of a phase never go to the same level.
@@ -410,7 +505,7 @@ counts none either.
 What the timer leaves out, because the specification gives no carry-over
 there, is counted and printed at the end of the run: lists on a new pulse
 number, of a stopped lane or after a core reset, and lists whose d lies
-outside -(T_x + n) to n_x. The old list's waiting edges are then dropped, and the next list
+outside -(T_x + n) to c + 2n + n_x. The old list's waiting edges are then dropped, and the next list
 starts at j0. The dense sets stand at two pulse numbers in turn,
 so that a jump of the phase angle between their passes falls on a change
 of pulse number. The run counts no list of the second kind.
@@ -436,14 +531,16 @@ runs that jump the angle from sample to sample meet such starts, and
 Order of a phase's edges
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``test=order`` plays seventeen directed cases in lane 0, each after a sample with
+``test=order`` plays 27 directed cases in lane 0, each after a sample with
 the lane stopped, so that its first list starts afresh. The estimates are 0,
 so the flux reference of the table gives the error, and the registers hold
 their reset values (F = 820, step shift 4, penalty shift 8, ``FLUX_SCALE``
 256, limit 2048) but for the step shift of 2 and F = 8000 where noted. Modulation index
 32 blends rows 1 and 2 at f = 0, so row 2 is loaded as a copy of row 1. Every
 case checks the words against the model and every edge through the timer,
-and each checks the figures below. The first three cases load the words
+where each list starts and whether it carries over, as the timer counts it
+and as a copy of the model run on the case's samples gives it, and the
+figures below. The first three cases load the words
 given with them into rows 0 and 1 of pulse number 1.
 
 .. list-table::
@@ -500,10 +597,12 @@ given with them into rows 0 and 1 of pulse number 1.
        65,535, the phase angle at 16,379, 16,387 and 16,395
      - sample 2 finds d = 2 and carries over from j0 with both slots on the
        next pair of edges, half a turn on
-   * - two entries
+   * - two entries carried from j0 - 2
      - phase c with entries 16,381 and 16,383, samples as above from
        16,380
-     - sample 2 finds d = 4, above n_c, and starts afresh at j0
+     - sample 2 finds d = 4 = 2n with c = 2 and carries over at j0 - 2 with
+       both slots at 0 (levels +1 and 0), which the timer switches at once,
+       and sample 3 carries over at j0
    * - shared entries
      - five shared entries from 4884 two units apart, 21 units on in row 1,
        and the samples of taken back on phase c
@@ -542,6 +641,66 @@ given with them into rows 0 and 1 of pulse number 1.
      - sample 2 carries edge 1, sent by sample 1 at 166,613, and lowers it
        to edge 2's nominal 278, both slots leave at 278 in slot order,
        switch once in that order and phase b holds +1
+   * - edges passed at speed
+     - phase a with entries 0 to 2 stepping +1, -1 and +1 (SRAM 0 word
+       0x138A1388, SRAM 1 0x0000138C, SRAM 8 0x33333040) in rows 0 and 1,
+       amplitude 0 and phase 0, speed 65,535, angles 4999, 5006 and 5013 at
+       index 0
+     - sample 1 sends edges 0 and 1 at 127 and 383 (levels +1 and 0), both
+       frozen, and sample 2 finds j0 = 3, c = 2 and d = 3, starts at edge 2
+       (o = -1) with slot 0 at 0, which the timer switches at once, so that
+       phase a reaches +1
+   * - index step behind the angle
+     - the same codes with row 0 at 5400 to 5404 (SRAM 0 0x151A1518, SRAM 1
+       0x0000151C) and row 1 at 4900 to 4904 (0x13261324, 0x00001328),
+       angles 5000 to 5021 7 units apart, index 0 and then 31
+     - sample 1 sends edges 0 and 1 at 51,198 and 51,454, and sample 2, whose
+       entries blend to 4915 to 4919 behind the angle of 5007, finds c = 0
+       and d = 3 and starts at edge 0 (o = -3) with both slots carried and
+       lowered to its bound of 0. Sample 3 starts at edge 2, and the timer
+       switches edges 0 to 2 once each, at once
+   * - three entries carried from j0 - 4
+     - phase a with entries 16,381 to 16,383, speed 65,535, four samples
+       from angle 16,380 and 8 units on each
+     - sample 2 passes all six edges of the end of the first quarter and
+       the start of the second (d = 2n = 6) with c = 2 and starts at j0 - 4,
+       with its bound at 0, and the next lists start at j0 - 2 and j0
+   * - three entries held, carried from j0 - 6
+     - the same at speed 8192, five samples from 16,379, so that the timer
+       takes neither slot of sample 1
+     - sample 2 finds d = 6 with c = 0 and carries both slots over at
+       j0 - 6, lowered to the bound 0, and the next lists start at j0 - 4,
+       j0 - 2 and j0
+   * - two entries held, carried from j0 - 4
+     - the entries of two entries carried from j0 - 2 at speed 8192, four
+       samples from 16,379
+     - sample 2 finds d = 4 with c = 0 and carries both slots over at j0 - 4,
+       lowered to the bound 0
+   * - index step past the quarter's end
+     - phase b with six entries at 16,377 to 16,382 in row 0 and all at
+       16,384 in row 1, speed 4096, eight samples from
+       angle 16,376 and 8 units on each, index 0 and then 32
+     - sample 2 finds d = 2n = 12 with c = 0, two edges short of the reach
+       of 2n + n_x, carries both slots over at j0 - 12 and lowers them to
+       the bound 0, and the next six lists catch up two edges each
+   * - bound at the angle, phases c and b
+     - phase c with entries 5400, 5402 and 5404 in row 0 and 4990, 4995 and
+       5008 in row 1, and phase b with 5003, 5400, 5402 and 5404 and 4990,
+       4992, 4995 and 5008, speed 65,535, angles 5000 to 5024 8 units apart,
+       index 0 and then 32
+     - sample 2 starts at j0 - 3 (c = 0 and c = 1), its bound edge lies at
+       the angle, so H = 0, and its carried slots are lowered to 0. Sample 3
+       starts at j0 - 1 and sample 4 at j0
+   * - jump ahead to the reach
+     - phase a with entries 4000 and 12,000, speed 65,535, angles 3000,
+       28,000, 60,000 and then 80,000 and 8 units on for three more
+     - samples 2 and 3 start at j0 - 3 and j0 - 5, and sample 4 finds
+       d = 8 = c + 2n + n_x and carries over at j0 - 6, with its bound at 0,
+       and the lists catch up to j0 by sample 7
+   * - jump ahead beyond the reach
+     - the same with the fourth angle at 90,000
+     - sample 4 finds d = 9 and starts afresh at j0 with both slots at their
+       nominal instants, and sample 5 carries over at j0
 
 On the RTL before the lowering and the exact d, each case fails but the
 three one-entry cases beyond the reach. In the index step (in both phases),
@@ -560,6 +719,12 @@ d = -6 as 2 and d = -7 as 1 in the jump cases, and d = -3 with one entry as
 beyond it must start at j0. It read d = -4 with one entry as 0, which
 starts at j0 as well.
 
+On the RTL that carried over only up to d = n_x, the two entries case and
+the ten cases after index step in phase b start sample 2 afresh at j0, and
+the edges between the old list and j0 never switch. The timer reports
+words at the wrong level for the edges that it expects, or edges of the old
+list that are dropped and never switch.
+
 The one-entry cases hold the lead limit to 2n where a phase has fewer entries
 than slots. Taken as 2n_x, it would give the jump beyond the reach d = -4
 within -(T_x + n) = -5, and sample 5 would carry over with both slots cut
@@ -572,6 +737,9 @@ after it, is the position itself.
 ``+order=NAME`` runs one case alone, with NAME one of ``step``, ``slow``,
 ``back``, ``bound``, ``neighbour``, ``jump``, ``single``, ``two``,
 ``shared``, ``turn``, ``reach``, ``beyond``, ``single_reach``,
-``single_beyond_a``, ``single_beyond_b``, ``single_beyond_c`` and
-``step_b``. The run fails if no list
-carries over with d below -T_x or none starts past j0 + T_x.
+``single_beyond_a``, ``single_beyond_b``, ``single_beyond_c``, ``step_b``,
+``passed``, ``index_behind``, ``quarter_a``, ``quarter_held_a``,
+``quarter_held_c``, ``quarter_step``, ``bound_zero_c``, ``bound_zero_b``,
+``ahead_reach`` and ``ahead_beyond``. The run fails if no list carries over
+with d below -T_x, none starts past j0 + T_x or none starts more than n_x
+edges before j0.

@@ -28,7 +28,7 @@ package mp3c_tb_reset_tables_pkg;
       spare_address = scoreboard.table_address(SPARE_TABLE, SPARE_WORD);
     endfunction
 
-    // +reset_tables=control, both or core runs one part alone
+    // +reset_tables=control, both, core, take or handed runs one part alone
     task automatic run();
       string part;
       part = "all";
@@ -37,6 +37,8 @@ package mp3c_tb_reset_tables_pkg;
       if (part == "all" || part == "control") control_part();
       if (part == "all" || part == "both") both_part();
       if (part == "all" || part == "core") core_part();
+      if (part == "all" || part == "take") take_part();
+      if (part == "all" || part == "handed") handed_part();
       $display("reset tables: %0d cases", cases);
       wait_quiet();
       check_registers();
@@ -91,13 +93,13 @@ package mp3c_tb_reset_tables_pkg;
     endfunction
 
     // Port 0 issues a table access held over a core reset at the first core edge after
-    // it, edge rise + 3 for rst_n rising in cycle rise. The slave is free again in the
+    // it, edge rise + 5 for rst_n rising in cycle rise. The slave is free again in the
     // first control cycle that begins at that edge or later and out of a control reset
     // (from the second ctl_clk edge after ctl_rst_n rises). A transfer offered in that
     // cycle, or waiting since before it, is seen at its end and taken in the next.
     function int first_free_cycle(int core_rise, int control_rise);
       int free_cycle;
-      free_cycle = control_cycle_from(core_rise + 3);
+      free_cycle = control_cycle_from(core_rise + 5);
       if (control_cycle_from(control_rise + 1) + 2 > free_cycle) free_cycle = control_cycle_from(control_rise + 1) + 2;
       return free_cycle;
     endfunction
@@ -135,24 +137,26 @@ package mp3c_tb_reset_tables_pkg;
         fail($sformatf("%s: word %h reads %h, written %h over %h", what, address, value, written, previous));
     endtask
 
-    // A table transfer must not be decided (edge take - 2) while the core domain is in
-    // reset. One whose readies would have come in the reset is taken once the slave has
-    // seen its valids in the first control cycle that lies wholly out of it.
+    // the first control edge from e on at which the core domain is out of reset at that
+    // edge and the next two core edges, where an idle slave sees a table transfer
+    function int table_seen_edge(int e);
+      while (scoreboard.core_edge_in_reset(e) || scoreboard.core_edge_in_reset(e + 1)
+             || scoreboard.core_edge_in_reset(e + 2))
+        e += 2;
+      return e;
+    endfunction
+
+    // A table transfer offered to an idle slave is taken at the control edge after the
+    // one that sees it, and never at an edge at which the core domain is in reset.
     function void check_table_take(string what, int offer, int take);
-      int fall;
-      int rise;
-      int latest;
-      fall = scoreboard.core_fall;
-      rise = scoreboard.core_rise;
-      if (take - 2 >= fall + 4 && take - 2 <= rise + 1)
-        fail($sformatf("%s: taken at edge %0d, inside the core reset (rst_n low from cycle %0d to %0d)", what, take,
-                       fall, rise));
-      latest = offer + 4;
-      if (offer + 2 >= fall + 2 && offer + 2 <= rise + 3 && control_cycle_from(rise + 4) + 2 > latest)
-        latest = control_cycle_from(rise + 4) + 2;
-      if (take > latest)
-        fail($sformatf("%s: offered in cycle %0d, taken at edge %0d, later than edge %0d after the core reset", what,
-                       offer, take, latest));
+      int expected;
+      expected = table_seen_edge(offer + 2) + 2;
+      if (scoreboard.core_edge_in_reset(take))
+        fail($sformatf("%s: taken at edge %0d, at which the core domain is in reset (rst_n low from cycle %0d to %0d)",
+                       what, take, scoreboard.core_fall, scoreboard.core_rise));
+      if (take != expected)
+        fail($sformatf("%s: offered in cycle %0d, taken at edge %0d, expected edge %0d (rst_n low from cycle %0d to %0d)",
+                       what, offer, take, expected, scoreboard.core_fall, scoreboard.core_rise));
     endfunction
 
     task automatic prepare();
@@ -253,10 +257,12 @@ package mp3c_tb_reset_tables_pkg;
 
     // Control reset while a core reset holds the write
 
-    // The write is taken at edge W, rst_n falls in cycle W + core_after, ctl_rst_n falls
-    // control_after cycles later for control_hold cycles, and rst_n rises core_lag cycles
-    // after ctl_rst_n (before it when negative). A strobe, when set, has its edge 1 at
-    // W + 2, so that its row reads hold the write back until the core reset.
+    // The write is taken at edge W, rst_n falls in cycle W + core_after - 2, so that the
+    // core domain is in reset from edge W + core_after + 3, before port 0 issues the
+    // write. ctl_rst_n falls in cycle W + core_after + control_after for control_hold
+    // cycles, and rst_n rises core_lag cycles after ctl_rst_n (before it when negative).
+    // A strobe, when set, has its edge 1 at W + 2, so that its row reads hold the write
+    // back until the core reset.
     task automatic write_then_both_resets(int core_after, int control_after, int control_hold, int core_lag,
                                           bit strobe);
       int offer;
@@ -273,8 +279,8 @@ package mp3c_tb_reset_tables_pkg;
       logic [31:0] value;
       logic [1:0] response;
 
-      what = $sformatf("rst_n at W + %0d, ctl_rst_n %0d later for %0d, rst_n rising %0d after it%s", core_after,
-                       control_after, control_hold, core_lag, strobe ? ", strobe edge 1 at W + 2" : "");
+      what = $sformatf("core reset from W + %0d, ctl_rst_n %0d later for %0d, rst_n rising %0d after it%s",
+                       core_after + 3, control_after, control_hold, core_lag, strobe ? ", strobe edge 1 at W + 2" : "");
       wait_quiet();
       cases++;
       offer = control_cycle_from(bus.cycle + 4);
@@ -289,7 +295,7 @@ package mp3c_tb_reset_tables_pkg;
       fork
         write_at(offer, unread_address, data, response);
         begin
-          to_cycle(take + core_after);
+          to_cycle(take + core_after - 2);
           core_pin_low();
           to_cycle(control_fall);
           control_pin_low();
@@ -314,9 +320,9 @@ package mp3c_tb_reset_tables_pkg;
       // for port 0's response and takes the read one control cycle later.
       read_offer = first_free_cycle(core_rise, control_rise);
       latest = read_offer + 4;
-      if (control_cycle_from(control_fall + 1) + 4 >= control_cycle_from(core_rise + 3)
-          && control_cycle_from(core_rise + 7) + 4 > latest)
-        latest = control_cycle_from(core_rise + 7) + 4;
+      if (control_cycle_from(control_fall + 1) + 4 >= control_cycle_from(core_rise + 5)
+          && control_cycle_from(core_rise + 9) + 4 > latest)
+        latest = control_cycle_from(core_rise + 9) + 4;
       read_at(read_offer, ID_ADDRESS, value, response);
       if (scoreboard.read_take > latest || value !== ID_VALUE)
         fail($sformatf("%s: register read offered in cycle %0d taken at edge %0d, not by edge %0d, reading %h", what,
@@ -325,62 +331,6 @@ package mp3c_tb_reset_tables_pkg;
       to_cycle(last_rise + 30);
       write_register(CTRL_ADDRESS, 32'd1);
       expect_word(what, unread_address, data, previous, unread_value);
-    endtask
-
-    // After a control reset, a register read offered while the core reset still holds a
-    // table write taken before it must wait until the write has reached the SRAM.
-    task automatic held_write_blocks_port();
-      int offer;
-      int take;
-      int read_take;
-      int control_fall;
-      int control_rise;
-      int core_rise;
-      logic [31:0] data;
-      logic [31:0] previous;
-      logic [31:0] value;
-      logic [1:0] response;
-
-      wait_quiet();
-      offer = control_cycle_from(bus.cycle + 4);
-      take = offer + 4;
-      control_fall = take + 7;
-      control_rise = control_fall + 6;
-      core_rise = control_rise + 40;
-      cases++;
-      previous = unread_value;
-      data = fresh_word(previous);
-      read_take = -1;
-      fork
-        write_at(offer, unread_address, data, response);
-        // The readies are up when rst_n falls, so the write is taken at W, and the core
-        // domain is in reset from W + 1 on.
-        begin
-          to_cycle(offer + 2);
-          core_pin_low();
-          to_cycle(control_fall);
-          control_pin_low();
-          to_cycle(control_rise);
-          control_pin_high();
-          to_cycle(core_rise);
-          core_pin_high();
-        end
-        begin
-          to_cycle(control_rise + 1);
-          axi_read(ID_ADDRESS, value, response);
-          read_take = scoreboard.read_take;
-        end
-      join
-      if (scoreboard.last_write_take != take)
-        fail($sformatf("held write: taken at edge %0d, meant for edge %0d", scoreboard.last_write_take, take));
-      if (read_take - 2 <= core_rise + 1)
-        fail($sformatf("held write: register read taken at edge %0d, before the held table write can reach the SRAM (rst_n rises in cycle %0d)",
-                       read_take, core_rise));
-      if (read_take != first_free_cycle(core_rise, control_rise) + 4)
-        fail($sformatf("held write: register read taken at edge %0d, not at edge %0d after the write's issue",
-                       read_take, first_free_cycle(core_rise, control_rise) + 4));
-      write_register(CTRL_ADDRESS, 32'd1);
-      expect_word("held write", unread_address, data, previous, unread_value);
     endtask
 
     task automatic both_part();
@@ -396,7 +346,6 @@ package mp3c_tb_reset_tables_pkg;
             write_then_both_resets(core_after, control_after, control_hold, -(1 + control_after % 3), 1'b1);
             write_then_both_resets(core_after, control_after, control_hold, control_after - 5, 1'b1);
           end
-      held_write_blocks_port();
     endtask
 
     // Table transfers offered while the core domain is in reset
@@ -554,7 +503,291 @@ package mp3c_tb_reset_tables_pkg;
                                      read);
         end
     endtask
+
+    // Table transfers near the start of a core reset
+
+    // A table write (a read when read is set) of the spare word is offered in cycle
+    // offer, and rst_n falls in cycle fall for 20 cycles. A sample whose words leave in
+    // cycles fall + 1 to fall + 6 shows the edge at which the core domain goes into
+    // reset, since its words must run on until then.
+    task automatic table_near_core_reset(string what, int offer, int fall, bit read);
+      int strobe_cycle;
+      int takes;
+      int take;
+      int rise;
+      logic [31:0] data;
+      logic [31:0] previous;
+      logic [31:0] value;
+      logic [1:0] response;
+
+      cases++;
+      strobe_cycle = fall + 1 - LATENCY;
+      scoreboard.plan_strobe(strobe_cycle, plain_sample());
+      takes = scoreboard.table_takes;
+      previous = spare_value;
+      data = read ? spare_value : fresh_word(previous);
+      fork
+        begin
+          to_cycle(fall);
+          core_pin_low();
+          to_cycle(fall + 20);
+          core_pin_high();
+        end
+        if (read) read_at(offer, spare_address, value, response);
+        else write_at(offer, spare_address, data, response);
+      join
+      take = read ? scoreboard.read_take : scoreboard.last_write_take;
+      rise = scoreboard.core_rise;
+      if (scoreboard.table_takes != takes + 1)
+        fail($sformatf("%s: taken %0d times", what, scoreboard.table_takes - takes));
+      if (response !== OKAY) fail($sformatf("%s: answered %b", what, response));
+      check_table_take(what, offer, take);
+
+      // Taken at the edge before the first reset edge, the write cannot have been
+      // issued yet, so port 0 issues it at the first core edge after the reset.
+      if (!read && take == fall + 4) begin
+        if (scoreboard.port0_after(take) != 1 || scoreboard.port0_last() != rise + 5)
+          fail($sformatf("%s: held write issued %0d times after its take, last at edge %0d, expected once at edge %0d",
+                         what, scoreboard.port0_after(take), scoreboard.port0_last(), rise + 5));
+        if (scoreboard.last_write_response <= rise + 5)
+          fail($sformatf("%s: held write answered at edge %0d, not after its issue at edge %0d", what,
+                         scoreboard.last_write_response, rise + 5));
+      end
+
+      if (read) begin
+        if (value !== spare_value) fail($sformatf("%s: reads %h, expected %h", what, value, spare_value));
+      end else begin
+        expect_word(what, spare_address, data, previous, spare_value);
+      end
+      expect_outcome(strobe_cycle, ACCEPTED, what);
+    endtask
+
+    // rst_n falling after each core edge from four before the one that would see the
+    // transfer to four after the one that would take it
+    task automatic take_part();
+      int offer;
+      string kind;
+      write_register(CTRL_ADDRESS, 32'd1);
+      for (int read = 0; read < 2; read++)
+        for (int lead = -2; lead <= 8; lead++) begin
+          if (read) kind = "read";
+          else kind = "write";
+          wait_quiet();
+          offer = control_cycle_from(bus.cycle + 60);
+          table_near_core_reset($sformatf("table %s offered in cycle O, rst_n falling in cycle O %s %0d", kind,
+                                          (lead < 0) ? "-" : "+", (lead < 0) ? -lead : lead),
+                                offer, offer + lead, read);
+        end
+    endtask
+
+    // Table writes handed to the core domain over resets
+
+    // A table write is offered in the cycle in which rst_n falls, so that it is taken at
+    // edge W just before the core domain goes into reset and waits for its end.
+    // ctl_rst_n falls in cycle W + 1 for 6 cycles, which abandons the response, and
+    // rst_n rises core_after cycles after W. A register transfer (a write of FREEZE when
+    // write is set, a read of ID otherwise) is offered access_offer cycles after W, none
+    // when that is negative. Where the core domain is in reset at the edge that sees the transfer and
+    // the next two core edges, the slave takes it and drops the write, which port 0
+    // never issues. Otherwise the transfer waits for port 0 to issue the write at the
+    // first core edge after the reset, and the write completes.
+    task automatic handed_write(string what, int core_after, int access_offer, bit write);
+      int offer;
+      int take;
+      int fall;
+      int core_rise;
+      int control_rise;
+      int seen;
+      int access_take;
+      int expected;
+      bit dropped;
+      logic [31:0] data;
+      logic [31:0] previous;
+      logic [31:0] value;
+      logic [1:0] response;
+      logic [1:0] access_response;
+
+      wait_quiet();
+      cases++;
+      offer = control_cycle_from(bus.cycle + 4);
+      fall = offer;
+      take = offer + 4;
+      control_rise = take + 7;
+      core_rise = take + core_after;
+      if (access_offer >= 0) access_offer = take + access_offer;
+      seen = access_offer + 2;
+      dropped = access_offer >= 0 && seen >= fall + 5 && seen + 2 <= core_rise + 4;
+      previous = unread_value;
+      data = fresh_word(previous);
+      access_take = -1;
+      fork
+        begin
+          write_at(offer, unread_address, data, response);
+          if (scoreboard.last_write_take != take)
+            fail($sformatf("%s: table write taken at edge %0d, meant for edge %0d", what, scoreboard.last_write_take,
+                           take));
+        end
+        begin
+          to_cycle(fall);
+          core_pin_low();
+          to_cycle(take + 1);
+          control_pin_low();
+          if (core_rise < control_rise) begin
+            to_cycle(core_rise);
+            core_pin_high();
+          end
+          to_cycle(control_rise);
+          control_pin_high();
+          if (core_rise > control_rise) begin
+            to_cycle(core_rise);
+            core_pin_high();
+          end
+        end
+        if (access_offer >= 0) begin
+          if (write) begin
+            write_at(access_offer, FREEZE_ADDRESS, 32'd1234, access_response);
+            access_take = scoreboard.last_write_take;
+          end else begin
+            read_at(access_offer, ID_ADDRESS, value, access_response);
+            access_take = scoreboard.read_take;
+            if (value !== ID_VALUE) fail($sformatf("%s: ID reads %h", what, value));
+          end
+          if (access_response !== OKAY) fail($sformatf("%s: register transfer answered %b", what, access_response));
+        end
+      join
+
+      if (access_offer >= 0) begin
+        expected = dropped ? seen + 2 : first_free_cycle(core_rise, control_rise) + 4;
+        if (!dropped && access_offer + 4 > expected) expected = access_offer + 4;
+        if (access_take != expected)
+          fail($sformatf("%s: register transfer offered in cycle %0d taken at edge %0d, expected edge %0d", what,
+                         access_offer, access_take, expected));
+      end
+
+      to_cycle(core_rise + 40);
+      if (dropped && scoreboard.port0_after(take) != 0)
+        fail($sformatf("%s: port 0 operates %0d times after the register transfer dropped the write, last at edge %0d",
+                       what, scoreboard.port0_after(take), scoreboard.port0_last()));
+      if (!dropped && (scoreboard.port0_after(take) != 1 || scoreboard.port0_last() != core_rise + 5))
+        fail($sformatf("%s: port 0 operates %0d times after the take, last at edge %0d, expected once at edge %0d", what,
+                       scoreboard.port0_after(take), scoreboard.port0_last(), core_rise + 5));
+
+      if (dropped) begin
+        axi_read(unread_address, value, response);
+        if (value !== previous)
+          fail($sformatf("%s: word %h reads %h, the dropped write %h must leave it at %h", what, unread_address, value,
+                         data, previous));
+        unread_value = value;
+      end else begin
+        expect_word(what, unread_address, data, previous, unread_value);
+      end
+      if (write && access_offer >= 0) begin
+        expect_read(FREEZE_ADDRESS, 32'd1234);
+        write_register(FREEZE_ADDRESS, 32'd820);
+      end
+    endtask
+
+    // Offsets are core cycles from W. ctl_rst_n rises in cycle W + 7, so the first
+    // control cycle out of the control reset begins at edge W + 10.
+    task automatic handed_part();
+      // no register transfer: the write completes after whichever reset ends last
+      handed_write("control reset ends first, no register transfer", 40, -1, 1'b0);
+      handed_write("core reset ends first, no register transfer", 2, -1, 1'b0);
+
+      // A register transfer in the first control cycle out of the control reset, then
+      // transfers seen from two edges before the rise of rst_n to six after it, with
+      // rst_n rising at both parities against ctl_clk.
+      handed_write("register read in the first control cycle out of the control reset", 40, 10, 1'b0);
+      handed_write("register write in the first control cycle out of the control reset", 41, 10, 1'b1);
+      for (int after = -2; after <= 6; after++) begin
+        handed_write($sformatf("register read seen %0d edges after the rise of rst_n", after), 40 + (after & 1),
+                     38 + (after & 1) + after, 1'b0);
+        handed_write($sformatf("register write seen %0d edges after the rise of rst_n", after), 40 + (after & 1),
+                     38 + (after & 1) + after, 1'b1);
+      end
+    endtask
+
+    // Power-up
+
+    // Both pins are low from time 0, and the testbench has set the hand-over (+handover)
+    // before the first clock edge. With +power_up=write or read, ctl_rst_n rises in
+    // cycle 10 while rst_n stays low, and that register transfer is offered in the first
+    // control cycle out of reset. It must be seen there and taken in the next, and port 0
+    // must issue nothing after it, also once the core reset ends. With +power_up=core,
+    // rst_n rises first and ctl_rst_n a cycle later, so that the first control cycle out
+    // of reset begins before the first core edge after the core reset, at which port 0
+    // issues what the hand-over holds. A write offered there waits for it.
+    task automatic power_up_run();
+      string order;
+      int handover;
+      int offer;
+      int take;
+      int core_rise;
+      int expected;
+      logic [31:0] value;
+      logic [1:0] response;
+
+      order = "write";
+      handover = 1;
+      void'($value$plusargs("power_up=%s", order));
+      void'($value$plusargs("handover=%d", handover));
+      $display("power up: %s first, hand-over at %0d", order, handover);
+      scoreboard.handed_open = 1'b1;
+
+      if (order == "core") begin
+        core_rise = (10 % 2 == bus.ctl_phase) ? 10 : 11;
+        to_cycle(core_rise);
+        core_pin_high();
+        to_cycle(core_rise + 1);
+        control_pin_high();
+        offer = control_cycle_from(core_rise + 2) + 2;
+        write_at(offer, FREEZE_ADDRESS, 32'd1500, response);
+        take = scoreboard.last_write_take;
+        expected = offer + 4;
+        if (handover != 0) expected = control_cycle_from(core_rise + 5) + 4;
+        if (take != expected)
+          fail($sformatf("power up: first register write offered in cycle %0d taken at edge %0d, expected edge %0d",
+                         offer, take, expected));
+      end else if (order == "write" || order == "read") begin
+        to_cycle(10);
+        control_pin_high();
+        offer = control_cycle_from(11) + 2;
+        if (order == "read") begin
+          read_at(offer, ID_ADDRESS, value, response);
+          take = scoreboard.read_take;
+          if (value !== ID_VALUE) fail($sformatf("power up: ID reads %h in the core reset", value));
+        end else begin
+          write_at(offer, FREEZE_ADDRESS, 32'd1500, response);
+          take = scoreboard.last_write_take;
+        end
+        if (take != offer + 4)
+          fail($sformatf("power up: register %s offered in cycle %0d, the first control cycle out of reset, taken at edge %0d, expected edge %0d",
+                         order, offer, take, offer + 4));
+        if (order == "read") write_register(FREEZE_ADDRESS, 32'd1500);
+        expect_read(FREEZE_ADDRESS, 32'd1500);
+        to_cycle(bus.cycle + 20);
+        core_pin_high();
+        core_rise = bus.cycle;
+      end else begin
+        fail({"power up: unknown order ", order});
+        return;
+      end
+      if (response !== OKAY) fail($sformatf("power up: first register transfer answered %b", response));
+
+      to_cycle(core_rise + 40);
+      if (scoreboard.port0_after(take) != 0)
+        fail($sformatf("power up: port 0 operates %0d times after the first transfer, taken at edge %0d, last at edge %0d",
+                       scoreboard.port0_after(take), take, scoreboard.port0_last()));
+      write_register(FREEZE_ADDRESS, 32'd820);
+      expect_read(ID_ADDRESS, ID_VALUE);
+    endtask
   endclass
+
+  task automatic power_up(virtual mp3c_tb_if bus, mp3c_tb_scoreboard scoreboard);
+    mp3c_tb_reset_tables master;
+    master = new(bus, scoreboard);
+    master.power_up_run();
+  endtask
 
   task automatic reset_tables(virtual mp3c_tb_if bus, mp3c_tb_scoreboard scoreboard);
     mp3c_tb_reset_tables master;

@@ -35,10 +35,11 @@ package mp3c_tb_runs_pkg;
       return probe;
     endfunction
 
-    // +test may name several runs, separated by commas, which follow one start-up
+    // +test may name several runs, separated by commas, which follow one start-up.
+    // The power-up run makes its own start-up and must come first.
     task automatic run(string names);
       string name;
-      start_up();
+      if (names.len() < 8 || names.substr(0, 7) != "power_up") start_up();
       name = "";
       for (int i = 0; i <= names.len(); i++)
         if (i == names.len() || names[i] == ",") begin
@@ -52,6 +53,9 @@ package mp3c_tb_runs_pkg;
 
     task automatic run_one(string name);
       case (name)
+        "power_up":
+          if (bus.cycle > 1) fail("power_up must be the first run");
+          else mp3c_tb_reset_tables_pkg::power_up(bus, scoreboard);
         "workload": workload();
         "review": review();
         "tables": tables();
@@ -604,7 +608,7 @@ package mp3c_tb_runs_pkg;
       if (scoreboard.expected_drops == 0 || scoreboard.expected_samples != 2)
         fail("counters not set up before the core reset");
 
-      // mid-burst, with a table write taken while the core is in reset
+      // mid-burst, with a table write offered while rst_n is low
       c = bus.cycle + 6;
       plan(c, random_sample(5, 12 * 32 + 14, 3000));
       to_cycle(c + LATENCY + 4);
@@ -613,16 +617,16 @@ package mp3c_tb_runs_pkg;
           core_reset(14);
           // ignored in the last cycle of reset, accepted in the first after it
           rise = scoreboard.core_rise;
-          plan(rise + 1, random_sample(5, 12 * 32 + 30, 3000));
-          plan(rise + 2, random_sample(5, 12 * 32 + 16, 3000));
+          plan(rise + 3, random_sample(5, 12 * 32 + 30, 3000));
+          plan(rise + 4, random_sample(5, 12 * 32 + 16, 3000));
         end
         begin
           wait_cycles(3);
           word = 5 * 32 + 12;
           axi_write(address_of(10, word), 32'h0001_2345, 4'b0111, response);
-          if (scoreboard.last_write_response <= scoreboard.core_rise + 2)
-            fail($sformatf("table write answered at edge %0d, before the core reset ended at %0d",
-                           scoreboard.last_write_response, scoreboard.core_rise + 2));
+          if (scoreboard.last_write_response <= scoreboard.core_rise + 5)
+            fail($sformatf("table write answered at edge %0d, not after its issue at the first core edge after the reset (%0d)",
+                           scoreboard.last_write_response, scoreboard.core_rise + 5));
         end
         begin
           wait_cycles(5);
@@ -630,8 +634,8 @@ package mp3c_tb_runs_pkg;
         end
       join
       check_counters();
-      expect_outcome(rise + 1, IGNORED, "last cycle of core reset");
-      expect_outcome(rise + 2, ACCEPTED, "first cycle after core reset");
+      expect_outcome(rise + 3, IGNORED, "last cycle of core reset");
+      expect_outcome(rise + 4, ACCEPTED, "first cycle after core reset");
       for (int t = 0; t < TABLES; t++)
         for (int r = 12; r <= 13; r++) axi_read(address_of(t, 5 * 32 + r), value, response);
       check_registers();
@@ -642,24 +646,25 @@ package mp3c_tb_runs_pkg;
       to_cycle(c + 10);
       core_reset(3);
       rise = scoreboard.core_rise;
-      plan(rise + 2, random_sample(5, 12 * 32 + 5, 3000));
+      plan(rise + 4, random_sample(5, 12 * 32 + 5, 3000));
       check_counters();
-      expect_outcome(rise + 2, ACCEPTED, "strobe soon after a killed sample");
+      expect_outcome(rise + 4, ACCEPTED, "strobe soon after a killed sample");
 
       // A core reset of one cycle and of three that meets each word of a burst in turn,
       // from two cycles before the first word to after the last, and a sample in the
-      // first cycle after each reset.
+      // first cycle after each reset. The core domain resets from the fifth core edge
+      // after rst_n falls.
       for (int hold = 1; hold <= 3; hold += 2)
         for (int d = -2; d <= EDGE_SLOTS; d++) begin
           wait_quiet();
           c = bus.cycle + 6;
           plan(c, random_sample(5, 12 * 32 + source.below(32), 3000));
-          to_cycle(c + LATENCY - 3 + d);
+          to_cycle(c + LATENCY - 5 + d);
           core_reset(hold);
           rise = scoreboard.core_rise;
-          plan(rise + 2, random_sample(5, 12 * 32 + source.below(32), 3000));
+          plan(rise + 4, random_sample(5, 12 * 32 + source.below(32), 3000));
           wait_quiet();
-          expect_outcome(rise + 2, ACCEPTED, "strobe after a reset within a burst");
+          expect_outcome(rise + 4, ACCEPTED, "strobe after a reset within a burst");
         end
       check_counters();
 
@@ -681,7 +686,7 @@ package mp3c_tb_runs_pkg;
         c = bus.cycle + 6;
         plan(c, sample_data(5, 12 * 32 + 8, 40000, theta, alpha_error, beta_error));
         plan(c + 64, sample_data(5, 12 * 32 + 8, 40000, (theta + 5) % 65536, alpha_error, beta_error));
-        to_cycle(c + 64 + d);
+        to_cycle(c + 62 + d);
         core_reset(1);
         plan(c + 128, sample_data(5, 12 * 32 + 8, 40000, (theta + 10) % 65536, alpha_error, beta_error));
         wait_quiet();
@@ -696,7 +701,7 @@ package mp3c_tb_runs_pkg;
         fork
           axi_write(address_of(table_index, word), table_data(table_index, word, 4'hF), 4'hF, response);
           begin
-            wait_cycles(d + 4);
+            wait_cycles(d + 2);
             core_reset(5);
           end
         join

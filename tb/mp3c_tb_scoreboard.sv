@@ -80,6 +80,9 @@ package mp3c_tb_scoreboard_pkg;
 
   typedef logic [31:0] value_list_t [$];
 
+  // port-0 operations of all SRAMs, counted by a watcher bound into the macro model
+  int port0_operations = 0;
+
   class mp3c_tb_scoreboard;
     virtual mp3c_tb_if bus;
     mp3c_model         model;
@@ -178,6 +181,13 @@ package mp3c_tb_scoreboard_pkg;
     bit          arready_may = 1'b0;
     bit          arready_ahead = 1'b0;
     bit          handed_open = 1'b0;
+    int          handed_journal = -1;
+    int          table_takes = 0;
+
+    // Core edges at which the table port issues port-0 operations. The macro registers
+    // its inputs, so an operation issued at edge e is taken by the SRAM at edge e + 1.
+    int          port0_seen = 0;
+    int          port0_edges [$];
 
     function new(virtual mp3c_tb_if bus, string test_name, int seed);
       this.bus = bus;
@@ -359,8 +369,26 @@ package mp3c_tb_scoreboard_pkg;
 
     // Reset windows
 
+    // rst_n moved in cycle p reaches the core domain at edge p + 4, so the core
+    // registers take their reset values at edges core_fall + 5 to core_rise + 4.
+    function bit core_edge_in_reset(int e);
+      return e >= core_fall + 5 && (core_rise == NEVER || e <= core_rise + 4);
+    endfunction
+
+    // a strobe in cycle c is taken at edge c + 1
     function bit core_in_reset(int c);
-      return c >= core_fall + 2 && (core_rise == NEVER || c <= core_rise + 1);
+      return core_edge_in_reset(c + 1);
+    endfunction
+
+    // A strobe taken after rst_n falls but before the core domain is in reset is
+    // emptied with the pipeline, and the reset clears the counter that it reached.
+    function bit emptied_by_reset(int c);
+      return c >= core_fall && c < core_fall + 4;
+    endfunction
+
+    // the core domain is in reset at control edge e and the next two core edges
+    function bit served_in_reset(int e);
+      return core_edge_in_reset(e) && core_edge_in_reset(e + 2);
     endfunction
 
     // 2 while the control port must be quiet, 1 where it may or may not be
@@ -371,14 +399,31 @@ package mp3c_tb_scoreboard_pkg;
       return 0;
     endfunction
 
-    // Table transfers wait while the core domain is in reset, and after a control reset
-    // every transfer may wait for a table write that was taken before it. For a transfer
-    // whose ready outputs would be high from edge e: 2 where they must stay low, 1 where
-    // they may.
+    // A table transfer is seen at edge e only where the core domain is out of reset at
+    // e and the next two core edges. Where it is in reset at all three, register
+    // transfers are served whatever the hand-over holds. Otherwise, after a control
+    // reset, every transfer may wait for a table access handed over before it. For a
+    // transfer whose ready outputs would be high from edge e: 2 where they must stay
+    // low, 1 where they may.
     function int transfer_wait(int e, logic [15:0] address);
-      if (address_kind(address) == TABLE_WORD && e >= core_fall + 2 && (core_rise == NEVER || e <= core_rise + 3))
-        return (e >= core_fall + 4 && (core_rise == NEVER || e <= core_rise + 1)) ? 2 : 1;
+      if (address_kind(address) == TABLE_WORD)
+        return (core_edge_in_reset(e) || core_edge_in_reset(e + 1) || core_edge_in_reset(e + 2)) ? 2
+               : handed_open ? 1 : 0;
+      if (served_in_reset(e)) return 0;
       return handed_open ? 1 : 0;
+    endfunction
+
+    // port-0 operations issued at edges after the given one
+    function int port0_after(int e);
+      int count;
+      count = 0;
+      foreach (port0_edges[i])
+        if (port0_edges[i] > e) count++;
+      return count;
+    endfunction
+
+    function int port0_last();
+      return (port0_edges.size() > 0) ? port0_edges[$] : -1;
     endfunction
 
     function bit in_blackout(int c);
@@ -432,6 +477,11 @@ package mp3c_tb_scoreboard_pkg;
 
     // at the sampling point of every core cycle
     function void step();
+      while (port0_seen < port0_operations) begin
+        port0_edges.push_back(bus.cycle - 1);
+        port0_seen++;
+      end
+      while (port0_edges.size() > 256) void'(port0_edges.pop_front());
       watch_strobe();
       check_channels();
       if (bus.cycle % 2 != bus.ctl_phase) check_control_port();
@@ -442,7 +492,7 @@ package mp3c_tb_scoreboard_pkg;
       mp3c_tb_sample sample;
       int c;
       c = bus.cycle;
-      if (c == core_fall + 2 || (core_rise != NEVER && c == core_rise + 2)) last_accepted_valid = 1'b0;
+      if (c == core_fall + 4 || (core_rise != NEVER && c == core_rise + 4)) last_accepted_valid = 1'b0;
       if (!bus.obs_valid) return;
       if (in_blackout(c)) fail($sformatf("strobe in cycle %0d, where a control reset leaves its outcome open", c));
       shadow = config_at(c);
@@ -454,7 +504,7 @@ package mp3c_tb_scoreboard_pkg;
 
       if (last_accepted_valid && c - last_accepted < SHORTEST_SPACING) begin
         outcome[c] = DROPPED;
-        if (core_rise != NEVER && expected_drops != 16'hFFFF) expected_drops++;
+        if (!emptied_by_reset(c) && expected_drops != 16'hFFFF) expected_drops++;
         return;
       end
 
@@ -480,8 +530,7 @@ package mp3c_tb_scoreboard_pkg;
         sample.name = case_name[c];
         sample.target_slot = case_target[c];
       end
-      // a strobe taken while the pin is already low is emptied with the pipeline
-      if (core_rise == NEVER) sample.kill = core_fall;
+      if (emptied_by_reset(c)) sample.kill = core_fall;
       else expected_samples++;
       flight.push_back(sample);
       if (timer != null) begin
@@ -638,7 +687,7 @@ package mp3c_tb_scoreboard_pkg;
       int index;
       int need;
 
-      if (bus.cycle < 4) return;
+      if (bus.cycle < 6) return;
       valid = {bus.pwm3_valid, bus.pwm2_valid, bus.pwm1_valid, bus.pwm0_valid};
       edge_word[0] = bus.pwm0_edge;
       edge_word[1] = bus.pwm1_edge;
@@ -663,8 +712,8 @@ package mp3c_tb_scoreboard_pkg;
         // a core reset lets the word under way finish and stops the rest
         need = 1;
         if (owner.kill >= 0) begin
-          if (bus.cycle >= owner.kill + 3) need = -1;
-          else if (bus.cycle == owner.kill + 2) need = 0;
+          if (bus.cycle >= owner.kill + 5) need = -1;
+          else if (bus.cycle == owner.kill + 4) need = 0;
         end
         if (!owner.evaluated) evaluate(owner);
         for (int s = 0; s < 4; s++) begin
@@ -685,7 +734,7 @@ package mp3c_tb_scoreboard_pkg;
       end
 
       while (flight.size() > 0) begin
-        if (flight[0].kill >= 0 && bus.cycle >= flight[0].kill + 2) void'(flight.pop_front());
+        if (flight[0].kill >= 0 && bus.cycle >= flight[0].kill + 4) void'(flight.pop_front());
         else if (bus.cycle >= flight[0].strobe + LATENCY + EDGE_SLOTS - 1) retire(flight.pop_front());
         else break;
       end
@@ -882,7 +931,14 @@ package mp3c_tb_scoreboard_pkg;
     // Control port checks, in the second half of every control cycle
 
     function void forget_transfers();
-      if (write_state == 1 && write_kind == TABLE_WORD) handed_open = 1'b1;
+      if (write_state == 1 && write_kind == TABLE_WORD) begin
+        handed_open = 1'b1;
+        handed_journal = write_journal;
+      end
+      if (read_state == 1 && read_kind == TABLE_WORD) begin
+        handed_open = 1'b1;
+        handed_journal = -1;
+      end
       awready_may = 1'b0;
       arready_may = 1'b0;
       arready_ahead = 1'b0;
@@ -892,6 +948,17 @@ package mp3c_tb_scoreboard_pkg;
       arready_due = 1'b0;
       was_bvalid = 1'b0;
       was_rvalid = 1'b0;
+    endfunction
+
+    // A register transfer served in a core reset clears the hand-over, so port 0 never
+    // issues the access that it held. A write left without response may have landed
+    // before the core reset or not, and the next read of its word settles it.
+    function void drop_handed(int edge_number);
+      int i;
+      if (!handed_open || !served_in_reset(edge_number - 2)) return;
+      handed_open = 1'b0;
+      i = journal_find(handed_journal);
+      if (i >= 0 && journal[i].response == NEVER) journal[i].open = 1'b1;
     endfunction
 
     function void take_write(int edge_number);
@@ -907,9 +974,11 @@ package mp3c_tb_scoreboard_pkg;
       write_expect = (kind == UNMAPPED) ? SLVERR : OKAY;
       last_write_take = edge_number;
       late_reported = 1'b0;
+      if (kind != TABLE_WORD) drop_handed(edge_number);
       case (kind)
         READ_WRITE: register_write(bus.s_axi_awaddr, bus.s_axi_wdata, bus.s_axi_wstrb, edge_number);
         TABLE_WORD: begin
+          table_takes++;
           table_index = (int'(bus.s_axi_awaddr) - int'(TABLE_ADDRESS)) / 2048;
           word = int'(bus.s_axi_awaddr[10:2]);
           entry.id = journal_count;
@@ -946,6 +1015,7 @@ package mp3c_tb_scoreboard_pkg;
       read_open = -1;
       late_reported = 1'b0;
       if (kind == TABLE_WORD) begin
+        table_takes++;
         table_index = (int'(bus.s_axi_araddr) - int'(TABLE_ADDRESS)) / 2048;
         word = int'(bus.s_axi_araddr[10:2]);
         read_value = model.read_word(table_index, word);
@@ -955,6 +1025,7 @@ package mp3c_tb_scoreboard_pkg;
             break;
           end
       end else begin
+        drop_handed(edge_number);
         read_value = register_value(bus.s_axi_araddr, config_now);
       end
     endfunction
@@ -1040,7 +1111,7 @@ package mp3c_tb_scoreboard_pkg;
           fail("register write not answered at the edge that took it");
           write_state = 2;
         end else if (write_kind == TABLE_WORD && core_rise != NEVER && !late_reported) begin
-          base = (write_take > core_rise + 2) ? write_take : core_rise + 2;
+          base = (write_take > core_rise + 5) ? write_take : core_rise + 5;
           if (start - base > TABLE_TIMEOUT) begin
             fail($sformatf("table write taken at edge %0d not answered", write_take));
             late_reported = 1'b1;
@@ -1056,7 +1127,7 @@ package mp3c_tb_scoreboard_pkg;
           fail("register read not answered at the next edge");
           read_state = 2;
         end else if (read_kind == TABLE_WORD && core_rise != NEVER && !late_reported) begin
-          base = (read_take > core_rise + 2) ? read_take : core_rise + 2;
+          base = (read_take > core_rise + 5) ? read_take : core_rise + 5;
           if (start - base > TABLE_TIMEOUT) begin
             fail($sformatf("table read taken at edge %0d not answered", read_take));
             late_reported = 1'b1;

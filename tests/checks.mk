@@ -35,12 +35,15 @@ check-scan: check-export
 	python3 $(CHECKS)/scan_shift.py $(LANE) --checks-dir $(CHECKS_DIR) --chains 1
 	python3 $(CHECKS)/scan_shift.py $(TOP) --checks-dir $(CHECKS_DIR) --chains 8
 
-# four-state run of the top's RTL
+# four-state run of the top's RTL, with both resets released together and with the
+# control reset released first
 check-unknowns:
 	@mkdir -p $(CHECK_LOGS)
 	$(call simulate,unknowns_tb,$(RTL_$(TOP)) $(SRAM_MODEL) $(CHECKS)/unknowns_tb.sv,$(CELL_MODELS),FUNCTIONAL UNIT_DELAY=,$(CHECK_LOGS)/unknowns.log)
-	@grep '^unknowns:' $(CHECK_LOGS)/unknowns.log
+	$(call simulate,unknowns_tb,$(RTL_$(TOP)) $(SRAM_MODEL) $(CHECKS)/unknowns_tb.sv,$(CELL_MODELS),FUNCTIONAL UNIT_DELAY=,$(CHECK_LOGS)/unknowns_control_first.log,+control_first)
+	@grep '^unknowns:' $(CHECK_LOGS)/unknowns.log $(CHECK_LOGS)/unknowns_control_first.log
 	@grep -qx 'UNKNOWNS PASS' $(CHECK_LOGS)/unknowns.log
+	@grep -qx 'UNKNOWNS PASS' $(CHECK_LOGS)/unknowns_control_first.log
 
 # The bench's wide-freeze run alone, in the simulator. Sign-off's bench runs it after
 # the carry run. WIDE_FREEZE=control or WIDE_FREEZE=wide runs one of its parts alone.

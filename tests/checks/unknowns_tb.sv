@@ -6,6 +6,7 @@ module unknowns_tb;
   localparam real CORE_PERIOD = 9.765625;
   localparam int SETTLE_CYCLES = 8;
   localparam int WAIT_LIMIT = 200;
+  localparam int CORE_HOLD_CYCLES = 40;
 
   logic         clk = 0;
   logic         ctl_clk = 0;
@@ -199,14 +200,30 @@ module unknowns_tb;
     repeat (count) @(posedge clk);
   endtask
 
+  // With +control_first the control reset ends first and the core reset is held for
+  // CORE_HOLD_CYCLES more, with register transfers meanwhile. The hand-over to the
+  // core domain is unknown from power-up then, since no reset clears it.
+  bit control_first = 0;
+
   // traffic
   initial begin
+    control_first = $test$plusargs("control_first");
+    if (control_first) $display("unknowns: control reset released first");
+    else $display("unknowns: both resets released together");
     core_cycles(2 * SETTLE_CYCLES);
     watching = 1;
     core_cycles(SETTLE_CYCLES);
     #1;
-    rst_n = 1;
     ctl_rst_n = 1;
+    if (control_first) begin
+      axi_read(16'h0000);
+      axi_write(16'h000C, 32'd900);
+      axi_read(16'h000C);
+      axi_read(16'h0020);
+      core_cycles(CORE_HOLD_CYCLES);
+      #1;
+    end
+    rst_n = 1;
 
     load_tables();
     axi_read(16'h0000);
