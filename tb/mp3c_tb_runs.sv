@@ -149,6 +149,8 @@ package mp3c_tb_runs_pkg;
       int window;
       int tries;
       int aimed;
+      int carried;
+      string first_carried;
       int c;
       longint settled;
       logic [189:0] data;
@@ -353,22 +355,29 @@ package mp3c_tb_runs_pkg;
       // sample with no window, and the window is then set within a few units of the
       // slot's final position in lane 0, so that the clip against it is decided by the
       // low bits in all lanes. Each phase and its first two slots take their turn.
-      // Consecutive cases put the phase angle a third of a turn on, so no slot is
-      // carried and the model is asked as for a lane just out of reset. Where a case
-      // finds no slot and is left out, the next one lies a third of a turn back. A phase
-      // can carry over there, with every slot cut, and the case may lose its slot.
+      // A sample at speed 0 goes ahead of every case and stops the lanes, so the case
+      // carries nothing over and the model is asked as for a lane just out of reset.
+      // Without it most cases would carry over from the case before, whose phase angle
+      // lies only a third of a turn back, well within the reach of carry-over.
       aimed = 0;
+      carried = 0;
+      first_carried = "";
       for (int i = 0; i < 288; i++) begin
         int x;
         int pulse;
         int error_alpha;
         int error_beta;
+        int step_shift;
+        int penalty_shift;
+        int stop;
+        int held;
         x = i % 3;
         slot = ((x == 0) ? 0 : (x == 1) ? PHASE_A_SLOTS : PHASE_A_SLOTS + PHASE_B_SLOTS) + (i / 3) % 2;
         pulse = 9 + (i / 6) % 2;
         theta = (9000 - source.range(4, 40) + phase_offset[x]) % 65536;
         speed = source.range(30000, 62000);
-        write_register(SOLVER_ADDRESS, {19'b0, 5'(source.range(2, 9)), 3'b0, 5'(source.range(2, 4))});
+        penalty_shift = source.range(2, 9);
+        step_shift = source.range(2, 4);
         window = -1;
         for (tries = 0; tries < 6 && window < 0; tries++) begin
           size = 1 << source.range(9, 13);
@@ -381,8 +390,8 @@ package mp3c_tb_runs_pkg;
           data = sample_data(pulse, 31 * 32, speed, theta, alpha_error, beta_error);
           probe = new scoreboard.model;
           probe.reset_carry();
-          probe.run_sample(data, 16'd0, scoreboard.config_now.step_shift, scoreboard.config_now.penalty_shift,
-                           scoreboard.config_now.flux_scale, scoreboard.config_now.residual_limit, 0);
+          probe.run_sample(data, 16'd0, 5'(step_shift), 5'(penalty_shift), scoreboard.config_now.flux_scale,
+                           scoreboard.config_now.residual_limit, 0);
           settled = longint'(probe.position[0][ITERATIONS][slot]);
           if (!probe.empty[0][slot] && settled + 24 < longint'(probe.nominal[0][slot])
               && settled < 65000) begin
@@ -392,10 +401,35 @@ package mp3c_tb_runs_pkg;
         end
         if (window < 0) continue;
         aimed++;
+        stop = bus.cycle + 6;
+        plan(stop, sample_data(pulse, 31 * 32, 0, theta, alpha_error, beta_error));
+        write_register(SOLVER_ADDRESS, {19'b0, 5'(penalty_shift), 3'b0, 5'(step_shift)});
         write_register(FREEZE_ADDRESS, 32'(window));
-        review_case("window", -1, pulse, 31 * 32, speed, theta, alpha_error, beta_error);
+        c = bus.cycle + 6;
+        if (c < stop + SHORTEST_SPACING) c = stop + SHORTEST_SPACING;
+        review_case("window", -1, pulse, 31 * 32, speed, theta, alpha_error, beta_error, c);
+        expect_outcome(stop, ACCEPTED, "window stop");
+
+        // carry-over as the model found it for the case
+        if (!scoreboard.case_sample.exists("window") || scoreboard.case_sample["window"].strobe != c) begin
+          fail($sformatf("window case at strobe %0d has not retired", c));
+          continue;
+        end
+        held = 0;
+        for (int s = 0; s < 4; s++)
+          for (int y = 0; y < 3; y++)
+            if (scoreboard.model.carry_holds[s][y]) begin
+              if (carried == 0 && held == 0)
+                first_carried = $sformatf("strobe %0d, lane %0d phase %0d at o = %0d", c, s, y,
+                                          scoreboard.model.carry_offset[s][y]);
+              held++;
+            end
+        if (held > 0) carried++;
       end
+      $display("review: %0d of 288 window cases aimed, %0d of them carry over", aimed, carried);
       if (aimed < 216) fail($sformatf("only %0d of 288 window cases found a slot that moves earlier", aimed));
+      if (carried > 0)
+        fail($sformatf("%0d of %0d window cases carry over, the first at %s", carried, aimed, first_carried));
       write_register(FREEZE_ADDRESS, 32'd820);
       write_register(SOLVER_ADDRESS, 32'h0804);
       check_counters();
@@ -1109,7 +1143,8 @@ package mp3c_tb_runs_pkg;
       scoreboard.timer = null;
 
       // The run ends with $error as well, so that the simulator's exit tells of it.
-      outcome = $sformatf("%0d lists without carry-over because d lies outside -(T_x + n) to n_x, %s", timer.lists_wrapped,
+      outcome = $sformatf("%0d lists without carry-over because d lies outside -(T_x + n) to c + 2n + n_x, %s",
+                          timer.lists_wrapped,
                           $sformatf("%0d edges switched twice, %0d dropped, %0d timer problems", timer.twice_at_wraps,
                                     timer.lost_at_wraps, timer.problem_count));
       $display("wide freeze, %s part: %s; %0d lists at j0 + T_x, %0d carried over from such a list", part, outcome,
