@@ -64,15 +64,15 @@
       "+test=workload +ctl_phase=0",
       "+test=review,order +ctl_phase=1",
       "+test=carry,wide_freeze +seed=3 +ctl_phase=0",
-      "+test=power_up,tables +ctl_phase=0 +power_up=write +handover=1",
-      "+test=power_up,tables +ctl_phase=1 +power_up=read +handover=1",
-      "+test=power_up,core_reset +ctl_phase=1 +power_up=write +handover=1",
-      "+test=power_up,ctl_reset,reset_tables +ctl_phase=0 +power_up=read +handover=1",
-      "+test=power_up,ctl_reset,reset_tables +ctl_phase=1 +power_up=core +handover=1",
-      "+test=power_up,registers,early +ctl_phase=1 +power_up=write +handover=0",
-      "+test=power_up,random +seed=1 +ctl_phase=0 +power_up=core +handover=1",
-      "+test=power_up,random +seed=2 +ctl_phase=1 +power_up=read +handover=0",
-      "+test=power_up,random +seed=3 +ctl_phase=0 +power_up=core +handover=0"
+      "+test=power_up,tables +ctl_phase=0 +power_up=write +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=power_up,tables +ctl_phase=1 +power_up=read +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=power_up,core_reset +ctl_phase=1 +power_up=write +verilator+rand+reset+1",
+      "+test=power_up,ctl_reset,reset_tables +ctl_phase=0 +power_up=read +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=power_up,ctl_reset,reset_tables +ctl_phase=1 +power_up=core +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=power_up,registers,early +ctl_phase=1 +power_up=write +verilator+rand+reset+0",
+      "+test=power_up,random +seed=1 +ctl_phase=0 +power_up=core +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=power_up,random +seed=2 +ctl_phase=1 +power_up=read +verilator+rand+reset+0",
+      "+test=power_up,random +seed=3 +ctl_phase=0 +power_up=core +verilator+rand+reset+0"
     ]
   },
   "spec": "doc/specification.rst",

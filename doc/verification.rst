@@ -25,15 +25,14 @@ state, and the way that matches the words is the one the next sample carries
 over from. Runs that ask the model about a sample before it is sent ask a
 copy of it: the residual limit of D1 and the directed carry-over cases with
 the lane state that their strobe will meet, and the freeze windows of the
-review run with none, because those cases put the phase angle a third of a
-turn on from one to the next, which carries no slot over. Where a case is
-left out, the next one lies a third of a turn back, and a phase whose d is
-then at least -(T_x + n), which is -12 with the rows' eight entries, carries
-over with every slot cut. In the run list's ``test=review,order``, 4 of the
-288 window cases are left out, and one case carries over in phases a and c
-of lane 0 (d = -8 and -10), so it loses the slot it aims at. The case after
-it carries over in the same phases with no slot to carry. The words of both
-are compared with the model as everywhere.
+review run with none. Each window case follows a sample at speed 0, which
+stops the lanes, so the case carries nothing over and meets the window it
+was aimed at. Without that sample most cases would carry over, because the
+phase angle moves only a third of a turn from one case to the next, well
+inside the range of d that carries over. The run fails if the model finds
+carry-over in any lane and phase of a window case, and it prints how many
+of the 288 cases found a slot to aim at (281 in ``test=review`` and 284 in
+the run list's ``test=review,order``).
 
 Runs
 ----
@@ -129,9 +128,9 @@ Runs
        to 90 or 100 to 200, mixed with table and register traffic,
        held responses, and one reset of either domain
    * - ``test=power_up``, first in nine entries
-     - power-up with the control port's hand-over at 1 or at 0, and the
-       first register transfer offered while ``rst_n`` is still low or
-       just after it rises (see Resets, below)
+     - power-up with the control port's hand-over as the simulator starts
+       it, and the first register transfer offered while ``rst_n`` is still
+       low or just after it rises (see Resets, below)
    * - ``test=wide_freeze``, after ``carry``
      - K9: the carry run's passes with the angle past the last edge of its
        quarter, taken on to six samples, failing on any list restarted at
@@ -160,10 +159,13 @@ first strobe accepted is the one in cycle r + 4. A control edge e sees a
 table transfer only where the core domain is out of reset at e, e + 1 and
 e + 2, and where it is in reset at all three the slave serves register
 transfers whatever the hand-over holds. The scoreboard holds the ready
-outputs to these rules at every control edge. A watcher bound into the SRAM
-macro model counts the port-0 operations of every SRAM. The macro registers
-its inputs, so an operation that it takes at edge e + 1 was issued at edge
-e, and the runs check that edge.
+outputs to these rules at every control edge. The testbench sees the design
+at its ports only, so a table access shows in the word read back through the
+control port and in the edge at which the slave takes the next transfer,
+because while the core domain runs the slave takes nothing new until port 0
+has issued the access. That port 0 issues a held access exactly once and at
+which edge, and that a leftover from power-up writes no word, are checked by
+``make check-handover`` (see Own checks).
 
 .. list-table::
    :header-rows: 1
@@ -181,38 +183,40 @@ e, and the runs check that edge.
        from O + 2 on at which the core domain is out of reset at that edge
        and the next two core edges, the sample's words up to the reset, and
        the word read back. A write taken at the edge before the first reset
-       edge (``rst_n`` falling in cycle O) is issued once, at the first core
-       edge after the reset, and answered after that
-   * - ``reset_tables``, part ``handed`` (22 cases)
+       edge (``rst_n`` falling in cycle O) is answered after the first core
+       edge after the reset, at which port 0 issues it
+   * - ``reset_tables``, part ``handed`` (24 cases)
      - a table write to SRAM 11 word 288 offered in the cycle in which
        ``rst_n`` falls, so that it is taken at edge W and the core domain is
        in reset from W + 1, a control reset from cycle W + 1 for 6 cycles,
        ``rst_n`` rising in cycle W + 2, W + 40 or W + 41, and a read of
        ``ID`` or a write of ``FREEZE`` offered in the first control cycle
        out of the control reset or seen from 2 edges before the rise of
-       ``rst_n`` to 6 after it, or no register transfer
-     - without a register transfer, the write issued once at the first core
-       edge after the core reset and read back new. Where the core domain is
+       ``rst_n`` to 6 after it, a read of the written word in the first
+       control cycle out of the control reset, or no transfer
+     - without a transfer, the word read back new. Where the core domain is
        in reset at the edge that sees the register transfer and the next two
-       core edges, the transfer taken at the next control edge, no port-0
-       operation up to 40 cycles after the core reset and the word read back
-       old. Otherwise the transfer taken in the control cycle after the
-       write's issue and the word read back new
+       core edges, the transfer taken at the next control edge and the word
+       read back old. Otherwise the transfer taken in the control cycle
+       after the write's issue (the first core edge after the core reset),
+       and the word read back new, also by the read of the written word
    * - ``test=power_up``
-     - both pins low from time 0 and the hand-over set to ``+handover``.
-       With ``+power_up=write`` or ``read``, ``ctl_rst_n`` rises in cycle
-       10, a write of ``FREEZE`` or a read of ``ID`` is offered in the first
-       control cycle out of reset, and ``rst_n`` rises once ``FREEZE`` has
-       been read back in the core reset. With ``+power_up=core``, ``rst_n`` rises in cycle 10 or 11,
-       whichever starts a control cycle, ``ctl_rst_n`` a cycle later, and a
-       write of ``FREEZE`` is offered in the first control cycle out of
-       reset, which begins one core edge before the first edge after the
-       core reset
+     - both pins low from time 0 and the hand-over as the simulator starts
+       it. With ``+power_up=write`` or ``read``, ``ctl_rst_n`` rises in
+       cycle 10, a write of ``FREEZE`` or a read of ``ID`` is offered in
+       the first control cycle out of reset, and ``rst_n`` rises 20 cycles
+       after ``FREEZE`` has been read back in the core reset, with a table
+       write of SRAM 5 word 289 offered 8 cycles before. With
+       ``+power_up=core``, ``rst_n`` rises in cycle 10 or 11, whichever
+       starts a control cycle, ``ctl_rst_n`` a cycle later, and a write of
+       ``FREEZE`` is offered in the first control cycle out of reset, which
+       begins one core edge before the first edge after the core reset
      - write or read: the transfer seen in its cycle and taken in the next,
-       and no port-0 operation after it up to 40 cycles after the core
-       reset. Core: the write taken one control cycle later with the
-       hand-over at 1 than at 0, after port 0 has issued what the hand-over
-       held, and no port-0 operation after it
+       whatever the hand-over holds, and the table write taken as in a core
+       reset alone, because that transfer dropped the hand-over, and read
+       back. Core: from a start of all zeros, the write taken in the control
+       cycle after the one that sees it. From any other start, then or one
+       control cycle later, after port 0 has issued what the hand-over held
 
 For example, with ``ctl_clk`` rising on odd core edges and the write valids
 and ``rst_n`` moving after edge 125, the slave sees the write at edge 127
@@ -223,12 +227,21 @@ its registers reset from edge 130, so the write waits in the hand-over. With
 earlier, the slave does not see the write before the reset, and sees it at
 the first control edge from r + 5 on for ``rst_n`` rising in cycle r.
 
-The testbench assigns the hand-over registers (``pending`` and ``request``
-of ``u_ctl``) at time 0 rather than forcing them, because a release in the
-sign-off build returns a register to the value that its own process last
-gave it, and it checks 1 ns later that they hold the value. The run list
-plays each of the three orders with the hand-over at 1 at both ``ctl_clk``
-phases and once with it at 0.
+The testbench leaves the hand-over as the simulator starts it. The sign-off
+build starts every register of the design and of the testbench at 0, at 1 or
+at random, as ``+verilator+rand+reset+0``, ``+1`` or ``+2`` with
+``+verilator+seed+N`` in a run's plusargs give, and the simulator starts them
+unknown. The power-up run reads the start from a word of the testbench that
+nothing writes. A start of all zeros leaves the hand-over empty. From all
+ones the write of the core order does not wait either, so only a random
+start fills the hand-over. Seeds 2, 7 and 10 leave an access there that the
+first register transfer of the write and read orders must not wait for, at
+both ``ctl_clk`` phases, and seeds 2 and 10 one that the write of the core
+order waits for. The run list plays the write and read orders from
+those seeds and from zeros and ones, and the core order from seeds 2 and 10
+and from zeros. The gate-level runs of the sign-off command add starts of
+their own, which override a run's, so from a start that is not all zeros the
+core order accepts either edge. Which edge it saw is printed.
 
 Own checks
 ----------
@@ -238,10 +251,52 @@ a scan shift through every chain of both levels, a four-state simulation in
 which no control output is unknown after reset (run twice, with both resets
 released together and with the control reset released 40 core cycles before
 the core reset and register transfers in between, while the hand-over to the
-core domain is still unknown from power-up), flat timing of the top with
-its four lanes at both corners in both modes, flat utilization, the clock
-spread across the levels, and the global-route against extracted slack on
-the 200 worst setup endpoints together with the slack lost between stages.
+core domain is still unknown from power-up), the hand-over from a known
+leftover (below), flat timing of the top with its four lanes at both corners
+in both modes, flat utilization, the clock spread across the levels, and the
+global-route against extracted slack on the 200 worst setup endpoints
+together with the slack lost between stages.
+
+``make check-handover`` runs ``tests/checks/handover_tb.sv`` in the
+simulator, once for each power-up order below, with ``ctl_clk`` rising on
+even core edges. At time 0 it sets the registers ``pending``, ``request``,
+``table_write``, ``address``, ``table_write_data`` and ``table_strobes`` of
+``u_ctl`` to a leftover that would write 0xA5C30F96 to SRAM 6 word 300, and
+it watches the port-0 pins of every SRAM, where an operation that the macro
+takes at edge e + 1 was issued at edge e. After the power-up part, each run
+hands table writes of SRAM 11 word 288 over resets. A run fails if port 0
+issues anything but the leftover's write and the check's own transfers, each
+exactly once, and every run must print ``HANDOVER PASS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Stimulus
+     - Must show
+   * - ``+order=control_access``
+     - ``ctl_rst_n`` rising in cycle 10, a read of ``ID`` offered in cycle
+       14 and then a write of ``FREEZE``, ``rst_n`` rising in cycle 60
+     - the read taken at edge 18, no port-0 operation up to 40 cycles after
+       the core reset, and the word not written
+   * - ``+order=core``
+     - ``rst_n`` rising in cycle 10 and ``ctl_rst_n`` in cycle 11, a write of
+       ``FREEZE`` offered in cycle 14
+     - the leftover written once, at edge 15, and the write taken at edge 20
+   * - ``+order=control_quiet``
+     - ``ctl_rst_n`` rising in cycle 10 and ``rst_n`` in cycle 60 with no
+       access between, a read of ``ID`` offered in cycle 62, which the slave
+       sees while the core domain is in reset at that edge but not at the
+       next two
+     - the leftover written once, at edge 65, and the read taken at edge 70
+   * - handed writes, after each order
+     - a table write taken at the edge before the core domain goes into
+       reset, held over a core reset alone and over both resets with either
+       ending first, and once more with a read of ``ID`` taken in the core
+       reset after the control reset
+     - the write issued once, at edge r + 5 for ``rst_n`` rising in cycle r,
+       and read back. With the read of ``ID``, no port-0 operation up to 40
+       cycles after the core reset and the word read back old
 
 Mutants
 -------

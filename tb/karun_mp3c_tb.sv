@@ -112,43 +112,20 @@ module karun_mp3c_tb;
     scoreboard.finish_run("(watchdog)");
   end
 
-  // port-0 watch on every SRAM
-  bind sky130_sram_2kbyte_1rw1r_32x512_8 mp3c_tb_port0_watch port0_watch (.clock(clk0), .select_n(csb0));
-
-  // Neither reset clears the control port's hand-over, so it leaves power-up as the
-  // simulator starts it. The power-up run sets it at time 0 (+handover, 1 unless
-  // given). The registers are assigned rather than forced, because in the sign-off
-  // build a release returns a register to the value that its own process last gave it.
-  initial begin
-    string names;
-    int handover;
-    names = "";
-    handover = 1;
-    void'($value$plusargs("test=%s", names));
-    void'($value$plusargs("handover=%d", handover));
-    if (names.len() >= 8 && names.substr(0, 7) == "power_up") begin
-      dut.u_ctl.pending = handover ? '1 : '0;
-      dut.u_ctl.request = handover ? '1 : '0;
-      #1;
-      if (dut.u_ctl.pending !== (handover ? '1 : '0) || dut.u_ctl.request !== (handover ? '1 : '0))
-        scoreboard.fail($sformatf("power up: hand-over not set, pending %b request %b", dut.u_ctl.pending,
-                                  dut.u_ctl.request));
-    end
-  end
+  // Nothing writes this word, so it keeps the start value that the simulator gives
+  // every register. The sign-off build starts them at zeros, ones or random values
+  // (+verilator+rand+reset+0, +1 or +2), and a four-state simulator leaves them
+  // unknown. The power-up run judges the control port's hand-over by it.
+  logic [31:0] start_value;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     scoreboard = new(bus, test_name, seed);
+    scoreboard.start_value = start_value;
     runs = new(bus, scoreboard);
     runs.run(test_name);
     scoreboard.finish_run("");
   end
 
-endmodule
-
-// Counts the port-0 operations of one SRAM macro
-module mp3c_tb_port0_watch (input wire clock, input wire select_n);
-  always @(posedge clock)
-    if (select_n === 1'b0) mp3c_tb_scoreboard_pkg::port0_operations++;
 endmodule

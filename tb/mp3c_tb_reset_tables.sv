@@ -14,6 +14,11 @@ package mp3c_tb_reset_tables_pkg;
   localparam logic [31:0] OLD_WORD = 32'h93EB_D969;
   localparam logic [31:0] NEW_WORD = 32'h6C14_2696;
 
+  // transfers offered beside a handed write
+  localparam int ID_READ = 0;
+  localparam int FREEZE_WRITE = 1;
+  localparam int HELD_WORD_READ = 2;
+
   class mp3c_tb_reset_tables extends mp3c_tb_master;
     logic [15:0] unread_address;
     logic [15:0] spare_address;
@@ -544,15 +549,11 @@ package mp3c_tb_reset_tables_pkg;
       check_table_take(what, offer, take);
 
       // Taken at the edge before the first reset edge, the write cannot have been
-      // issued yet, so port 0 issues it at the first core edge after the reset.
-      if (!read && take == fall + 4) begin
-        if (scoreboard.port0_after(take) != 1 || scoreboard.port0_last() != rise + 5)
-          fail($sformatf("%s: held write issued %0d times after its take, last at edge %0d, expected once at edge %0d",
-                         what, scoreboard.port0_after(take), scoreboard.port0_last(), rise + 5));
-        if (scoreboard.last_write_response <= rise + 5)
-          fail($sformatf("%s: held write answered at edge %0d, not after its issue at edge %0d", what,
-                         scoreboard.last_write_response, rise + 5));
-      end
+      // issued yet, so port 0 issues it at the first core edge after the reset and
+      // the response follows.
+      if (!read && take == fall + 4 && scoreboard.last_write_response <= rise + 5)
+        fail($sformatf("%s: held write answered at edge %0d, not after its issue at edge %0d", what,
+                       scoreboard.last_write_response, rise + 5));
 
       if (read) begin
         if (value !== spare_value) fail($sformatf("%s: reads %h, expected %h", what, value, spare_value));
@@ -585,13 +586,13 @@ package mp3c_tb_reset_tables_pkg;
     // A table write is offered in the cycle in which rst_n falls, so that it is taken at
     // edge W just before the core domain goes into reset and waits for its end.
     // ctl_rst_n falls in cycle W + 1 for 6 cycles, which abandons the response, and
-    // rst_n rises core_after cycles after W. A register transfer (a write of FREEZE when
-    // write is set, a read of ID otherwise) is offered access_offer cycles after W, none
-    // when that is negative. Where the core domain is in reset at the edge that sees the transfer and
-    // the next two core edges, the slave takes it and drops the write, which port 0
-    // never issues. Otherwise the transfer waits for port 0 to issue the write at the
-    // first core edge after the reset, and the write completes.
-    task automatic handed_write(string what, int core_after, int access_offer, bit write);
+    // rst_n rises core_after cycles after W. A transfer of the given kind is offered
+    // access_offer cycles after W, none when that is negative. Where the core domain is
+    // in reset at the edge that sees a register transfer and the next two core edges,
+    // the slave takes it and drops the write, which port 0 never issues. Otherwise the
+    // transfer waits for port 0 to issue the write at the first core edge after the
+    // reset, and the write completes. A read of the written word then returns it new.
+    task automatic handed_write(string what, int core_after, int access_offer, int access);
       int offer;
       int take;
       int fall;
@@ -616,7 +617,7 @@ package mp3c_tb_reset_tables_pkg;
       core_rise = take + core_after;
       if (access_offer >= 0) access_offer = take + access_offer;
       seen = access_offer + 2;
-      dropped = access_offer >= 0 && seen >= fall + 5 && seen + 2 <= core_rise + 4;
+      dropped = access != HELD_WORD_READ && access_offer >= 0 && seen >= fall + 5 && seen + 2 <= core_rise + 4;
       previous = unread_value;
       data = fresh_word(previous);
       access_take = -1;
@@ -644,15 +645,25 @@ package mp3c_tb_reset_tables_pkg;
           end
         end
         if (access_offer >= 0) begin
-          if (write) begin
-            write_at(access_offer, FREEZE_ADDRESS, 32'd1234, access_response);
-            access_take = scoreboard.last_write_take;
-          end else begin
-            read_at(access_offer, ID_ADDRESS, value, access_response);
-            access_take = scoreboard.read_take;
-            if (value !== ID_VALUE) fail($sformatf("%s: ID reads %h", what, value));
-          end
-          if (access_response !== OKAY) fail($sformatf("%s: register transfer answered %b", what, access_response));
+          case (access)
+            FREEZE_WRITE: begin
+              write_at(access_offer, FREEZE_ADDRESS, 32'd1234, access_response);
+              access_take = scoreboard.last_write_take;
+            end
+            HELD_WORD_READ: begin
+              read_at(access_offer, unread_address, value, access_response);
+              access_take = scoreboard.read_take;
+              if (value !== data)
+                fail($sformatf("%s: word %h reads %h, before the held write %h over %h", what, unread_address, value,
+                               data, previous));
+            end
+            default: begin
+              read_at(access_offer, ID_ADDRESS, value, access_response);
+              access_take = scoreboard.read_take;
+              if (value !== ID_VALUE) fail($sformatf("%s: ID reads %h", what, value));
+            end
+          endcase
+          if (access_response !== OKAY) fail($sformatf("%s: transfer answered %b", what, access_response));
         end
       join
 
@@ -660,18 +671,11 @@ package mp3c_tb_reset_tables_pkg;
         expected = dropped ? seen + 2 : first_free_cycle(core_rise, control_rise) + 4;
         if (!dropped && access_offer + 4 > expected) expected = access_offer + 4;
         if (access_take != expected)
-          fail($sformatf("%s: register transfer offered in cycle %0d taken at edge %0d, expected edge %0d", what,
-                         access_offer, access_take, expected));
+          fail($sformatf("%s: transfer offered in cycle %0d taken at edge %0d, expected edge %0d", what, access_offer,
+                         access_take, expected));
       end
 
       to_cycle(core_rise + 40);
-      if (dropped && scoreboard.port0_after(take) != 0)
-        fail($sformatf("%s: port 0 operates %0d times after the register transfer dropped the write, last at edge %0d",
-                       what, scoreboard.port0_after(take), scoreboard.port0_last()));
-      if (!dropped && (scoreboard.port0_after(take) != 1 || scoreboard.port0_last() != core_rise + 5))
-        fail($sformatf("%s: port 0 operates %0d times after the take, last at edge %0d, expected once at edge %0d", what,
-                       scoreboard.port0_after(take), scoreboard.port0_last(), core_rise + 5));
-
       if (dropped) begin
         axi_read(unread_address, value, response);
         if (value !== previous)
@@ -681,7 +685,7 @@ package mp3c_tb_reset_tables_pkg;
       end else begin
         expect_word(what, unread_address, data, previous, unread_value);
       end
-      if (write && access_offer >= 0) begin
+      if (access == FREEZE_WRITE && access_offer >= 0) begin
         expect_read(FREEZE_ADDRESS, 32'd1234);
         write_register(FREEZE_ADDRESS, 32'd820);
       end
@@ -690,48 +694,57 @@ package mp3c_tb_reset_tables_pkg;
     // Offsets are core cycles from W. ctl_rst_n rises in cycle W + 7, so the first
     // control cycle out of the control reset begins at edge W + 10.
     task automatic handed_part();
-      // no register transfer: the write completes after whichever reset ends last
-      handed_write("control reset ends first, no register transfer", 40, -1, 1'b0);
-      handed_write("core reset ends first, no register transfer", 2, -1, 1'b0);
+      // no transfer until well after both resets: the write completes
+      handed_write("control reset ends first, no transfer", 40, -1, ID_READ);
+      handed_write("core reset ends first, no transfer", 2, -1, ID_READ);
+
+      // A read of the written word in the first control cycle out of the control reset
+      // is taken once port 0 has issued the write, and reads it new.
+      handed_write("control reset ends first, read of the held word", 40, 10, HELD_WORD_READ);
+      handed_write("core reset ends first, read of the held word", 2, 10, HELD_WORD_READ);
 
       // A register transfer in the first control cycle out of the control reset, then
       // transfers seen from two edges before the rise of rst_n to six after it, with
       // rst_n rising at both parities against ctl_clk.
-      handed_write("register read in the first control cycle out of the control reset", 40, 10, 1'b0);
-      handed_write("register write in the first control cycle out of the control reset", 41, 10, 1'b1);
+      handed_write("register read in the first control cycle out of the control reset", 40, 10, ID_READ);
+      handed_write("register write in the first control cycle out of the control reset", 41, 10, FREEZE_WRITE);
       for (int after = -2; after <= 6; after++) begin
         handed_write($sformatf("register read seen %0d edges after the rise of rst_n", after), 40 + (after & 1),
-                     38 + (after & 1) + after, 1'b0);
+                     38 + (after & 1) + after, ID_READ);
         handed_write($sformatf("register write seen %0d edges after the rise of rst_n", after), 40 + (after & 1),
-                     38 + (after & 1) + after, 1'b1);
+                     38 + (after & 1) + after, FREEZE_WRITE);
       end
     endtask
 
     // Power-up
 
-    // Both pins are low from time 0, and the testbench has set the hand-over (+handover)
-    // before the first clock edge. With +power_up=write or read, ctl_rst_n rises in
-    // cycle 10 while rst_n stays low, and that register transfer is offered in the first
-    // control cycle out of reset. It must be seen there and taken in the next, and port 0
-    // must issue nothing after it, also once the core reset ends. With +power_up=core,
-    // rst_n rises first and ctl_rst_n a cycle later, so that the first control cycle out
-    // of reset begins before the first core edge after the core reset, at which port 0
-    // issues what the hand-over holds. A write offered there waits for it.
+    // Both pins are low from time 0, and the control port's hand-over holds what the
+    // simulator started it with. Where the bench's own start value is all zeros, the
+    // design's registers are too and the hand-over is empty. From any other start it
+    // may hold an access or not. With +power_up=write or read, ctl_rst_n rises in
+    // cycle 10 while rst_n stays low, and that register transfer is offered in the
+    // first control cycle out of reset. It must be seen there and taken in the next,
+    // and it drops what the hand-over held, so a table write waiting for the end of
+    // the core reset is then taken as usual. With +power_up=core, rst_n rises first
+    // and ctl_rst_n a cycle later, so that the first control cycle out of reset
+    // begins before the first core edge after the core reset, at which port 0 issues
+    // what the hand-over holds. A write offered there waits for it.
     task automatic power_up_run();
       string order;
-      int handover;
+      bit empty;
       int offer;
       int take;
       int core_rise;
       int expected;
+      logic [31:0] data;
       logic [31:0] value;
       logic [1:0] response;
+      logic [1:0] table_response;
 
       order = "write";
-      handover = 1;
       void'($value$plusargs("power_up=%s", order));
-      void'($value$plusargs("handover=%d", handover));
-      $display("power up: %s first, hand-over at %0d", order, handover);
+      empty = (scoreboard.start_value === '0);
+      $display("power up: %s first, start value %h", order, scoreboard.start_value);
       scoreboard.handed_open = 1'b1;
 
       if (order == "core") begin
@@ -743,11 +756,15 @@ package mp3c_tb_reset_tables_pkg;
         offer = control_cycle_from(core_rise + 2) + 2;
         write_at(offer, FREEZE_ADDRESS, 32'd1500, response);
         take = scoreboard.last_write_take;
-        expected = offer + 4;
-        if (handover != 0) expected = control_cycle_from(core_rise + 5) + 4;
+        expected = (empty || take == offer + 4) ? offer + 4 : control_cycle_from(core_rise + 5) + 4;
         if (take != expected)
           fail($sformatf("power up: first register write offered in cycle %0d taken at edge %0d, expected edge %0d",
                          offer, take, expected));
+        else if (take == offer + 4)
+          $display("power up: first register write taken at edge %0d, the hand-over held nothing", take);
+        else
+          $display("power up: first register write taken at edge %0d, after port 0 issued what the hand-over held",
+                   take);
       end else if (order == "write" || order == "read") begin
         to_cycle(10);
         control_pin_high();
@@ -765,9 +782,23 @@ package mp3c_tb_reset_tables_pkg;
                          order, offer, take, offer + 4));
         if (order == "read") write_register(FREEZE_ADDRESS, 32'd1500);
         expect_read(FREEZE_ADDRESS, 32'd1500);
-        to_cycle(bus.cycle + 20);
-        core_pin_high();
-        core_rise = bus.cycle;
+
+        // a table write offered 8 cycles before rst_n rises
+        core_rise = bus.cycle + 20;
+        offer = control_cycle_from(core_rise - 8);
+        data = source.word();
+        fork
+          begin
+            to_cycle(core_rise);
+            core_pin_high();
+          end
+          write_at(offer, spare_address, data, table_response);
+        join
+        check_table_take("power up: table write waiting for the end of the core reset", offer,
+                         scoreboard.last_write_take);
+        if (table_response !== OKAY) fail($sformatf("power up: table write answered %b", table_response));
+        axi_read(spare_address, value, table_response);
+        if (value !== data) fail($sformatf("power up: word %h reads %h, written %h", spare_address, value, data));
       end else begin
         fail({"power up: unknown order ", order});
         return;
@@ -775,9 +806,6 @@ package mp3c_tb_reset_tables_pkg;
       if (response !== OKAY) fail($sformatf("power up: first register transfer answered %b", response));
 
       to_cycle(core_rise + 40);
-      if (scoreboard.port0_after(take) != 0)
-        fail($sformatf("power up: port 0 operates %0d times after the first transfer, taken at edge %0d, last at edge %0d",
-                       scoreboard.port0_after(take), take, scoreboard.port0_last()));
       write_register(FREEZE_ADDRESS, 32'd820);
       expect_read(ID_ADDRESS, ID_VALUE);
     endtask

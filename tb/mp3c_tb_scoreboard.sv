@@ -80,9 +80,6 @@ package mp3c_tb_scoreboard_pkg;
 
   typedef logic [31:0] value_list_t [$];
 
-  // port-0 operations of all SRAMs, counted by a watcher bound into the macro model
-  int port0_operations = 0;
-
   class mp3c_tb_scoreboard;
     virtual mp3c_tb_if bus;
     mp3c_model         model;
@@ -184,10 +181,8 @@ package mp3c_tb_scoreboard_pkg;
     int          handed_journal = -1;
     int          table_takes = 0;
 
-    // Core edges at which the table port issues port-0 operations. The macro registers
-    // its inputs, so an operation issued at edge e is taken by the SRAM at edge e + 1.
-    int          port0_seen = 0;
-    int          port0_edges [$];
+    // start value of the bench's own registers, which the testbench module copies here
+    logic [31:0] start_value;
 
     function new(virtual mp3c_tb_if bus, string test_name, int seed);
       this.bus = bus;
@@ -413,19 +408,6 @@ package mp3c_tb_scoreboard_pkg;
       return handed_open ? 1 : 0;
     endfunction
 
-    // port-0 operations issued at edges after the given one
-    function int port0_after(int e);
-      int count;
-      count = 0;
-      foreach (port0_edges[i])
-        if (port0_edges[i] > e) count++;
-      return count;
-    endfunction
-
-    function int port0_last();
-      return (port0_edges.size() > 0) ? port0_edges[$] : -1;
-    endfunction
-
     function bit in_blackout(int c);
       foreach (blackout_from[i])
         if (c >= blackout_from[i] && c <= blackout_to[i]) return 1'b1;
@@ -477,11 +459,6 @@ package mp3c_tb_scoreboard_pkg;
 
     // at the sampling point of every core cycle
     function void step();
-      while (port0_seen < port0_operations) begin
-        port0_edges.push_back(bus.cycle - 1);
-        port0_seen++;
-      end
-      while (port0_edges.size() > 256) void'(port0_edges.pop_front());
       watch_strobe();
       check_channels();
       if (bus.cycle % 2 != bus.ctl_phase) check_control_port();

@@ -11,10 +11,10 @@ SRAM_MODEL = $(KIT)/libs.ref/sky130_sram_macros/verilog/$(SRAM).v
 # the latest layout stage of a level, or the one named by CHECK_STAGE_<level> or CHECK_STAGE
 latest_stage = $(or $(CHECK_STAGE_$(1)),$(CHECK_STAGE),$(firstword $(foreach stage,final 6_route 5_cts 4_place,$(if $(wildcard $(BUILD)/$(1)/$(stage).odb),$(stage)))),none)
 
-.PHONY: checks check-export check-scan check-unknowns check-flat-timing check-flat-runs
+.PHONY: checks check-export check-scan check-unknowns check-handover check-flat-timing check-flat-runs
 .PHONY: check-utilization check-clock-skew check-correlation
 
-checks: check-scan check-unknowns check-flat-timing check-utilization check-clock-skew check-correlation
+checks: check-scan check-unknowns check-handover check-flat-timing check-utilization check-clock-skew check-correlation
 
 # Netlist, parasitics, scan chains and areas of a level's latest stage
 define export_level
@@ -44,6 +44,22 @@ check-unknowns:
 	@grep '^unknowns:' $(CHECK_LOGS)/unknowns.log $(CHECK_LOGS)/unknowns_control_first.log
 	@grep -qx 'UNKNOWNS PASS' $(CHECK_LOGS)/unknowns.log
 	@grep -qx 'UNKNOWNS PASS' $(CHECK_LOGS)/unknowns_control_first.log
+
+# The control port's hand-over, set at power-up to a leftover that would write a
+# known word, with port 0 of every SRAM watched: the control reset ending first with
+# a register access in the core reset, the core reset ending first, and the control
+# reset ending first with no access
+HANDOVER_SOURCES = $(RTL_$(TOP)) $(SRAM_MODEL) $(CHECKS)/handover_tb.sv
+
+check-handover:
+	@mkdir -p $(CHECK_LOGS)
+	$(call simulate,handover_tb,$(HANDOVER_SOURCES),$(CELL_MODELS),FUNCTIONAL UNIT_DELAY=,$(CHECK_LOGS)/handover_control_access.log,+order=control_access)
+	$(call simulate,handover_tb,$(HANDOVER_SOURCES),$(CELL_MODELS),FUNCTIONAL UNIT_DELAY=,$(CHECK_LOGS)/handover_core.log,+order=core)
+	$(call simulate,handover_tb,$(HANDOVER_SOURCES),$(CELL_MODELS),FUNCTIONAL UNIT_DELAY=,$(CHECK_LOGS)/handover_control_quiet.log,+order=control_quiet)
+	@grep -h '^handover:\|^HANDOVER' $(CHECK_LOGS)/handover_control_access.log $(CHECK_LOGS)/handover_core.log $(CHECK_LOGS)/handover_control_quiet.log
+	@grep -qx 'HANDOVER PASS' $(CHECK_LOGS)/handover_control_access.log
+	@grep -qx 'HANDOVER PASS' $(CHECK_LOGS)/handover_core.log
+	@grep -qx 'HANDOVER PASS' $(CHECK_LOGS)/handover_control_quiet.log
 
 # The bench's wide-freeze run alone, in the simulator. Sign-off's bench runs it after
 # the carry run. WIDE_FREEZE=control or WIDE_FREEZE=wide runs one of its parts alone.
