@@ -505,3 +505,26 @@ that shows the result (``runs/closure.rst``).
        ends a core cycle spent out of reset. Register transfers are served
        during a core reset.
      - bench run ``reset_tables``, core part; bench run ``core_reset``
+   * - K21
+     - Three entries of phase a at 5000, 5002 and 5004 and the angle 7 units
+       on in each sample from 4999: sample 2 finds j0 = 3, c = 2 and
+       d = 3 > n_a, drops carry-over and starts at edge 3, so edge 2 is in
+       no list and phase a holds 0 where the pattern holds +1.
+     - high
+     - Carry-over holds for d up to c + 2n + n_x, so a list may start up to
+       2n + n_x edges before j0. A list that starts more than n_x edges
+       before j0 takes its edges from a division of its start by n, its
+       bound H_x is 0, and every slot is frozen at 0 and switched at once.
+       Sample 2 starts at edge 2 (o = -1), and the timer switches it.
+     - bench run ``order``, case ``passed``; cases ``two``, ``quarter_a``,
+       ``quarter_held_a``, ``quarter_held_c``, ``bound_zero_b``,
+       ``bound_zero_c``, ``ahead_reach`` and ``ahead_beyond``
+   * - K22
+     - The same entries, row 0 at 5400 and row 1 at 4900, and the
+       modulation index stepping from 0 to 31: in sample 2 the blended
+       angles lie behind the phase angle, j0 = 3, c = 0, d = 3, and the
+       list starts at edge 3, so edges 0 to 2 are never switched.
+     - high
+     - As K21: the list starts at edge 0 (o = -3), its two slots are
+       carried and lowered to H_x = 0, and the timer switches edges 0 to 2.
+     - bench run ``order``, case ``index_behind``; case ``quarter_step``

@@ -609,11 +609,12 @@ the angle of its last sample, and for each phase n and the start edge b,
 counted from the start of the last sample's turn. The first stage compares
 each phase angle with the move since the last sample, which tells whether
 alpha_x passed 0 forwards or backwards, and moves b by 4n. Then d is exact
-and needs no reduction modulo 4n. The first stage also forms b + c, b + n_x
-and b - T_x - n, with T_x and n from the kept n, and the second stage only
-compares j0 with the last two and takes j0 from b + c. A new start lies
-between -n_x and 5n + n_x + T_x edges from the start of its turn (98 at most
-for 16 slots), so b is kept in 8 bits. Each lane counts the strobe spacing
+and needs no reduction modulo 4n. The first stage also forms b + c,
+b - T_x - n and the reach 2n + n_x, with T_x and n from the kept n, and the
+second stage compares j0 with b - T_x - n and o = b + c - j0 with the
+reach. A new start lies between -(2n + n_x) and 5n + n_x + T_x edges from
+the start of its turn (-38 and 98 at most for 16 slots), so b is kept in 8
+bits. Each lane counts the strobe spacing
 between its own ``start`` pulses.
 
 Solver cycle budgets
@@ -709,6 +710,10 @@ slots gave:
      - 38,722
      - 2,887
      - 301,807
+   * - reach of 2n + n_x behind j0 (5679c53)
+     - 37,023
+     - 2,922
+     - 292,161
 
 The first carry-over worked out 3n_x + 1 edges per phase up to the delta,
 multiplied 2n_x + 1 of them (15 instead of 9 at six slots) and let the load
@@ -730,6 +735,18 @@ edge selection keeps the last angle, an 8-bit start per phase, a copy of
 the phase in its first stage and b + c, b + n_x and b - T_x - n after it,
 and no longer keeps o, and the solver no longer keeps F + D. After layout
 its cells take 387,977 um2 against 373,292 um2 (3.9% more).
+
+The reach of 2n + n_x behind j0 adds the far edges: for the n_a slots and
+the bound edge, the sums m + kn for k up to 2 + n_a and their quarter
+turns and places, registered beside the edges around j0 (30 registers at
+six slots), and the carry-over test compares o with the reach instead of d
+with n_x. It adds no cycle. Synthesis gave 1,699 fewer cells and 3.2% less area
+than at 23092b1. The logic mapping of the unchanged parts differs between
+the two netlists, so this difference is not the cost of the far edges
+alone. After layout (build I20) the lane's cells take 389,879 um2
+against 387,977 um2 (0.5% more). The two core registers of the reset notice
+add two core cycles to the time from ``rst_n`` to the core domain's reset
+and from its release to the end of that reset, and none to the sample path.
 
 Phase-serial edge selection
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
