@@ -432,10 +432,13 @@ that shows the result (``runs/closure.rst``).
        violations (trial T20). On build I18, after the RTL mends, 4 are
        over, bits of ``u_interp.lane_angle`` at the ends of repeater
        chains from the observer, whose long wires the global-route
-       estimate reads slower than extraction (worst 0.605 ns). The row
-       stays open.
-     - trials T14 to T20, builds I15 to I18, runs L15 to L17 and S-T18 to
-       S-T24, ``make checks``, ``runs/correlation.rst``
+       estimate reads slower than extraction (worst 0.605 ns). On build
+       I20, a new layout after the RTL mends of commit 5679c53, none is
+       over (0.200 ns), and ``make release`` passes (runs L21, S-T28); the
+       flow's estimate of long repeater chains is unchanged.
+     - trials T14 to T20, builds I15 to I18 and I20, runs L15 to L17,
+       S-T18 to S-T24, L21 and S-T28, ``make checks``,
+       ``runs/correlation.rst``
    * - K15
      - A modulation-index step at constant speed (pulse number 1, entries
        +1, -1, +1 of phase a) carries slot 0 at 318 above slot 1, whose new
@@ -528,3 +531,34 @@ that shows the result (``runs/closure.rst``).
      - As K21: the list starts at edge 0 (o = -3), its two slots are
        carried and lowered to H_x = 0, and the timer switches edges 0 to 2.
      - bench run ``order``, case ``index_behind``; case ``quarter_step``
+   * - K23
+     - After power-up, with both resets low for 8 core cycles and
+       ``ctl_rst_n`` rising first, a write to ``FREEZE`` offered in the
+       first control cycle out of reset waits until the core reset ends
+       where the control port's hand-over flags power up at 1; a system
+       that releases the core reset only after configuring the block
+       hangs.
+     - high
+     - The core reset passes two more core registers, so the control port
+       knows at each edge whether the core domain is in reset at the next
+       two core edges. Where it is in reset at all three, the slave serves
+       register transfers whatever the hand-over holds, and the first one
+       that it takes clears the hand-over, so a power-up leftover writes
+       no word after it.
+     - bench run ``power_up`` (write, read and core orders from random,
+       all-ones and all-zeros starts); ``make check-handover``; the
+       four-state check with the control reset ending first
+   * - K24
+     - A table write to SRAM 5 seen at the control edge at which the core
+       domain's synchronizer asserts its reset is taken at the next
+       control edge, inside the core reset, and answered after it.
+     - high
+     - The slave sees a table transfer only where the core domain is out
+       of reset at that control edge and the next two core edges, so it is
+       never taken at an edge at which the core domain is in reset; the
+       case is taken at edge 129, and the core registers reset from edge
+       130, where the longer core reset now reaches them; a reset that
+       reaches them earlier keeps the ready outputs low until it ends.
+     - bench run ``reset_tables``, take part (a write and a read with
+       ``rst_n`` falling from two before to eight after the offer, both
+       clock phases); handed part; ``make check-handover``

@@ -52,43 +52,74 @@ block is not signed off (runs L19, S-T26). CI on a clean clone of commit
 8fd01c6 rebuilt I18's final DEFs byte for byte, and ``make handoff`` on I18
 passes its views check at all three corners.
 
+Commit 5679c53 mends three defects of the RTL (review rows K21 to K24).
+Carry-over holds while the new list starts at most 2n + n_x edges before
+j0, so edges that the angle passes in one sample, or that a step of the
+modulation index moves behind it, are switched at once instead of never;
+the core reset passes two more core registers after its synchronizer,
+so the control port knows at each edge whether the core domain is in
+reset at the next two core edges; the slave then takes no table transfer at an edge at which the core domain
+is in reset, and serves register transfers through a core reset whatever
+the hand-over holds, the first one clearing it. The latency stays 46
+cycles and the shortest spacing 34; the lane synthesizes at 37,023 cells
+and the top at 24,866. Build I20 is a new layout at both levels and needs
+no ECO. On I20 ``make release`` passes: the sign-off command with the
+release bars at both levels (runs L21 and S-T28) and every project check,
+the top's global-route against extracted slack at 0.200 ns with none of
+200 endpoints over, so the block is signed off and ``signoff/pending`` is
+empty.
+
 Known weaknesses after release 1.3, beside those of release 1.3:
 
-- The flat spread of ``clk`` is 0.278 ns at ss on I18, 22 ps inside its
+- The flat spread of ``clk`` is 0.260 ns at ss on I20, 40 ps inside its
   bound.
 - Sign-off's extraction reads one net in a hundred 11 to 14% heavier than
   the flow's, beyond the 5% slew margin of the repair on the extracted
   routes; a net that lands over a limit at sign-off needs an entry in the
   ECO list.
-- The top's setup slack at sign-off is +0.499 ns on I18, against +0.901 ns
-  on I17. The worst path lies in ``u_interp``, whose logic did not change,
-  behind a hold delay cell of 1.18 ns.
+- The top's setup slack at sign-off moves by up to 0.4 ns between
+  layouts of nearly the same RTL: +0.901 ns on I17, +0.499 ns on I18 and
+  +0.746 ns on I20.
 - Which endpoints land over the correlation bound changes from layout to
   layout: observer registers on I16 and I17, four bits of
-  ``u_interp.lane_angle`` on I18, and a build of a one-line change of the
-  control port (I19) had 9 over and a tree-to-global-route loss of
-  1.336 ns, so that change was not kept.
+  ``u_interp.lane_angle`` on I18, none on I20, and a build of a one-line
+  change of the control port (I19) had 9 over and a tree-to-global-route
+  loss of 1.336 ns, so that change was not kept.
 - Where a control reset first clears the slave at the control edge that
   sees the core domain leave reset, a handed table access is issued twice
   on port 0 (same address and data) and the next transfer is taken one
   control cycle later, as the interface states.
-- A core reset that begins between the control edge that sees a table
-  transfer and the edge that takes it lets the transfer be taken while
-  the core domain is in reset; it is held and issued after the reset.
-- After power-up the table hand-over is unknown until the first control
-  edge that sees the core domain out of reset, so where the control reset
-  ends first the slave holds its ready outputs low until then. The
-  four-state check releases both resets together and does not cover that
-  order. A leftover access of power-up may write one word of unknown
-  address and data before the first transfer.
 - A table read handed to the core domain also survives a control reset:
-  it is issued and its response dropped, and transfers wait until then.
+  it is issued and its response dropped, and while the core domain runs
+  transfers wait until then.
+- With both resets, an access handed to the core domain is dropped where
+  the control reset ends first and the slave takes a register transfer
+  before the core reset ends. A power-up leftover leaves the same state
+  in the control port, and it must write no word after the first access
+  that software makes, so the two cannot be told apart. The dropped
+  access is one whose response the control reset abandoned.
+- After power-up, where the control reset ends first, a leftover access
+  of power-up may still be issued once the core reset ends if software
+  makes no access before; it writes one word of unknown address and data
+  before the first transfer. The bench's power-up runs at the ports rely
+  on the sign-off simulator's random start values with seeds 2, 7 and 10
+  to leave an access held, which a change of the RTL or of the simulator
+  can move without a failure; ``make check-handover`` sets the hand-over
+  itself and watches port 0.
+- The core reset now takes four core edges from the pin to the core
+  domain, two more than the control reset, so ``clk`` must run for four
+  cycles of a reset.
 - Lane mutant ``candidate_frozen`` of phase b's lowered slot survives and
   cannot be caught: a lowered slot below F stays at the next slot's
-  position whether frozen or not. The review run's window cases, which
-  put the angle a third of a turn back, now carry over in a few samples
-  with every slot cut, so those samples miss their aim while their words
-  are still compared.
+  position whether frozen or not.
+- The load enable of a slot's below-range flag in edge selection, stuck at
+  1, survives at both levels: at six slots an edge lies well within four
+  turns of the phase angle, also in a list that starts 2n + n_x edges
+  before j0, so the flag is 0 in both cycles.
+- The top's correlation lies within its bound on I20 (0.200 ns), but its
+  cause on I18, long repeater chains whose wires the global-route
+  estimate reads slower than extraction, is not mended in the flow, and a
+  later layout can miss the bound again.
 
 Release 1.3
 -----------

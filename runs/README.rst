@@ -6,7 +6,7 @@ slow corner. Placement runs use ideal clocks, routed runs the flow's figures
 after extraction, and sign-off runs the sign-off command's. Layouts repeat
 exactly at one thread count. T5 to S-T2 were built with ``FLOW_THREADS=6``
 and T7 with 4, at which T6's inputs gave T6's figures again. I1 and its
-trials were built with 8, as CI builds, and the trials I1-a to I1-d with 4. C3 to C5 rerun only the top's route and final stages on I1's database before routing, at 8 threads but C4 at 6. I1-f reruns the top from its tree stage at 6, and I2 was built with 8. O1 to O6 rerun I2's top at 8 threads in a work tree of their own, O1 from placement, O2 to O4 from the global-route stage and O5 and O6 the route stage on O4's database after hold repair, and I3 was built with 8. T1 to T3 rerun I3's top from its tree stage at 8 threads in work trees of their own, and I4 was built with 8. T4 reruns I4's top from its tree stage, T5 and T6 from T4's route stage, T7 from T4's global-route stage and T8 and T9 from T7's route stage, all at 8 threads in work trees of their own, and I5 and I6 were built with 8. I7 was built with 8 from an empty build folder. I8, after the lead limit, was built with 8 with every stage redone, and T10 reran it from synthesis at 8 with a step that moved repeaters back between their driver and loads. I8r rebuilt I8 on a replaced machine from an empty build folder at 8, T11 reran both levels from synthesis at 8 with the long-net and repeater steps, and I9 was built with 8 with every stage redone. I10 to I14, on the phase-serial RTL, were built with 8 from an empty build folder on, each redoing the stages that its changes reached, and D1, T12 and T13 rerun I12's top from its route stage at 8 threads in work trees of their own. T14, T16, T18 and T19 rerun I14's top from its global-route stage, and T17 its route stage on T14's database, at 8 threads (T16 and T19 at 7) in work trees of their own; T15 was stopped in its route stage. I16 was built with 8 from an empty build folder, I17 with 8 in I16's folder, redoing the stages that its changes reached, and T20 reran I16's top from its route stage at 6 threads in a work tree of its own and was stopped there. I17r rebuilt I17 on a replaced machine from an empty build folder at 8, and I18, after the RTL mends of commit 23092b1, was built with 8 in I17r's folder with every stage redone; I19 rebuilt I18's top with commit 5ec0bac at 8, and I18's folder was then restored from a copy; L19 and S-T26 are the runs of ``make release`` at commit 33568f5 on I18.
+trials were built with 8, as CI builds, and the trials I1-a to I1-d with 4. C3 to C5 rerun only the top's route and final stages on I1's database before routing, at 8 threads but C4 at 6. I1-f reruns the top from its tree stage at 6, and I2 was built with 8. O1 to O6 rerun I2's top at 8 threads in a work tree of their own, O1 from placement, O2 to O4 from the global-route stage and O5 and O6 the route stage on O4's database after hold repair, and I3 was built with 8. T1 to T3 rerun I3's top from its tree stage at 8 threads in work trees of their own, and I4 was built with 8. T4 reruns I4's top from its tree stage, T5 and T6 from T4's route stage, T7 from T4's global-route stage and T8 and T9 from T7's route stage, all at 8 threads in work trees of their own, and I5 and I6 were built with 8. I7 was built with 8 from an empty build folder. I8, after the lead limit, was built with 8 with every stage redone, and T10 reran it from synthesis at 8 with a step that moved repeaters back between their driver and loads. I8r rebuilt I8 on a replaced machine from an empty build folder at 8, T11 reran both levels from synthesis at 8 with the long-net and repeater steps, and I9 was built with 8 with every stage redone. I10 to I14, on the phase-serial RTL, were built with 8 from an empty build folder on, each redoing the stages that its changes reached, and D1, T12 and T13 rerun I12's top from its route stage at 8 threads in work trees of their own. T14, T16, T18 and T19 rerun I14's top from its global-route stage, and T17 its route stage on T14's database, at 8 threads (T16 and T19 at 7) in work trees of their own; T15 was stopped in its route stage. I16 was built with 8 from an empty build folder, I17 with 8 in I16's folder, redoing the stages that its changes reached, and T20 reran I16's top from its route stage at 6 threads in a work tree of its own and was stopped there. I17r rebuilt I17 on a replaced machine from an empty build folder at 8, and I18, after the RTL mends of commit 23092b1, was built with 8 in I17r's folder with every stage redone; I19 rebuilt I18's top with commit 5ec0bac at 8, and I18's folder was then restored from a copy; L19 and S-T26 are the runs of ``make release`` at commit 33568f5 on I18. I20, after the RTL mends of commit 5679c53, was built with 8 from an empty build folder; L20 and S-T27 renew the record on it (the top without drc and lvs), and L21 and S-T28 are the runs of ``make release`` at commit 9fb7eda on I20.
 Records:
 :doc:`synthesis-sizing`, :doc:`placement-timing`, :doc:`routing-first-pass`,
 :doc:`top-closure`, :doc:`signoff-lane`, :doc:`signoff-top`,
@@ -1207,3 +1207,53 @@ Records:
      - 0
      - 0
      - SIGNOFF PASS, 31 checks, release bars; IR 0.357%; 182.52 mW; mutants 27 of 30, 18 of 20; then the project's checks: scan shift, unknowns, flat timing, flat utilization 61.03%, clock spread 0.278 ns pass, correlation fails (top 0.605 ns, 4 over), so make release fails: not signed off
+   * - I20
+     - 5679c53
+     - lane and top
+     - GDS
+     - lane +0.847, top +0.808
+     - 0
+     - lane +0.157, top +0.092
+     - 0
+     - 0
+     - carry-over reaches 2n + n_x edges behind j0 (far edges), core reset two core edges longer, register transfers served through a core reset; no ECO; final DEFs lane f5709512, top a6b9d07e; lane 389,879 um2, 60.3%; correlation top 0.200 ns, none over, lane 0.185 ns; stage losses top 0.559 and 0.438 ns; spread 0.260 ns ss, 0.166 ns ff; flat 61.18%; synthesized 37,023 and 24,866 cells
+   * - L20
+     - 9becc91 (layout of I20)
+     - lane
+     - sign-off with --record
+     - +0.951
+     - 0
+     - +0.152
+     - 0
+     - 0
+     - SIGNOFF PASS, 27 passed; record: 379,027 um2 of cells, 10.21 mW, 37,023 synthesized cells; IR 0.011%; mutants 27 of 30, 17 of 20; runs/signoff.csv
+   * - S-T27
+     - 9becc91 (layout of I20)
+     - top
+     - sign-off, --only (all but drc and lvs) with --record
+     - +0.746
+     - 0
+     - +0.093
+     - 0
+     - not run
+     - SIGNOFF PARTIAL, 28 passed; record: 432,580 um2 of cells, 182.18 mW, wire 4.670 m, 24,850 synthesized cells; IR 0.357%; mutants 27 of 30, 17 of 20; runs/signoff.csv
+   * - L21
+     - 9fb7eda (layout of I20)
+     - lane
+     - sign-off, --release (make release)
+     - +0.951
+     - 0
+     - +0.152
+     - 0
+     - 0
+     - SIGNOFF PASS, 28 checks, release bars; IR 0.011%; mutants 27 of 30, 17 of 20
+   * - S-T28
+     - 9fb7eda (layout of I20)
+     - top
+     - sign-off, --release (make release)
+     - +0.746
+     - 0
+     - +0.093
+     - 0
+     - 0
+     - SIGNOFF PASS, 31 checks, release bars; IR 0.357%; 182.18 mW; mutants 27 of 30, 17 of 20; then the project's checks: scan shift, unknowns in both orders, hand-over, flat timing (setup +0.772 ns, hold +0.119 ns at ff), flat utilization 61.18%, clock spread 0.260 ns and correlation (top 0.200 ns, none over) pass, so make release passes: signed off

@@ -620,3 +620,93 @@ it. CI now runs the test command and the mutants first and alone. On a
 clean clone of commit 8fd01c6 it passed in 12 minutes and rebuilt I18's
 final DEFs byte for byte (lane ``19fb58b2``, top ``6d9f11ab``), and on
 commit 456131b, after the records, in 13 minutes with the same DEFs.
+
+Reach behind j0 and the control port over resets (build I20)
+------------------------------------------------------------
+
+Carry-over held only for d up to n_x, and edge selection reached back at
+most n_x edges from j0. With three entries of phase a at 5000, 5002 and
+5004 and the angle 7 units on in each sample, sample 2 passed all three
+with c = 2 and d = 3, dropped carry-over, and edge 2 was in no list. A
+step of the modulation index that moved the three edges behind the angle
+gave c = 0 and d = 3, and edges 0 to 2 were never switched. Both stem
+from the same bound, which close entries (2n edges around a quarter's
+end) and index steps meet with any table that keeps the rules.
+
+Carry-over now holds while o = c - d is at least -(2n + n_x). A list that
+starts more than n_x edges before j0 takes its slots and its bound edge
+from the sums b + c - nq + i + kn, the first of which that is not
+negative gives the place and the quarter turns (far edges). All its edges
+lie at or before the phase angle, so H_x is 0, every slot starts at 0 or
+is lowered to 0, and all are frozen and switched at once
+(specification, Carry-over). The reach covers the first edge not taken
+for an angle that moves forward by less than a quarter turn in any
+2n/n_x + 1 samples, which the normal spacing keeps.
+
+Two faults of the control port came with the table hand-over. After
+power-up, where its pending and request flags started at 1, the slave
+took no register transfer until the core reset ended. And a table write
+seen at the control edge at which the core domain's synchronizer asserted
+its reset was taken at the next control edge, inside the core reset. The
+control port could not know at the seeing edge whether the core domain
+would be in reset at the taking edge, since the core reset reached the
+core domain at the second core edge after the pin, as it did the control
+port. The core reset now passes two more core registers, so the control
+port sees a table transfer only where the core domain is out of reset at
+that edge and the next two core edges, and serves register transfers
+while the core domain is in reset at all three, the first of them
+clearing the hand-over. A power-up leftover and an access handed before a
+control reset leave the same state, so such an access is dropped where the
+control reset ends first and software makes a register access before the
+core reset ends; its response was abandoned by the control reset.
+
+Tests: the order cases ``passed`` and ``index_behind`` are the two
+reported cases, and ``two``, ``quarter_a``, ``quarter_held_a``,
+``quarter_held_c``, ``quarter_step``, ``bound_zero_b``, ``bound_zero_c``,
+``ahead_reach`` and ``ahead_beyond`` cover the rule; the ``power_up`` run,
+the take and handed parts of ``reset_tables``, the four-state check with
+the control reset ending first and ``make check-handover`` cover the
+resets. Each new or changed test fails on the RTL of f20e731 and passes
+on 5679c53. The review run's window cases now follow a stopped sample, so
+none carries over (281 of 288 aimed, 0 carried).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - I18 (23092b1)
+     - I20 (5679c53)
+   * - lane, synthesized cells (registers)
+     - 38,722 (2,887)
+     - 37,023 (2,922)
+   * - top, synthesized cells (registers)
+     - 24,987 (4,177)
+     - 24,866 (4,179)
+   * - latency, shortest spacing (cycles)
+     - 46, 34
+     - 46, 34
+   * - core reset, pin to the core domain (core edges)
+     - 2
+     - 4
+   * - lane, setup and hold at sign-off (ns)
+     - +0.979, +0.150 (L17)
+     - +0.951, +0.152 (L20)
+   * - top, setup and hold at sign-off (ns)
+     - +0.499, +0.060 (S-T24)
+     - +0.746, +0.093 (S-T27)
+   * - top, cell area and power at sign-off
+     - 426,124 um2, 182.52 mW
+     - 432,580 um2, 182.18 mW
+   * - flat utilization, all cells and SRAMs
+     - 61.03%
+     - 61.18%
+   * - top, global route against extraction (200 endpoints)
+     - 0.605 ns, 4 over
+     - 0.200 ns, none over
+
+The lane's cell count fell although the far edges add 30 registers; the
+mapping of the unchanged logic differs between the two netlists. On I20
+the top's correlation lies within its bound, but its cause on I18, long
+repeater chains whose wires the global-route estimate reads slower than
+extraction, is not mended in the flow, so a later layout can miss it
+again. No ECO was needed.

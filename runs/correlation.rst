@@ -1115,3 +1115,25 @@ stage's limit repair on the global routes, before the table, so the table
 holds them; its estimate of the long wires is what reads slow.
 The p50 of the gap is 0.050 ns and the p99 0.387 ns; the lane's worst is
 0.156 ns with none over.
+
+Build I20
+---------
+
+The RTL mends of commit 5679c53 give both levels a new netlist again, and
+I20 is a new layout in every stage, built from an empty build folder. On
+I20 no endpoint is over the bound at either level (``make
+check-correlation``, the checks of the release run):
+
+::
+
+    karun_mp3c: 212 endpoints, the 200 worst after the repair at global route and after extraction
+      measure (ns)                               p50     p90     p99   worst   bound  over  worst endpoint
+      global route against extraction          0.060   0.149   0.190   0.200   0.290     0  u_obs_in.shadow_flux_scale[0]$_DFFE_PP_/D
+      lost from placement to clock tree       -0.173   0.455   0.552   0.559   1.350     0  u_obs_in.sample[119]$_DFFE_PP_/D
+      lost from clock tree to global route    -0.096   0.081   0.418   0.438   0.650     0  u_interp.scaled_alpha[0][20]$_DFF_P_/D
+
+The lane's worst is 0.185 ns with none over. The flow did not change, so
+the repeater chains that read slow on I18 are still estimated the same
+way; on I20 none of them is among the 200 worst endpoints of the top, and
+the correlation row leaves ``signoff/pending``. A later layout can bring
+such a chain back among them.

@@ -91,3 +91,29 @@ Its report says release: true. Figures: setup +0.901 ns, hold +0.027 ns,
 skew 0.296 ns, port skew of ``clk`` 0.128 ns, mutants 90% of all and of
 the control port's. The record of the same layout is run S-T22
 (``runs/signoff.csv``).
+
+Run S-T28 (build I20)
+---------------------
+
+S-T28 is the top's part of ``make release`` at commit 9fb7eda on I20, after
+the RTL mends of commit 5679c53:
+
+::
+
+    PASS  electrical   19 of 19 items passed, 102 s
+    PASS  slack        36 of 36 items passed, 105 s
+    PASS  power        4 of 4 items passed, 300 s
+    PASS  mutants      2 of 2 items passed, 344 s
+    PASS  ir           2 of 2 items passed, 360 s
+    PASS  lvs          11 of 11 items passed, 675 s
+    PASS  drc          3 of 3 items passed, 1119 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS karun_mp3c: 31 passed; not applicable: frozen, rebuilt, faults
+
+Its report says release: true. Figures: setup +0.746 ns, hold +0.093 ns,
+182.18 mW, static IR drop 0.357% (6.43 mV at ``u_tables.u_sram8``),
+432,580 um2 of cells, 24,850 synthesized cells, mutants 27 of 30 and 17
+of 20. The project's checks of the same run all pass, the global-route
+against extracted slack at 0.200 ns (none of 200 endpoints over 0.29 ns).
+The record of the same layout is run S-T27 (``runs/signoff.csv``).
