@@ -710,3 +710,10 @@ the top's correlation lies within its bound, but its cause on I18, long
 repeater chains whose wires the global-route estimate reads slower than
 extraction, is not mended in the flow, so a later layout can miss it
 again. No ECO was needed.
+
+``make handoff`` on I20 (commit 7b47d42) passes its views check at all
+three corners (fast: model minus layout from -0.1650 to +0.0001 ns against
+-0.2119 to +0.0050 ns) and writes the 24 files with the manifest. CI
+(``.ci/run``) on a clean clone of commit 7b47d42 with an empty home folder
+passed in 12 minutes and rebuilt I20's final DEFs byte for byte (lane
+``f5709512``, top ``a6b9d07e``).

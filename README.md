@@ -72,10 +72,10 @@ and how to rebuild.
 `make handoff` builds the block's hand-off for the chip top (GDS, netlists,
 abstract, Liberty per corner, SPEF, chip-level constraints and a manifest)
 into `build/karun_mp3c/handoff`, described in
-[doc/handoff.rst](doc/handoff.rst). On I18 its views check passes at all
-three corners (at the fast corner the model lies from 0.2130 ns below to
-0.0001 ns above the layout, within -0.2225 to +0.0050 ns) and it writes
-all 24 files with the manifest (commit 2a96667). The flow's hand-off for the chip's next
+[doc/handoff.rst](doc/handoff.rst). On I20 its views check passes at all
+three corners (at the fast corner the model lies from 0.1650 ns below to
+0.0001 ns above the layout, within -0.2119 to +0.0050 ns) and it writes
+all 24 files with the manifest (commit 7b47d42). The flow's hand-off for the chip's next
 blocks (set-up lists, RC and margin tables, correlation report and a
 bring-up guide) is [doc/flow_handoff.rst](doc/flow_handoff.rst).
 
